@@ -1,0 +1,15 @@
+# Skardu-SBD build
+
+TOP := skardu_sbd
+BUILD := build/$(TOP)
+THREADS ?= 8
+
+export TMPDIR := /tmp
+
+.DEFAULT_GOAL := place
+
+include flow/flow.mk
+include signoff/signoff.mk
+
+.PHONY: ci
+ci: ci-signoff ci-flow ci-early ci-floorplan
