@@ -1,0 +1,159 @@
+========================
+Skardu-SBD Design Review
+========================
+
+The architecture was reviewed before design work, from the requirements and the
+architecture alone, by working concrete cases through it. Each finding below was
+shown with a failing case. All were fixed except R10. R12 and R13 are later
+changes to the reset and handshake rules, recorded with their failing cases in
+the same way. Testbench runs are selected with ``+test=NAME``, and each is also
+run on the synthesized and final netlists in gatesim.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The window address came from the line index, which restarts at 0. After a
+       100-sample line A, ``x_B[0]`` is written at address 36 while ``y_B[0]``
+       reads address 0 and gets ``x_A[64]``, which is not zeroed, so
+       ``y_B[0]`` to ``y_B[95]`` are wrong. Lines of a multiple of 64 samples
+       hide it.
+     - high
+     - A free-running 6-bit window pointer advances once per output and is
+       never cleared. The line index drives only the zero flags.
+     - ``vectors``: back-to-back lines of 1, 2, 3, 5, 6, 7, 80, 100 and 300 samples, every result
+       against the model.
+   * - R2
+     - The single-port 128x64 bank has no write mask, so a coefficient write
+       needs a read and a write. A two-cycle bubble makes an output 34 cycles,
+       29.4 MS/s, below the front end's 30 MS/s.
+     - high
+     - The read takes one bubble and the write the bubble after the next output,
+       with the merged word held between them and ``cfg_ack`` after the write.
+       At most one bubble per output gives 33 cycles, 30.3 MS/s.
+     - ``kernel_traffic``: continuous kernel writes while streaming, throughput
+       at least 30 MS/s, every coefficient read back.
+   * - R3
+     - With the lane gate open only while the sequencer runs, one 10-sample line
+       followed by silence leaves the last products in the lanes, and result 9,
+       its word and ``res_last`` never leave. At 30 MS/s a band-sum strobe in
+       ungated cycles adds partial sums. An output register clocked once per
+       output hands out the same word on every edge while ``res_ready`` is high.
+     - high
+     - A valid bit and a last-step bit travel with every step, and each gate
+       enable comes from the valid bits of the stages it clocks. The FIFO read
+       side and the output register run while the FIFO is not empty or
+       ``res_valid`` is high.
+     - ``idle_rate``: one 10-sample line then idle, with all results and
+       ``res_last`` out, and input at 30 MS/s against the model.
+   * - R4
+     - From a random power-up state, with ``rst_n`` low for the minimum length
+       and no traffic, the register-block and output-stage gates pass no edge.
+       ``MODE``, the weights, FIFO pointers, credits and ``res_valid`` leave reset
+       random.
+     - high
+     - Every gate enable is its function OR the synchronized reset of its
+       domain, and each reset's minimum length counts one enabled edge.
+     - The four-state Icarus reset simulation, gatesim from random starts, and
+       ``reset_core``.
+   * - R5
+     - With ``res_ready`` low the input FIFO holds ``x_A[L-2]``, ``x_A[L-1]``
+       and ``x_B[0]`` with a new code. If the code and line index are taken as
+       samples enter, ``y_A[L-2]`` and ``y_A[L-1]`` use line B's code and zero
+       flags.
+     - medium
+     - Each FIFO entry carries first, last and code. The sequencer loads the
+       code and restarts the line index when it pops an entry marked first.
+     - ``backpressure``: ``res_ready`` held low across a line boundary with a
+       code change and back-to-back samples.
+   * - R6
+     - With ``res_ready`` low and 600 one-sample lines, every line makes a
+       partial word that needs ``res_first``, ``res_last`` and ``res_keep``, but
+       the banks hold only result bytes. Flags beside all 512 words cost about
+       4,000 instances.
+     - medium
+     - A 16-entry line-record FIFO holds each line's last-word index and count.
+       Every line begins a new word, and a line's first output needs a free
+       record.
+     - ``backpressure``: 600 one-sample lines with ``res_ready`` low, then
+       drained, with the flags checked on every word.
+   * - R7
+     - ``rst_n`` falls just after an edge with ``rf_valid`` and ``rf_ready``
+       high. The synchronized reset acts two or three edges later, so the
+       beamformer counts samples taken while ``rst_n`` is low, which the reset
+       then drops. ``cfg_ack`` can rise up to 8 ns into a core reset.
+     - medium
+     - Transfers at edges k to k+2 belong to the time before the reset, and
+       none completes from edge k+3 until release. The handshake outputs are
+       cleared at edge k+2 (see R13, which replaced the first fix).
+     - ``reset_core``, ``reset_port``, ``reset_both``: resets dropped in each
+       cycle of a transfer, with an assertion that no handshake completes from
+       edge k+3 of its own domain's reset until release.
+   * - R8
+     - Sign-off adds the stated macro power to what the macro's Liberty charges,
+       and the kit's views charge 1.345 pJ per clock edge, 2.69 mW per clock pin
+       at 1 GHz. The eleven macros then count about 70 mW instead of 32.5 mW.
+     - high
+     - The sign-off configuration names run-time copies of the three macro
+       Liberty files with their power groups removed, made under ``build/``.
+     - Power and IR sign-off on the first routed database, with the macro power
+       equal to 32.5 mW plus pin toggles.
+   * - R9
+     - A double-width clock trunk rule is 0.064 um wide, which the M6 and M7
+       width table (0.032, 0.16, 0.288, 0.416, 0.544 um) does not allow. The
+       kit's rules flag it at each trunk buffer.
+     - high
+     - The trunk uses the minimum width with double spacing, or 0.16 um.
+     - The floorplan and settings check script compares the rule's width with
+       the LEF width table, and DRC of the first routed database.
+   * - R10
+     - With the locked cells figure of 95,000, sign-off accepts up to 142,500
+       synthesized cells, far above the estimate of 47,500.
+     - medium
+     - None. The locked figure is a ceiling, because synthesis settings alone
+       move the count by half. The planned size of about 47,500 instances
+       stands in the specification and is reached with ``SLOTS``.
+     - Size check at the first synthesis, with the count per unit against the
+       estimate.
+   * - R11
+     - Loading the virus kernel through the register port takes about 30
+       ``clk`` cycles a write, 11,500 cycles for one code's 384 coefficients.
+       With a 20,000-cycle window the run is about 31,500 cycles against its cap
+       of 20,000.
+     - medium
+     - Only the code that the virus uses is loaded, the load counts within the
+       cap, and ``virus_start_ns`` is printed after it, leaving a window of about
+       8,000 cycles.
+     - ``power_virus``: prints its total cycles and fails above 20,000.
+   * - R12
+     - ``rst_n`` pulses in mid-line. The tail of the line arrives without
+       ``rf_first`` and would be filtered against reset state, and its
+       ``rf_last`` would retire a line record whose credit was never taken. The
+       record credits then exceed the 16 records, and a later line can overwrite
+       a record that is still waiting.
+     - high
+     - After a core reset no line is open. Samples are discarded until one
+       arrives with ``rf_first``, and samples outside a line are always
+       discarded.
+     - ``reset_core``: a reset in mid-line, then the tail and further lines
+       that use all 16 records with ``res_ready`` low, with no result from the
+       tail.
+   * - R13
+     - The first fix of R7 gated ``rf_ready`` and ``res_valid`` by ``rst_n``,
+       and ``cfg_ack`` by ``rst_n`` and ``cfg_rst_n``. A reset pin is
+       asynchronous to both clocks, so it switches an output inside the setup
+       window of the neighbour's register, which can then see a transfer that
+       the block did not make. For ``cfg_ack`` the 1.0 ns crossing bound cannot
+       cover an output with a 1.8 ns budget.
+     - high
+     - The handshake outputs are driven only from registers in their own clock
+       domain and are cleared by the second synchronizer stage at edge k+2, one
+       edge before the logic enters reset.
+     - ``reset_core``, ``reset_port``, ``reset_both``, and timing sign-off in
+       both modes with every output timed from a register of its own clock.

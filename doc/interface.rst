@@ -1,0 +1,628 @@
+====================
+Skardu-SBD Interface
+====================
+
+``skardu_sbd`` has three interfaces on two clocks. RF samples arrive on a
+valid/ready input and results leave on a valid/ready output, both on ``clk``
+(1.0 GHz). A request/acknowledge register port runs on ``cfg_clk`` (250 MHz),
+which is asynchronous to ``clk``. Every output is driven directly by a flip-flop
+in its own clock domain (``rf_ready`` and ``res_*`` from ``clk`` registers,
+``cfg_*`` from ``cfg_clk`` registers), and no reset pin reaches an output. The
+function that turns samples into results is defined in Skardu-SBD Specification,
+section Function.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 12 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rf_valid``
+     - in
+     - 1
+     - ``clk``
+     - sample valid
+   * - ``rf_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block can take a sample
+   * - ``rf_data``
+     - in
+     - 16
+     - ``clk``
+     - signed RF sample
+   * - ``rf_first``
+     - in
+     - 1
+     - ``clk``
+     - first sample of a line
+   * - ``rf_last``
+     - in
+     - 1
+     - ``clk``
+     - last sample of a line
+   * - ``rf_code``
+     - in
+     - 2
+     - ``clk``
+     - transmit code, read only with ``rf_first``
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - result word valid
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - the receiver can take a word
+   * - ``res_data``
+     - out
+     - 32
+     - ``clk``
+     - four 8-bit results, result ``i`` in bits ``8i+7:8i``
+   * - ``res_first``
+     - out
+     - 1
+     - ``clk``
+     - first word of a line
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - last word of a line
+   * - ``res_keep``
+     - out
+     - 4
+     - ``clk``
+     - valid bytes, ``4'b1111`` except on a line's last word
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 250 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register-port reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - request
+   * - ``cfg_write``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 16
+     - ``cfg_clk``
+     - 32-bit word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - acknowledge, high for one cycle
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - read data, valid with ``cfg_ack``
+   * - ``cfg_error``
+     - out
+     - 1
+     - ``cfg_clk``
+     - unmapped address, valid with ``cfg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in function
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - scan test mode, 0 in function
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, connected by scan insertion
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, tied to 0 in the RTL and driven by the chains after
+       insertion
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. The time left
+inside is the period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Ports
+     - Outside, in and out (func)
+     - Inside (func)
+     - Outside (shift, 10 ns)
+   * - ``rf_*``
+     - 450 ps
+     - 520 ps
+     - 45% of the period
+   * - ``res_*``
+     - 500 ps
+     - 470 ps
+     - 50% of the period
+   * - ``cfg_*``
+     - 1,800 ps
+     - 2,080 ps
+     - 45% of the period
+   * - ``scan_*``
+     - 40% of the period
+     -
+     - 40% of the period
+
+The minimum outside delay is 0 on every port. Every input is driven by
+``BUFx2_ASAP7_75t_R``. Outputs carry 4 fF, and the ``res_*`` outputs 10 fF.
+
+RF input
+========
+
+A sample is accepted at a rising edge of ``clk`` where ``rf_valid`` and
+``rf_ready`` are both high. The block samples ``rf_data``, ``rf_first``,
+``rf_last`` and ``rf_code`` only at that edge. ``rf_ready`` comes from a register,
+does not depend on ``rf_valid``, and is high while the 4-entry input FIFO has a
+free entry. With ``rf_valid`` held high and results draining, the FIFO fills and
+the block then takes one sample every 32 cycles.
+
+Each accepted sample that belongs to a line gives exactly one result, unless a
+core reset drops it. A sample outside a line gives none. The line rules are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Accepted sample
+     - Outcome
+   * - ``rf_first`` while no line is open
+     - opens a line whose code is this sample's ``rf_code``
+   * - ``rf_first`` and ``rf_last`` together
+     - a line of one result
+   * - neither flag, inside a line
+     - the next sample of the line
+   * - ``rf_last``
+     - closes the line after this sample
+   * - any sample without ``rf_first`` while no line is open
+     - discarded, no result
+   * - ``rf_first`` while a line is open
+     - closes the open line after its previous sample, whose word carries
+       ``res_last``, and opens a new line
+
+Discarded samples are still accepted by the handshake. ``STATUS`` shows whether a
+line is open at the input. After a core reset no line is open.
+
+Results
+=======
+
+A word is taken at a rising edge of ``clk`` where ``res_valid`` and
+``res_ready`` are both high. ``res_valid`` comes from a register and does not
+depend on ``res_ready``. Once ``res_valid`` is high, it and every ``res_*``
+output hold until the word is taken. Between words ``res_valid`` can stay low for
+a cycle even while words wait, so do not expect one word per cycle during a
+drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - Contents of a word
+   * - ``res_data[8i+7:8i]``
+     - result ``i`` of the word, ``i`` = 0 to 3, in the order of the samples. The
+       unused bytes of a line's last word are 0.
+   * - ``res_first``
+     - 1 on a line's first word
+   * - ``res_last``
+     - 1 on a line's last word
+   * - ``res_keep``
+     - ``4'b1111``, except on a line's last word where it is ``(1 << count) - 1``
+       for the ``count`` results (1 to 4) in that word
+
+Every line begins a new word, so a line of ``N`` results gives ``ceil(N/4)``
+words. A one-word line has both ``res_first`` and ``res_last`` set. A line's last
+word can leave only after the line has closed, by ``rf_last`` or by the next
+``rf_first``, because until then the block cannot know that the word is the last.
+
+The output path holds up to 512 words and the records of up to 16 lines. While
+``res_ready`` is low, the block keeps filtering until one of these is used up,
+and the input FIFO then fills and ``rf_ready`` falls. No result is ever dropped or
+overwritten. At least 2,048 results of one line, or 16 lines of one result, are
+held this way before the input stops.
+
+With ``res_ready`` held high and no earlier words waiting, a line's last word
+reaches ``res_valid`` within 300 ``clk`` cycles after the sample that closes the
+line is accepted.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Condition
+     - Cycles per result
+     - Rate
+   * - Input available, results draining, no register traffic
+     - 32
+     - 31.25 MS/s
+   * - Continuous register-port traffic
+     - at most 33
+     - at least 30.3 MS/s
+
+Only kernel accesses cost cycles. Each inserts at most one bubble per output.
+
+Register port
+=============
+
+To make an access, you drive ``cfg_req`` high together with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` and hold all four stable until you sample
+``cfg_ack`` high. ``cfg_ack`` is high for exactly one ``cfg_clk`` cycle, and ``cfg_rdata`` and
+``cfg_error`` are valid in that cycle only. ``cfg_rdata`` is 0 for a write and
+for an unmapped address. If ``cfg_req`` is still high in the cycle after
+``cfg_ack``, it is a new request, so back-to-back accesses are allowed.
+
+Inside the block the port captures the request in registers and passes it to the
+core with a four-phase handshake. ``req_level`` crosses to ``clk`` and
+``ack_level`` back to ``cfg_clk``, each through a two-flip-flop synchronizer,
+while the address, data and direction stay in port registers. The core performs
+the access, holds the read data and error in registers and raises
+``ack_level``. The port then pulses ``cfg_ack`` and drops ``req_level``, and it
+takes the next request once it has seen ``ack_level`` fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Access
+     - ``cfg_ack`` after ``cfg_req`` rises at an idle port
+   * - Registers other than ``KERNEL``, and unmapped addresses
+     - at most 8 ``cfg_clk`` cycles
+   * - ``KERNEL`` read while outputs stream
+     - at most 8 ``cfg_clk`` cycles plus 40 ``clk`` cycles
+   * - ``KERNEL`` write while outputs stream
+     - at most 8 ``cfg_clk`` cycles plus 70 ``clk`` cycles
+
+These bounds hold while the core is out of reset. While the sequencer is idle a
+kernel access needs no extra wait. After ``cfg_ack`` the port needs up to 4 more
+``cfg_clk`` cycles to see ``ack_level`` fall, and a request that follows at once
+waits for that. Back-to-back accesses to registers take about 8 ``cfg_clk``
+cycles (32 ns) each.
+
+Register map
+============
+
+``cfg_addr`` is a 32-bit word address. Every register is in the core domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 8 38 18
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``[31:0]`` reads ``0x5BD0_0003``
+     -
+   * - ``0x0001``
+     - ``CTRL``
+     - RW
+     - ``[0]`` ``MODE``
+     - 0
+   * - ``0x0002``
+     - ``STATUS``
+     - RO
+     - ``[2:0]`` state, see below
+     -
+   * - ``0x0004`` + b
+     - ``WEIGHT_b``
+     - RW
+     - ``[7:0]`` unsigned weight, 256 is a unity sum
+     - ``0x40``
+   * - ``0x0008`` + b
+     - ``GAIN_b``
+     - RW
+     - ``[7:0]`` unsigned gain, 32 is unity
+     - ``0x10``
+   * - ``0x000C`` + b
+     - ``OFFSET_b``
+     - RW
+     - ``[11:0]`` unsigned offset
+     - ``0x000``
+   * - ``0x2000`` + code*``0x200`` + band*``0x80`` + tap
+     - ``KERNEL``
+     - RW
+     - ``[11:0]`` I, ``[27:16]`` Q, signed
+     - not reset
+
+Bits not listed read 0 and ignore writes, except that a ``KERNEL`` read returns
+each part sign-extended (section Kernel memory). A write to ``ID`` or ``STATUS``
+is ignored without an error. ``b`` is the band, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bit
+     - Meaning
+   * - ``CTRL.MODE``
+     - 0
+     - 0 weighted average of the bands, 1 band minimum
+   * - ``STATUS``
+     - 0
+     - the input FIFO is empty
+   * - ``STATUS``
+     - 1
+     - the output FIFO is empty and ``res_valid`` is low
+   * - ``STATUS``
+     - 2
+     - a line is open at the input
+
+After a core reset, and before a sample is accepted, ``STATUS`` reads
+``0x0000_0003``.
+
+Unmapped addresses
+------------------
+
+These addresses are unmapped: ``0x0003``, ``0x0010`` to ``0x1FFF``, taps 96 to
+127 of every band in the kernel range, and ``0x2800`` to ``0xFFFF``. An access to
+one of them is acknowledged with ``cfg_error`` = 1 and ``cfg_rdata`` = 0, and a
+write has no effect.
+
+Kernel memory
+=============
+
+The kernel holds 96 complex taps for each of four bands and four codes, 1,536
+coefficients in all. Its address map uses a power-of-two stride, so decoding is by
+bit fields, and taps 96 to 127 of each band are left unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - ``cfg_addr`` bits
+     - Field
+     - Values
+   * - 15:11
+     - range
+     - ``5'b00100``
+   * - 10:9
+     - code
+     - 0 to 3
+   * - 8:7
+     - band
+     - 0 to 3
+   * - 6:0
+     - tap
+     - 0 to 95, with 96 to 127 unmapped (bits 6:5 both 1)
+
+A write takes I from ``cfg_wdata[11:0]`` and Q from ``cfg_wdata[27:16]`` and
+ignores the other bits. A read returns each part sign-extended to 16 bits,
+``{sext16(Q), sext16(I)}``. The kernel keeps its contents through either reset.
+After power-up it is undefined until written.
+
+Storage mapping
+---------------
+
+Tap ``k`` of band ``b`` and code ``c`` is stored in these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Slot
+     - ``s = k >> 5``
+   * - Step
+     - ``t = 31 - (k & 31)``
+   * - Bank
+     - A for bands 0 and 1, B for bands 2 and 3
+   * - Word address
+     - ``{c[1:0], t[4:0]}``
+   * - Half
+     - ``b & 1``, half 0 in bits 31:0 and half 1 in bits 63:32
+   * - Half contents
+     - ``{Q[15:0], I[15:0]}``, each part sign-extended from 12 bits
+
+For example, code 2, band 3, tap 40 is address ``0x25A8``. It is stored in slot
+1, bank B, word ``0x57`` (step 23), half 1.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Kernel write to the code in use while samples stream
+     - The write lands in one bubble between two outputs, so each output uses a
+       coefficient's old or new value, never a mix. Kernel writes land in the
+       order they are acknowledged, so every output uses the kernel as it stood
+       after some number of those writes. A sample accepted after ``cfg_ack``
+       uses the new value. Samples accepted earlier may use either.
+   * - Kernel write to a code not in use
+     - No effect on the results until a line with that code starts.
+   * - Kernel read while samples stream
+     - Takes one bubble and returns the value as it stands in that bubble.
+   * - Two writes to the two halves of one bank word (bands 0 and 1, or 2 and 3,
+       of one tap and code)
+     - Accesses are performed one at a time, and the second read-modify-write
+       reads the word after the first has written it. Both values are kept.
+   * - ``CTRL``, ``WEIGHT``, ``GAIN`` or ``OFFSET`` write while samples stream
+     - The new value takes effect within 8 ``clk`` cycles after the write is
+       performed. Every result uses one value of each register. A sample accepted
+       after ``cfg_ack`` gives a result with the new value. Results of samples
+       accepted earlier may use either.
+   * - Coefficient bank wanted by the sequencer and a kernel access
+     - Bank operations of kernel accesses take place only in bubbles. The
+       sequencer inserts at most one bubble per output while an access waits, so
+       an output takes at most 33 cycles. No output is delayed inside its 32
+       steps.
+   * - Output bank written and read in the same cycle
+     - The write of a finished word goes first, because the result path cannot
+       stall. The read of that bank follows in the next cycle, and ``res_valid``
+       can stay low for that cycle. Word order and contents are unchanged. A word
+       is never read before it has been written.
+   * - Window bank read and write
+     - They never fall on one address in one cycle. Nothing is visible at the
+       ports.
+   * - ``rf_first`` with a new ``rf_code`` while samples of the previous line
+       wait in the input FIFO
+     - The code and the zero flags change when the sequencer reaches the sample
+       marked first. The earlier samples keep their line's code.
+   * - ``STATUS`` read while samples or results move
+     - The value is taken when the core performs the read. Its order against a
+       transfer in the same few cycles is free.
+
+Resets
+======
+
+Each reset is synchronized in its own clock domain. Edge ``k`` is the first
+rising edge of that domain's clock that samples the pin low and edge ``j`` the
+first that samples it high, and either of two neighbouring edges can be the one.
+The synchronizer and the meaning of each edge are given in Skardu-SBD
+Specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Reset
+     - Minimum length
+     - Handshake outputs low
+     - Last transfer, first transfer
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``rf_ready``, ``res_valid`` from edge k+2
+     - edge k+2, then edge j+4
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles
+     - ``cfg_ack`` from edge k+2
+     - edge k+2, then a new request after release
+
+A transfer at edge k, k+1 or k+2 may complete and belongs to the time before the
+reset. No transfer completes from edge k+3 until the reset has ended. The two
+resets can be asserted and released in any order.
+
+Core reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Situation
+     - Outcome
+   * - RF transfer
+     - Samples taken at edges k to k+2 count as taken and are dropped with the
+       input FIFO. ``rf_ready`` is low from edge k+2 and rises at edge j+3, so a
+       sample offered from the first cycle after release is taken at edge j+4.
+   * - Line open at the input, or a line whose words have not all left
+     - The rest of a cut line is discarded up to the next ``rf_first``,
+       including its ``rf_last``. A line whose last word was not taken by edge
+       k+2 ends at the receiver without ``res_last``, and the next word after the
+       reset carries ``res_first``.
+   * - Result transfer
+     - Words taken at edges k to k+2 count. ``res_valid`` is low from edge k+2.
+       Queued words and results in flight are dropped, and ``res_valid`` next
+       rises with the first word of a new line.
+   * - Register access waiting, or arriving during the reset
+     - Performed and acknowledged after the core leaves reset, from edge j+3.
+   * - Access completed just before edge k+3
+     - It may still be acknowledged. If the port has not seen the acknowledge,
+       the access is performed again after the reset and then acknowledged. The
+       host sees exactly one ``cfg_ack`` in either case.
+   * - Kernel write between its read and its write bubble
+     - Performed again in full after the reset, then acknowledged.
+   * - Register contents
+     - ``CTRL``, ``WEIGHT``, ``GAIN`` and ``OFFSET`` return to their reset
+       values, even after a write acknowledged just before the reset, so you
+       must write them again after a core reset. The kernel keeps its contents.
+
+Port reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Situation
+     - Outcome
+   * - No access in progress
+     - ``cfg_ack`` stays low. Streaming is not affected.
+   * - Access requested but not yet seen by the core
+     - It may or may not be performed, and it gets no ``cfg_ack``.
+   * - Access being performed by the core
+     - The core completes it and returns to idle, and no ``cfg_ack`` reaches the
+       host.
+   * - Acknowledge on its way to the port
+     - A ``cfg_ack`` high before edge k+2 is delivered. ``cfg_ack`` is low from
+       edge k+2.
+   * - First access after release
+     - The port runs from edge j+3 and takes ``cfg_req`` once it has seen
+       ``ack_level`` low. If the core was still completing an access that it had
+       begun, the first ``cfg_ack`` comes later by that time, at most 70 ``clk``
+       cycles for a kernel write.
+
+You must repeat every access that had no ``cfg_ack`` after the reset. No
+register has a side effect on read and every write is a plain store, so
+performing an access twice is harmless.
+
+Both resets
+-----------
+
+Each domain follows its own edge numbering, and each side behaves as listed above.
+A request in progress is dropped without ``cfg_ack`` and may or may not have been
+performed. The registers, the input and output FIFOs and the open line are
+cleared as by a core reset, and the kernel keeps its contents. Once both resets have ended, the first access is
+performed and acknowledged as usual, whichever reset ended first.

@@ -1,0 +1,862 @@
+========================
+Skardu-SBD Specification
+========================
+
+Skardu-SBD is one receive slice of a coded-excitation ultrasound SoC, which has
+eight slices, one per parallel receive line. The block takes one beamformed RF line
+as 16-bit samples and compresses the chirp echo with four subband mismatched
+filters. Each band's sum is then envelope-detected and log-compressed, and the four
+bands are compounded into one 8-bit result for every input sample. Results leave
+packed four to a 32-bit word. A register port on its own clock loads the filter
+kernels and the detection settings.
+
+The block is one flat level named ``skardu_sbd``, written in SystemVerilog and
+built in ASAP7 for a 1.0 GHz core clock. It contains about 47,500 standard-cell
+instances and 11 SRAM macros. The ports, handshakes and registers are specified
+in Skardu-SBD Interface.
+
+Function
+========
+
+The function is defined bit-exactly. The reference model and the RTL agree on
+every result, and a checker that you write must do the same, because the
+testbench compares results word by word.
+
+Input rounding
+--------------
+
+Each 16-bit signed sample ``rf_data`` is rounded to a signed 12-bit sample. The
+sum is formed in 17 bits and the shift is arithmetic (floor).
+
+.. math::
+
+   r = \left\lfloor \frac{x_{16} + 8}{16} \right\rfloor, \qquad
+   x = \min(r,\ 2047)
+
+Only the positive end can overflow, so ``x`` lies in -2048 to 2047.
+
+Lines
+-----
+
+A line opens with a sample marked ``rf_first`` and closes after a sample marked
+``rf_last``. One sample may carry both. The ``rf_code`` given with ``rf_first``
+selects the transmit code ``c`` for the whole line. The rules at the edges of a
+line are these:
+
+* A sample accepted while no line is open is discarded and gives no result.
+* A sample marked ``rf_first`` while a line is open closes that line after its
+  previous sample and opens a new one. The closed line's last word carries
+  ``res_last``.
+* After a core reset no line is open, so the rest of a line cut by the reset is
+  discarded up to the next ``rf_first``.
+
+Filter
+------
+
+Band ``b`` (0 to 3) of code ``c`` (0 to 3) has a kernel of 96 complex taps
+``h[c][b][k]``. Each part is a signed 12-bit value. For sample ``n`` of a line,
+with ``n`` counted from 0 at the line's first sample:
+
+.. math::
+
+   I_b[n] = \sum_{k=0}^{95} \mathrm{Re}(h[c][b][k]) \cdot x[n-k], \qquad
+   Q_b[n] = \sum_{k=0}^{95} \mathrm{Im}(h[c][b][k]) \cdot x[n-k]
+
+Samples before the line's first one count as zero (``x[m] = 0`` for ``m < 0``),
+never as samples of the previous line. Each product is a 24-bit signed value and
+each sum is a 32-bit two's complement value that wraps. The sums cannot overflow,
+because 96 products of at most 2\ :sup:`22` give less than 2\ :sup:`29`.
+
+Envelope and log compression
+----------------------------
+
+For each band, ``a = |I_b|`` and ``q = |Q_b|``, where the magnitude of
+-2\ :sup:`31` is taken as 2\ :sup:`31` - 1. The envelope is the max-plus-3/8-min
+estimate, formed in 32-bit unsigned arithmetic, which cannot overflow:
+
+.. math::
+
+   m = \max(a, q) + \left\lfloor \frac{\min(a, q)}{4} \right\rfloor
+       + \left\lfloor \frac{\min(a, q)}{8} \right\rfloor
+
+The log is a piecewise-linear base-2 log with 16 segments per octave. ``L`` is 0
+when ``m`` is 0. Otherwise ``e`` is the position of the leading one of ``m``
+(0 to 31) and ``f`` holds the four bits just below it, zero-filled where ``m`` has
+fewer bits:
+
+.. math::
+
+   e = \lfloor \log_2 m \rfloor, \qquad
+   f = \left\lfloor \frac{16\,m}{2^{e}} \right\rfloor - 16, \qquad
+   L = 16e + f
+
+``L`` is a 9-bit value from 0 to 511. For example, ``m = 5`` gives ``e = 2``,
+``f = 4`` and ``L = 36``.
+
+Gain and offset
+---------------
+
+Each band has its own gain (unity is 32) and offset:
+
+.. math::
+
+   D_b = \min\left(255,\ \max\left(0,\
+         \left\lfloor \frac{L \cdot \mathrm{GAIN}_b}{32} \right\rfloor
+         - \mathrm{OFFSET}_b \right)\right)
+
+The reset gain of 16 maps the full log range 0 to 511 onto 0 to 255.
+
+Compounding
+-----------
+
+``CTRL.MODE`` selects how the four bands form the result ``R``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - MODE
+     - Result
+   * - 0
+     - Weighted average, ``R = min(255, (WEIGHT_0*D_0 + WEIGHT_1*D_1 + WEIGHT_2*D_2 + WEIGHT_3*D_3) >> 8)``.
+       Weights that add up to 256 give unity gain.
+   * - 1
+     - Band minimum, ``R = min(D_0, D_1, D_2, D_3)``.
+
+Packing
+-------
+
+A line's results fill 32-bit words from byte 0, and result ``i`` of a word sits in
+bits ``8i+7:8i``. Every line begins a new word. The unused bytes of a line's last
+word are 0, and ``res_keep`` marks the used ones. The word layout and the framing
+flags are given in Skardu-SBD Interface, section Results.
+
+Throughput
+----------
+
+One result takes 96 / ``SLOTS`` cycles, which is 32 cycles with three slots. While
+input is available and results drain, the block gives one result per 32 cycles
+(31.25 MS/s) against the front end's 30 MS/s. With continuous register-port
+traffic an output takes at most 33 cycles (30.3 MS/s).
+
+Units and sizes
+===============
+
+A sample enters on the west edge, is rounded and waits in a 4-entry input FIFO.
+The sequencer writes it into the window of slot 0 and runs one output in 32 steps.
+In each step every slot reads one sample from its window bank and one word from
+each of its two coefficient banks, and each of its four lanes multiplies the
+sample by its band's complex coefficient and accumulates. After the last step the
+band sum adds the three slots' sums, and detection, log compression and
+compounding form the result, which the output stage packs and writes into the
+output FIFO on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 16 24
+
+   * - Unit
+     - Module
+     - Instances
+     - Placed at
+   * - Input stage (handshake, input FIFO of sample, first, last and code, rounding)
+     - ``sbd_input_stage``
+     - part of 3,000
+     - west strip
+   * - Sequencer (step counter, line index, window pointer, zero flags, bubbles,
+       credits)
+     - ``sbd_sequencer``
+     - 2,000
+     - below the band sum
+   * - Tap slot, three copies, each with two coefficient banks, one window bank
+       and four lanes
+     - ``sbd_slot``
+     - 31,000 for the 12 lanes
+     - three columns
+   * - MAC lane (12-bit real sample by 12-bit complex coefficient, two 32-bit
+       accumulators)
+     - ``sbd_mac_lane``
+     - about 2,600 each
+     - beside its bank
+   * - Band sum (three-input adds of the slot sums)
+     - ``sbd_band_sum``
+     - part of 9,500
+     - middle of slot 1
+   * - Detection per band (magnitude, log, gain and offset)
+     - ``sbd_envelope_log``
+     - part of 9,500
+     - east strip
+   * - Compounding (band minimum or weighted average)
+     - ``sbd_compound``
+     - part of 9,500
+     - east strip
+   * - Output stage (packing, output FIFO, line-record FIFO, output register with
+       skid)
+     - ``sbd_output_stage``
+     - part of 3,000
+     - east strip
+   * - Register port (port-clock front end, core-clock register block)
+     - ``sbd_cfg_port``, ``sbd_cfg_regs``
+     - 2,000
+     - south edge
+   * - Wrappers of macros, clock gate and synchronizers
+     - ``sbd_coef_bank``, ``sbd_window_bank``, ``sbd_out_bank``,
+       ``sbd_clock_gate``, ``sbd_sync``, ``sbd_reset_sync``
+     -
+     -
+
+The estimates add up to 47,500 instances (lanes 31,000, band sum through
+compounding 9,500, input and output stages 3,000, sequencer 2,000, register port
+2,000). The locked cells figure of 95,000 is a
+ceiling, not the planned size. The size is set by ``SLOTS`` in the package
+``sbd_pkg`` (3 by default, with ``TAPS`` = 96 and ``STEPS`` = ``TAPS`` /
+``SLOTS``). Three or four slots are acceptable. If the first synthesis comes in
+well short of the estimate, you can raise ``SLOTS`` to 4, which makes 14 macros,
+and the design must then be reviewed again.
+
+Pipeline
+========
+
+The sequencer issues one step per cycle as a registered bundle. Every slot
+registers the bundle once more in its own column, which gives the fan-out to three
+columns a whole cycle, and drives its macros from those registers. The table
+counts the cycles of one step from its issue in cycle C0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Cycle
+     - Unit
+     - Work
+   * - C0
+     - ``sbd_sequencer``
+     - Issue bundle registered (step, code, window read address, zero flags, tag,
+       window write of a new sample, kernel operation in a bubble).
+   * - C1
+     - ``sbd_slot``
+     - Bundle retimed in the column. Coefficient address ``{code, step}``, window
+       read address and chip enables driven to the three macros.
+   * - C2
+     - macros
+     - Synchronous read. Data is valid 218 ps after the edge.
+   * - C3
+     - ``sbd_mac_lane``
+     - Read data registered at the lane. The zero flag replaces the sample by 0.
+   * - C4
+     - ``sbd_mac_lane``
+     - First multiply stage.
+   * - C5
+     - ``sbd_mac_lane``
+     - Second multiply stage, 24-bit products.
+   * - C6
+     - ``sbd_mac_lane``
+     - Accumulate. The first product of an output is loaded and every later one
+       is added.
+
+A valid bit and a last-step bit travel with every step. Steps 0 to 31 of an
+output are issued in cycles ``t`` to ``t+31``, and the accumulators hold the final
+sums in cycle ``t+37``, the C6 cycle of step 31, which ``sum_valid`` marks. The
+next output's first product reaches the accumulator one cycle later at the
+earliest, so the sums are always held for at least one cycle. The band sum
+captures all slots' accumulators in that cycle and adds the three slot sums per
+band and part modulo 2\ :sup:`32`. Detection, compounding and packing follow with
+fixed latencies. No stall can occur once an output has started, so every pipeline
+drains on its own when the input pauses.
+
+A kernel read returns the selected bank's word registered, 3 cycles after the
+sequencer's kernel-operation cycle.
+
+The accumulate loop is one 32-bit adder and a 2:1 operand mux, because the first
+product is loaded rather than added to a cleared register. The coefficient read
+data is registered at the lane after the macro's access, the wire and at most one
+bank-select mux. Both paths are fixed at one cycle and are budgeted in section
+Budgets.
+
+Memories and word layouts
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Coefficient bank A
+     - ``fakeram7_128x64``, single port
+     - 3
+     - bands 0 and 1, word address ``{code[1:0], step[4:0]}``
+   * - Coefficient bank B
+     - ``fakeram7_128x64``, single port
+     - 3
+     - bands 2 and 3, the same addressing
+   * - Window bank
+     - ``fakeregfile_64x64``, 1R1W
+     - 3
+     - one 12-bit sample a word, circular
+   * - Output bank
+     - ``fakeram7_256x32``, single port
+     - 2
+     - even and odd words of one 512-word FIFO
+
+Each macro sits behind its wrapper (``sbd_coef_bank``, ``sbd_window_bank``,
+``sbd_out_bank``). While ``test_mode`` is 1 the wrappers hold the chip and write
+enables low (``ce_in``, ``we_in``, ``ren_in``, ``wen_in``).
+
+Coefficient word
+----------------
+
+Tap ``k`` of band ``b`` and code ``c`` is stored in slot ``s = k >> 5`` at step
+``t = 31 - (k & 31)``, in bank A for bands 0 and 1 or bank B for bands 2 and 3,
+at word address ``{c[1:0], t[4:0]}``. The steps run from the oldest sample to the
+newest, so tap 0 is read by slot 0 in step 31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Contents
+   * - 63:48
+     - Q, half 1
+     - band 1 (bank A) or 3 (bank B), imaginary part, 12 bits sign-extended
+   * - 47:32
+     - I, half 1
+     - band 1 or 3, real part, 12 bits sign-extended
+   * - 31:16
+     - Q, half 0
+     - band 0 or 2, imaginary part, 12 bits sign-extended
+   * - 15:0
+     - I, half 0
+     - band 0 or 2, real part, 12 bits sign-extended
+
+Window word
+-----------
+
+A window word holds one rounded sample in bits 11:0. Bits 63:12 are not used.
+
+Output word and line record
+---------------------------
+
+Output word ``w`` of the 512-word circular FIFO lives in output bank ``w[0]`` at
+address ``w[8:1]`` and holds four result bytes, result ``i`` in bits
+``8i+7:8i``. The banks hold result bytes only. The framing comes from a 16-entry
+line-record FIFO in flip-flops beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Bits
+     - Field
+     - Contents
+   * - 10:2
+     - last word
+     - index of the line's last word in the output FIFO
+   * - 1:0
+     - count
+     - number of results in that word, minus 1
+
+The output stage drives ``res_first``, ``res_last`` and ``res_keep`` from the
+record at the head of this FIFO.
+
+Window addressing
+=================
+
+All slots work in lockstep on the same output. The window banks are addressed from
+a free-running 6-bit pointer ``p``, which advances once per output and is never
+cleared at a line start. For the output at pointer ``p``:
+
+* In step ``t``, every slot reads address ``(p - 31 + t) mod 64``. Slot ``s``
+  finds there the sample for tap ``32s + 31 - t``.
+* Slot 0 writes the new sample at address ``p`` with step 0.
+* The sample that slot ``s`` reads in step 0 (its oldest) is forwarded raw, not
+  zeroed, and written into slot ``s+1`` at address ``p + 1``, where slot ``s+1``
+  reads it as its newest sample in step 31 of the next output.
+
+During output ``p`` address ``p + 1`` is never read, and slot 0's new sample at
+``p`` is read only in step 31, long after its write in step 0. A write and a read of one window address therefore never
+fall in the same cycle, and one read address and one write address serve all
+slots.
+
+The line index ``n`` counts the outputs of the current line. It restarts when the
+sequencer pops an input entry marked first and saturates at 127. It drives only
+the zero flags: slot ``s`` zeroes its sample in step ``t`` when ``32s + 31 - t >
+n``, so a sample from before the line's start never enters a sum. The window
+address does not depend on ``n``, so lines of any length follow each other without
+a gap.
+
+Each input FIFO entry carries its sample's first and last flags and, with first,
+the line's code. The sequencer loads the code and restarts ``n`` when it pops an
+entry marked first, so a line change that waits in the FIFO never affects the
+outputs of the line before it.
+
+Flow control and credits
+========================
+
+The sequencer starts an output only when all of these hold:
+
+* The input FIFO holds a sample.
+* A word credit is free, if the output is the first of its word (byte position
+  0). Every line's first output is at byte position 0.
+* A line-record credit is free, if the output is a line's first.
+
+Word credits start at 512 and line-record credits at 16. The output stage returns
+a word credit when a word leaves the bank FIFO and a record credit when a line's
+record is retired. Once an output has started, its 32 steps and its result run to
+the output FIFO without stalls, so a reserved place always exists when the result
+arrives. ``rf_ready`` and ``res_valid`` are driven from registers.
+
+Kernel access by bubbles
+========================
+
+The coefficient banks are single-port, so a kernel access waits for a bubble, a
+cycle in which the sequencer issues no step. When an access is waiting, the
+sequencer inserts one bubble between two outputs and places the bank operation in
+it. While the sequencer is idle, every cycle is a bubble.
+
+* A kernel read takes one bubble. The word returns 3 cycles later and the register
+  block answers with the addressed half.
+* A kernel write is a read-modify-write of the 64-bit bank word, because the macro
+  has no write mask. The read takes one bubble, the merged word is held in the
+  register block, and the write takes the bubble after the next output. The
+  acknowledge is raised after the write.
+
+At most one bubble is inserted per output. With continuous register traffic an
+output therefore takes 33 cycles, which is 30.3 MS/s and still above the front
+end's 30 MS/s. A kernel write lands between two outputs, so every output uses each
+coefficient's old or new value as a whole.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 15 15 35
+
+   * - Clock
+     - Source
+     - func
+     - shift
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - port ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``cfg_clk``
+     - port ``cfg_clk``
+     - 4.0 ns
+     - 10 ns
+     - 120 ps, 8 ps
+
+The two clocks are asynchronous in both modes, and no virtual clock is used. All
+core logic runs on ``clk``. Only the register-port front end ``sbd_cfg_port`` and
+its synchronizers run on ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Direction
+     - Method
+   * - ``req_level``
+     - ``cfg_clk`` to ``clk``
+     - ``sbd_sync``, two flip-flops
+   * - Address, write data, direction
+     - ``cfg_clk`` to ``clk``
+     - held stable in port registers while ``req_level`` is high
+   * - ``ack_level``
+     - ``clk`` to ``cfg_clk``
+     - ``sbd_sync``, two flip-flops
+   * - Read data, error
+     - ``clk`` to ``cfg_clk``
+     - held stable in core registers while ``ack_level`` is high
+   * - ``rst_n``, ``cfg_rst_n``
+     - pin to own clock
+     - ``sbd_reset_sync``, three flip-flops
+
+Every crossing and asynchronous input is bounded by ``set_max_delay`` of at most
+1.0 ns with ``set_false_path -hold``.
+
+Clock gates
+-----------
+
+Clock gates are ICG cells behind ``sbd_clock_gate``, whose test enable is driven
+by ``scan_en``. Every gate enable is its function OR the synchronized reset of its
+domain, so the registers behind a closed gate still see an edge while the reset is
+asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Gated branch
+     - Function part of the enable
+   * - Lanes of a slot
+     - any stage of the lane pipeline holds a valid step
+   * - Band sum, detection and compounding
+     - the valid bit that travels with each output
+   * - Register block
+     - an access in progress
+   * - Output FIFO read side and output register
+     - the FIFO is not empty or ``res_valid`` is high
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation, ``clk`` at 1.0 GHz and ``cfg_clk`` at 250 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift, both clocks at 100 MHz
+
+The SDC files and the sign-off configuration use these mode names.
+
+Resets
+======
+
+Each reset pin passes through its own ``sbd_reset_sync``, three flip-flops in the
+destination clock with the pin on the first D input and no asynchronous pins. All
+registers reset synchronously, because the ASAP7 scan flip-flops have no reset
+pin. Pipeline data registers have no reset. Stage 2 gives ``hold`` and stage 3
+gives ``reset``, both active high.
+
+Let edge ``k`` be the first rising edge of the domain's clock that samples the pin
+low, and edge ``j`` the first that samples it high again. Because the pin is
+asynchronous, either of two neighbouring edges can be edge ``k`` or ``j``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Effect
+   * - k
+     - Stage 1 falls.
+   * - k+1
+     - Stage 2 falls and asserts ``hold``.
+   * - k+2
+     - The handshake output registers are cleared because ``hold`` is asserted
+       (``rf_ready`` and ``res_valid`` in ``clk``, ``cfg_ack`` in ``cfg_clk``).
+       Stage 3 falls and asserts ``reset``.
+   * - k+3
+     - Every register of the domain takes its reset value, including those behind
+       clock gates, whose enables have opened. No transfer completes from this
+       edge until the reset ends.
+   * - j
+     - Stage 1 rises.
+   * - j+1
+     - Stage 2 rises and releases ``hold``.
+   * - j+2
+     - Stage 3 rises. The logic is still in reset at this edge.
+   * - j+3
+     - The logic runs. After a core reset ``rf_ready`` rises (the input FIFO is
+       empty), so a sample offered from the first cycle after release is taken at
+       edge j+4.
+
+The handshake outputs ``rf_ready``, ``res_valid`` and ``cfg_ack`` are driven only
+from registers in their own clock domain and are cleared by stage 2 at edge k+2,
+one edge before the logic enters reset. They are not gated by the reset pins. A
+raw asynchronous reset would switch them at any point of the period, inside the
+setup window of the neighbours' registers, and the 1.0 ns crossing bound cannot
+cover an output with a 1.8 ns budget. A transfer at edge k, k+1 or k+2 may still
+complete, and it belongs to the time before the reset.
+
+Minimum reset length
+--------------------
+
+A reset must be long enough for its own synchronizer (edges k to k+2), for one
+enabled edge at every clock gate (k+3), and for the handshake with the other
+domain to settle.
+
+* You must hold ``rst_n`` low for at least 16 ``clk`` cycles. An acknowledge that the
+  core raised just before edge k+3 can still be caught by the port, which then
+  needs up to three ``cfg_clk`` cycles (12 ``clk`` cycles) to pulse ``cfg_ack``
+  and drop ``req_level``. The core must still be in reset when that fall arrives,
+  or it would start the access again while the port loads its next request. This
+  gives 3 + 1 + 12 = 16 cycles. The core's own ``req_level`` synchronizer is
+  covered by the release edges j to j+2.
+* You must hold ``cfg_rst_n`` low for at least 8 ``cfg_clk`` cycles. After its own
+  3 + 1 edges, the core must see ``req_level`` low, which takes at most three
+  ``clk`` cycles (under one ``cfg_clk`` cycle), and drop ``ack_level``. The port
+  then needs two edges to see ``ack_level`` low before it takes a new request.
+  One more cycle covers the phase between the clocks, giving 3 + 1 + 1 + 2 + 1 =
+  8 cycles.
+
+What each reset clears
+----------------------
+
+A core reset clears the input FIFO, the sequencer, the credits, the valid bits of
+every pipeline, the output FIFO and line-record FIFO pointers, and ``CTRL``,
+``WEIGHT``, ``GAIN`` and ``OFFSET``. The kernel memory and the window banks keep
+their contents. Results in flight and queued words are dropped, and no line is
+open afterwards.
+
+After a core reset, samples are discarded until one arrives with ``rf_first``, and
+samples outside a line are always discarded. Without this rule the tail of a line
+cut by the reset would be filtered against reset values, and its ``rf_last`` would
+retire a line record whose credit was never taken.
+
+A register-port request that waits while the core is in reset is performed and
+acknowledged once the core leaves reset. An access that the core completed just
+before its reset may still be acknowledged. An access that the reset interrupted,
+such as a kernel write between its read and its write bubble, is performed again
+in full after the reset, so an access can be performed twice. No register has a
+side effect on read, so a repeated access is harmless.
+
+A port reset clears the port's state and ``cfg_ack``. ``req_level`` falls, so the
+core finishes any access it has begun and returns to idle without an acknowledge
+reaching the host. Streaming continues. The outcomes at the ports for every case
+are listed in Skardu-SBD Interface, section Resets.
+
+Scan
+====
+
+The flow inserts full scan with eight chains. In the RTL ``scan_in`` is unread and
+``scan_out`` is tied to 0. Flip-flops are swapped to SDFH cells after the
+floorplan, and the chains are stitched in placement order after global placement.
+
+* A chain never mixes the two clocks. The ``cfg_clk`` flip-flops form one chain
+  and the ``clk`` flip-flops the other seven.
+* A chain never ends on a synchronizer's first stage, so that no output port is
+  driven from a flip-flop that can go metastable in function.
+* Scan shifts at 100 MHz in mode ``shift``, where ``scan_en`` makes every clock
+  gate transparent and ``test_mode`` holds the macro enables low.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle at 52% utilization, counted as the standard cells
+after placement and scan plus the macros, over the core area. From the area
+budget in section Budgets, the first outline is about 191 by 95 um. It is fixed at RTL freeze from the
+measured area.
+
+Data flows from west to east:
+
+* West strip. The input stage sits behind the RF pins at mid-height on the west
+  edge.
+* Three slot columns, slot 0 to slot 2 from west to east. In each column bank A
+  and the window bank sit on the north edge and bank B on the south edge. The
+  lanes of bands 0 and 1 are placed in the north half and those of bands 2 and 3
+  in the south half, next to the bank that feeds them. Each column holds its
+  slot's retiming registers.
+* ``sbd_band_sum`` in the middle of slot 1, with the sequencer below it and the
+  register-port front end on the south edge behind the ``cfg`` pins.
+* East strip. The four detection paths, compounding and packing, with the two
+  output banks on the north and south edges and the result pins at mid-height on
+  the east edge, fed from the output registers.
+
+Each slot column needs about 4,300 um\ :sup:`2` at 52% (four lanes of about 2,600
+instances and 957 um\ :sup:`2` of macros), about 45 um of the 191 um width. The
+remaining 56 um hold the west strip, the east strip with its two 8.4 by 42 um
+output banks, and the band sum and sequencer area that widens slot 1. The north
+edge of a column holds bank A (16.7 by 21.6 um) beside the window bank (8.4 by
+28 um), which leaves about 45 um of height between the macro rows for the lanes.
+
+The macros' signal pins lie on one vertical edge on M4, and their supply pins are
+horizontal M4 stripes. Each macro is therefore placed unrotated or mirrored about
+the vertical axis, with its pin edge facing the lanes it feeds. Rotation by 90
+degrees is not used, because the M5 macro grid must cross the M4 supply stripes.
+Channels between macros get soft placement blockages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Pins
+     - Edge
+     - Position
+   * - ``clk``, ``rst_n``
+     - south
+     - within 10 um of the south-west corner
+   * - ``rf_*``
+     - west
+     - mid-height
+   * - ``res_*``
+     - east
+     - mid-height
+   * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_*``
+     - south
+     - behind the register port
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     -
+
+Pins are placed by script from this table. Signals are routed up to M7, and M8
+and M9 carry power only.
+
+Clock tree
+==========
+
+``clk`` enters at the south-west corner, where the SoC's clock spine lands, while
+most sinks sit in the middle and the east. A trunk of placed buffers on M6 and M7
+runs from the pin to the sink centroid, and the tree builder balances the leaves
+below its taps. The trunk's routing rule uses the minimum width with double
+spacing, or a width of 0.16 um. Double the minimum width (0.064 um) is not in the
+M6 and M7 width table (0.032, 0.16, 0.288, 0.416 and 0.544 um), and the kit's
+rules flag it.
+
+The SRAM clock pins are on the register tree, not on a tree of their own. Clock
+buffers are spread rather than clustered among the multipliers, where the power
+density is highest. Insertion delay must be at most 350 ps and skew at most 80 ps
+at every corner, counted to every flip-flop and macro clock pin, so that the slice
+balances with its neighbours on the spine. The project's own script measures both
+on the final layout.
+
+Power grid and IR
+=================
+
+VDD and VSS come from bumps at a 50 um pitch in a checkerboard. Bump ``(i, j)``
+is at ``x = 25 + 50i`` and ``y = 25 + 50j`` um from the die's south-west corner,
+and is VDD where ``i + j`` is even and VSS where it is odd. On the first outline
+this gives ``i`` = 0 to 3 and ``j`` = 0 to 1, four bumps per rail.
+
+Each bump lands on M9 straps of its own rail inside a 20 um square centred on the
+bump, and the feed points given to sign-off are those straps inside that square.
+M9 runs north to south and a bump column alternates between rails, so every bump
+column needs a VDD and a VSS strap within 10 um of its centre line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - standard-cell rails along the rows
+   * - M4
+     - macro supply pins
+   * - M5
+     - straps, and the macro grids that reach the macros' M4 pins
+   * - M6, M7
+     - straps
+   * - M8, M9
+     - interleaved VDD and VSS straps, M9 taking the bumps
+
+The IR limit is 3% of the supply per rail at 1.25 times the power-virus power.
+Static drop is linear in current, so sign-off holds the drop at the measured power
+to 3% / 1.25 = 2.4%. The power-virus testbench run (``+test=power_virus``) lasts
+at most 20,000 cycles including the kernel load. It loads one code (384
+coefficients), then drives every lane with full-scale alternating data and
+coefficients and reads every slot macro in every cycle, and it prints
+``virus_start_ns`` and ``virus_end_ns`` around the window that sign-off uses.
+
+For IR, each macro is charged a fixed power. If you run a power or IR analysis of
+your own, use the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - ``fakeram7_128x64``
+     - 6
+     - 3.0 mW
+     - 18.0 mW
+   * - ``fakeregfile_64x64``
+     - 3
+     - 3.5 mW
+     - 10.5 mW
+   * - ``fakeram7_256x32``
+     - 2
+     - 2.0 mW
+     - 4.0 mW
+   * - All macros
+     - 11
+     -
+     - 32.5 mW
+
+Sign-off adds these figures to what the macro's Liberty charges, and the kit's
+views charge 1.345 pJ per clock edge, about 2.7 mW per clock pin at 1 GHz. To
+avoid counting a macro twice, the sign-off configuration names run-time copies of
+the three macro Liberty files with their power groups removed. Make creates them
+under ``build/``, and they are never committed.
+
+A uniform-sheet estimate puts the grid needed at these loads at about 1.8 ohm per
+square per rail, against about 0.9 for the densest legal M8 and M9 straps, so the
+straps on M5 to M7 and the vias between them must be sized with care.
+
+Budgets
+=======
+
+Figures that rest on the macros' typical-only views are estimates. These are the
+218 ps access time, the coefficient read path built on it, and the power-virus
+power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Budget
+     - Derivation
+     - Figure
+   * - Standard cells
+     - 47,500 instances at 0.12 um\ :sup:`2` is 5,700 um\ :sup:`2`, plus about
+       200 um\ :sup:`2` for the larger scan flip-flops (0.073 um\ :sup:`2` more
+       per flip-flop at x1)
+     - 5,900 um\ :sup:`2`
+   * - Macros
+     - 6 x 361.2 (16.72 x 21.6) + 3 x 234.1 (8.36 x 28.0) + 2 x 351.1
+       (8.36 x 42.0)
+     - 3,571 um\ :sup:`2`
+   * - Core
+     - (5,900 + 3,571) / 0.52 = 18,213 um\ :sup:`2`. A 2:1 rectangle of that
+       area is 191 by 95 um.
+     - 18,200 um\ :sup:`2`
+   * - Coefficient read (estimate)
+     - access 218 ps with the 10% derate of a typical-only view (240), wire from
+       the bank to the lane (60), one bank-select mux (30), setup (20), local
+       clock skew (70), uncertainty (30)
+     - about 450 of 1,000 ps
+   * - Accumulate loop
+     - clock to Q (60), 2:1 mux (30), 32-bit adder (330), setup (20), 5% OCV
+       (25), uncertainty (30)
+     - about 500 of 1,000 ps
+   * - RF input, inside
+     - 1,000 - 450 outside - 30 uncertainty, first register at the west edge
+     - 520 ps
+   * - Results, inside
+     - 1,000 - 500 outside - 30 uncertainty, output registers at the east edge
+     - 470 ps
+   * - Register port, inside
+     - 4,000 - 1,800 outside - 120 uncertainty
+     - 2,080 ps
+   * - Clock insertion
+     - trunk and tree
+     - 300 ps planned, 350 ps limit
+   * - Clock skew
+     - every flip-flop and macro clock pin
+     - 80 ps limit
+   * - SLVT share of instances
+     - only on paths that miss with LVT
+     - 25% planned, 32% limit
+   * - Power-virus power at TT (estimate)
+     - logic and clock, plus 32.5 mW of macros
+     - 30 to 45 mW, plus 32.5 mW
+
+Port budgets count from the mean clock arrival at the registers. The budgets in
+mode ``shift``, the drivers and the loads are given in Skardu-SBD Interface,
+section Port timing.
+
+Flip-flops and clock buffers are LVT. SLVT is used only on paths that miss with
+LVT, and RVT where the slack allows. The 12 by 12 multipliers are split into two
+pipeline stages in the RTL, so the two one-cycle paths above set the clock.
