@@ -114,9 +114,17 @@ module sbd_output_stage
   assign place_full = place_valid & ((byte_position == 2'd3) | place_last);
   assign place_end = place_valid & place_last;
 
+  // place the new byte
+  // A decoded select per byte avoids a variable part-select, which one
+  // synthesis front end mapped wrongly for the top byte.
   always_comb begin
-    placed_word = partial_word;
-    placed_word[8*byte_position +: 8] = place_data;
+    for (int i = 0; i < 4; i++) begin
+      if (byte_position == 2'(i)) begin
+        placed_word[8*i +: 8] = place_data;
+      end else begin
+        placed_word[8*i +: 8] = partial_word[8*i +: 8];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

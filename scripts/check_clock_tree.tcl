@@ -1,0 +1,240 @@
+# Clock tree check
+
+set corners {ss tt ff}
+source [file join [file dirname [info script]] .. flow load.tcl]
+
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/6_final.odb"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc_files {func constraints/func.sdc shift constraints/shift.sdc}
+if {![dict exists $sdc_files $mode]} {
+  error "check_clock_tree: unknown mode '$mode'"
+}
+set sdc [dict get $sdc_files $mode]
+
+# targets for the core clock, in ps
+set clock clk
+set latency_limit 350.0
+set skew_limit 80.0
+
+set failures 0
+proc fail {message} {
+  puts "check_clock_tree: FAIL $message"
+  incr ::failures
+}
+
+proc pass {message} {
+  puts "check_clock_tree: pass $message"
+}
+
+puts "check_clock_tree: $database, mode $mode, corners $corners"
+read_db $database
+set block [ord::get_db_block]
+
+# parasitics
+# A routed database is extracted and the SPEF read into every corner.
+# Otherwise wires are estimated from placement, clock wires as M5.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef [file join [file dirname $database] check_clock_tree_$mode.spef]
+  puts "check_clock_tree: extracting parasitics into $spef"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+} else {
+  puts "check_clock_tree: no routing, estimating parasitics from placement"
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# record max transition limits while the constraints are read
+set clock_slew_limits {}
+rename ::set_max_transition ::check_clock_tree_set_max_transition
+proc ::set_max_transition {args} {
+  if {[lsearch -exact $args -clock_path] >= 0} {
+    set values [lsearch -all -inline -regexp $args {^[0-9.eE+-]+$}]
+    set objects [lindex $args end]
+    lappend ::clock_slew_limits [list [lindex $values 0] [get_object_name $objects]]
+  }
+  uplevel 1 [list ::check_clock_tree_set_max_transition {*}$args]
+}
+
+# read the mode with the tree built
+set ::env(SIGNOFF_MODE) $mode
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# In shift mode scan_en holds the test enable of every clock gate at 1, and
+# OpenSTA then passes no clock edge through the gate. The gate's delay from
+# CLK to GCLK does not depend on its test enable, so the case analysis is
+# lifted here to reach the gated registers.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# clock pins of flip-flops and macros
+proc sink_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin is_register_clock]} {
+          lappend pins $pin
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend pins [get_pins "[$inst getName]/CLK"]
+    }
+  }
+  return $pins
+}
+
+# late arrival of the rising clock edge at a pin, by clock and corner
+proc rise_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name]} continue
+    set time [expr {([$path arrival] - [[sta::find_clock $name] time rise]) * 1e12}]
+    if {![dict exists $found $name $corner] || $time > [dict get $found $name $corner]} {
+      dict set found $name $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+sta::worst_slack_cmd max
+set sinks [sink_pins]
+puts "check_clock_tree: [llength $sinks] register and macro clock pins"
+
+# insertion delay and skew at each corner
+set arrivals {}
+set unreached {}
+foreach pin $sinks {
+  set found [rise_arrivals $pin]
+  if {![dict size $found]} {
+    lappend unreached [get_full_name $pin]
+    continue
+  }
+  dict for {name by_corner} $found {
+    dict for {corner time} $by_corner {
+      dict lappend arrivals [list $name $corner] [list $time [get_full_name $pin]]
+    }
+  }
+}
+if {[llength $unreached]} {
+  fail "[llength $unreached] clock pins see no propagated clock, first [lindex $unreached 0]"
+}
+set clocks [lsort -unique [lmap key [dict keys $arrivals] {lindex $key 0}]]
+if {$clock ni $clocks} {
+  fail "no register sees clock $clock"
+}
+
+set report [open $build/reports/clock_tree_$mode.txt w]
+puts $report [format "%-8s %-6s %6s %9s %9s %9s  %s" clock corner sinks "min ps" "max ps" "skew ps" "latest pin"]
+foreach name $clocks {
+  foreach corner $corners {
+    if {![dict exists $arrivals [list $name $corner]]} {
+      fail "clock $name has no arrival at corner $corner"
+      continue
+    }
+    set sorted [lsort -real -index 0 [dict get $arrivals [list $name $corner]]]
+    set earliest [lindex $sorted 0 0]
+    set latest [lindex $sorted end 0]
+    set skew [expr {$latest - $earliest}]
+    set line [format "%-8s %-6s %6d %9.1f %9.1f %9.1f  %s" $name $corner [llength $sorted] $earliest $latest $skew [lindex $sorted end 1]]
+    puts $report $line
+    set summary [format "%s %s %s: insertion %.1f ps, skew %.1f ps over %d pins" $mode $corner $name $latest $skew [llength $sorted]]
+    if {$name ne $clock} {
+      puts "check_clock_tree: note $summary, not judged"
+    } elseif {$latest > $latency_limit || $skew > $skew_limit} {
+      fail "$summary, limits $latency_limit and $skew_limit ps"
+    } else {
+      pass $summary
+    }
+  }
+}
+close $report
+
+# clock network pins, from the clock ports through buffers and gates
+proc clock_network_pins {port} {
+  set pins {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![$iterm isInputSignal] || [$inst isBlock]} continue
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pins "[$inst getName]/[[$output getMTerm] getName]"
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# slew at every clock network pin, where the constraints limit it
+if {![llength $clock_slew_limits]} {
+  puts "check_clock_tree: note $sdc sets no set_max_transition -clock_path, clock slew not judged"
+} else {
+  foreach entry $clock_slew_limits {
+    lassign $entry limit names
+    foreach name $names {
+      set port [get_object_name [get_property [get_clocks $name] sources]]
+      set worst 0.0
+      set worst_pin ""
+      set over 0
+      set count 0
+      foreach name_of_pin [lsort -unique [clock_network_pins $port]] {
+        set pin [get_pins -quiet $name_of_pin]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        incr count
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin $name_of_pin
+        }
+        if {$slew > $limit} {
+          incr over
+        }
+      }
+      set summary [format "%s %s: worst clock slew %.1f ps at %s over %d pins, limit %s ps" $mode $name $worst $worst_pin $count $limit]
+      if {$over} {
+        fail "$summary, $over pins over"
+      } else {
+        pass $summary
+      }
+    }
+  }
+}
+
+if {$failures} {
+  error "check_clock_tree: $failures failures in mode $mode"
+}
+puts "check_clock_tree: mode $mode passed"

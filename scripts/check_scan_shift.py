@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# Scan shift check runner
+
+import glob
+import os
+import re
+import subprocess
+import sys
+import time
+
+database = os.environ.get("DATABASE", "build/skardu_sbd/4_stitch.odb")
+report = os.environ.get("CHAINS", "build/skardu_sbd/reports/scan_chains.txt")
+cells = os.environ.get("CELLS", "build/checks/cells/asap7_cells.v")
+work = os.environ.get("WORK", "build/checks/scan_shift")
+threads = os.environ.get("THREADS", "3")
+netlist = os.path.join(work, "skardu_sbd_scan.v")
+trace = os.path.join(work, "chains.tsv")
+
+
+def fail(message):
+    print(f"check_scan_shift: {message}")
+    print("CHECK_SCAN_SHIFT FAIL")
+    sys.exit(1)
+
+
+def run(command, log):
+    start = time.time()
+    with open(log, "w") as output:
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT)
+    return result.returncode, time.time() - start
+
+
+for path in (database, report, cells):
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+os.makedirs(work, exist_ok=True)
+
+# read the stitched chains
+chains = {}
+with open(report) as lines:
+    for line in lines:
+        match = re.match(r"^(\d+)\s+(\d+)\s+(clk|cfg_clk)\s", line)
+        if match:
+            chains[int(match[1])] = {"length": int(match[2]), "clock": match[3]}
+if sorted(chains) != list(range(8)):
+    fail(f"{report} lists chains {sorted(chains)}, not 0 to 7")
+print(f"check_scan_shift: {report} gives " + ", ".join(
+    f"{chain}:{chains[chain]['length']}/{chains[chain]['clock']}" for chain in sorted(chains)))
+
+# write the netlist and trace the chains
+print(f"check_scan_shift: writing the netlist of {database}")
+environment = dict(os.environ, DATABASE=database, NETLIST=netlist, TRACE=trace)
+code, seconds = subprocess.run(
+    ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, "scripts/check_scan_shift.tcl"],
+    env=environment).returncode, 0
+if code != 0 or not os.path.isfile(trace):
+    fail("openroad failed to write the netlist or the trace")
+
+# compare the trace with the report
+# Each SDFH stage inverts, so the expected polarity at scan_out is the parity
+# of the flops and inverters that the trace passed.
+mismatches = 0
+with open(trace) as lines:
+    next(lines)
+    for line in lines:
+        chain, flops, inversions, end = line.rstrip("\n").split("\t")
+        entry = chains[int(chain)]
+        entry["invert"] = int(inversions) % 2
+        if int(flops) != entry["length"] or end != f"scan_out[{chain}]":
+            mismatches += 1
+            print(f"check_scan_shift: ERROR chain {chain} traces {flops} flops to {end}, "
+                  f"the report gives {entry['length']} flops")
+
+# compile
+models = sorted(glob.glob("sim/macros/*.sv"))
+bench = os.path.join(work, "bench.vvp")
+code, seconds = run(["iverilog", "-g2012", "-s", "check_scan_shift_tb", "-o", bench,
+                     "scripts/check_scan_shift.sv", netlist, *models, cells],
+                    os.path.join(work, "compile.log"))
+if code != 0:
+    subprocess.run(["tail", "-n", "20", os.path.join(work, "compile.log")])
+    fail("iverilog failed")
+print(f"check_scan_shift: compiled in {seconds:.0f} s")
+
+# shift
+arguments = []
+for chain, entry in sorted(chains.items()):
+    arguments += [f"+length{chain}={entry['length']}", f"+invert{chain}={entry['invert']}",
+                  f"+port_clock{chain}={int(entry['clock'] == 'cfg_clk')}"]
+start = time.time()
+verdict = ""
+with open(os.path.join(work, "run.log"), "w") as log:
+    process = subprocess.Popen(["vvp", "-n", bench, *arguments], stdout=subprocess.PIPE, text=True)
+    for line in process.stdout:
+        log.write(line)
+        if line.startswith(("check_scan_shift", "CHECK_SCAN_SHIFT")):
+            print(line, end="", flush=True)
+        if line.startswith("CHECK_SCAN_SHIFT"):
+            verdict = line.strip()
+    process.wait()
+print(f"check_scan_shift: simulated in {time.time() - start:.0f} s")
+
+if verdict != "CHECK_SCAN_SHIFT PASS" or mismatches:
+    if verdict != "CHECK_SCAN_SHIFT FAIL":
+        print("CHECK_SCAN_SHIFT FAIL")
+    sys.exit(1)

@@ -1,0 +1,71 @@
+# Scan chain netlist and trace
+
+set database $::env(DATABASE)
+set netlist $::env(NETLIST)
+set trace_file $::env(TRACE)
+
+read_db $database
+set block [ord::get_db_block]
+
+# write the netlist for simulation
+write_verilog $netlist
+puts "check_scan_shift: wrote $netlist"
+
+# next chain stops reachable from a net
+# Buffers and inverters are passed, counting inversions, so that hold buffers
+# on the scan path do not break the trace.
+proc chain_stops {net inversions depth} {
+  set stops {}
+  if {$depth > 16} {
+    return $stops
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend stops [list port [$bterm getName] $inversions]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend stops [list flop $inst [expr {$inversions + 1}]]
+    } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set step [expr {$kind eq "INV" ? 1 : 0}]
+        lappend stops {*}[chain_stops [$output getNet] [expr {$inversions + $step}] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $stops
+}
+
+# trace each chain from its scan input
+set channel [open $trace_file w]
+puts $channel "chain\tflops\tinversions\tend"
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops 0
+  set inversions 0
+  set end "open"
+  while {$net ne "NULL" && $flops <= 100000} {
+    set stops [chain_stops $net 0 0]
+    if {[llength $stops] != 1} {
+      set end "branch of [llength $stops] after $flops flops"
+      break
+    }
+    lassign [lindex $stops 0] kind object step
+    incr inversions $step
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    incr flops
+    set net [[$object findITerm QN] getNet]
+  }
+  puts $channel "$chain\t$flops\t$inversions\t$end"
+  puts "check_scan_shift: scan_in\[$chain\] passes $flops flops and $inversions inversions to $end"
+}
+close $channel

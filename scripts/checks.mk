@@ -1,0 +1,74 @@
+# Project checks beyond sign-off
+
+CHECKS_DIR := build/checks
+CHECK_CELLS := $(CHECKS_DIR)/cells/asap7_cells.v
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_FILES := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_CELL_DIR)/empty.v
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# latest placed or routed database
+CHECK_DATABASE ?= $(lastword $(sort $(wildcard $(BUILD)/[5-9]_*.odb)))
+SCAN_DATABASE ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_place.odb $(BUILD)/4_repair.odb) $(BUILD)/4_stitch.odb)
+
+.PHONY: check-cells check-reset-x check-reset-x-rtl check-scan-shift check-slvt
+.PHONY: check-reset-x-fault check-scan-shift-fault check-slvt-fault checks-faults
+
+# kit cell models for every flavour
+# The kit models cover RVT only, so each flavour is a renamed copy. Flip-flops
+# get a 10 ps clock-to-output delay, because zero-delay flops race the extra
+# delta cycles of gated and buffered clocks.
+check-cells: $(CHECK_CELLS)
+
+$(CHECK_CELLS): $(KIT_CELL_FILES) scripts/checks.mk
+	@mkdir -p $(@D)
+	@echo "checks: kit cell models for L, SL and R into $@"
+	@for vt in L SL R; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	      -e 's/buf (QN, int_fwire_IQN);/buf #(0.01) (QN, int_fwire_IQN);/' \
+	      -e '/ifnone/d' $(KIT_CELL_FILES) \
+	  | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }'; \
+	done > $@.tmp
+	@awk '/^primitive/ { name = $$2; keep = !(name in seen); seen[name] = 1 } keep { print } /^endprimitive/ { keep = 0 }' \
+	  $(KIT_CELL_FILES) >> $@.tmp
+	@mv $@.tmp $@
+
+# no unknown control output after reset
+check-reset-x: $(CHECK_CELLS) $(BUILD)/1_synth.v
+	scripts/check_reset_x.sh netlist
+
+check-reset-x-rtl: $(CHECK_CELLS)
+	scripts/check_reset_x.sh rtl
+
+# scan shift through every chain
+check-scan-shift: $(CHECK_CELLS)
+	DATABASE=$(SCAN_DATABASE) python3 scripts/check_scan_shift.py
+
+# SLVT share
+check-slvt:
+	DATABASE=$(CHECK_DATABASE) $(CHECK_OPENROAD) scripts/check_slvt.tcl
+
+# faults that each check must reject
+# Each target passes only when its check fails on the bad input.
+checks-faults: check-reset-x-fault check-scan-shift-fault check-slvt-fault
+
+check-reset-x-fault: $(CHECK_CELLS)
+	@rm -rf $(CHECKS_DIR)/fault_reset/rtl && mkdir -p $(CHECKS_DIR)/fault_reset
+	@cp -r rtl $(CHECKS_DIR)/fault_reset/rtl
+	sed -i -f tests/faults/input_count_no_reset.sed $(CHECKS_DIR)/fault_reset/rtl/sbd_input_stage.sv
+	@if RTL_DIR=$(CHECKS_DIR)/fault_reset/rtl WORK=$(CHECKS_DIR)/fault_reset/run scripts/check_reset_x.sh rtl; then \
+	  echo "check-reset-x-fault: the check passed a bad input"; exit 1; \
+	else echo "check-reset-x-fault: rejected as expected"; fi
+
+check-scan-shift-fault: $(CHECK_CELLS)
+	@mkdir -p $(CHECKS_DIR)/fault_scan
+	DATABASE=$(BUILD)/4_stitch.odb OUTPUT=$(CHECKS_DIR)/fault_scan/links_swapped.odb \
+	  $(CHECK_OPENROAD) tests/faults/scan_links_swapped.tcl
+	@if DATABASE=$(CHECKS_DIR)/fault_scan/links_swapped.odb WORK=$(CHECKS_DIR)/fault_scan/run \
+	    python3 scripts/check_scan_shift.py; then \
+	  echo "check-scan-shift-fault: the check passed a bad input"; exit 1; \
+	else echo "check-scan-shift-fault: rejected as expected"; fi
+
+check-slvt-fault:
+	@if DATABASE=$(CHECK_DATABASE) SLVT_LIMIT=0 $(CHECK_OPENROAD) scripts/check_slvt.tcl; then \
+	  echo "check-slvt-fault: the check passed a bad input"; exit 1; \
+	else echo "check-slvt-fault: rejected as expected"; fi

@@ -1,0 +1,67 @@
+# Sign-off and CI targets
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := build/signoff
+KIT_MACRO_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_MACROS := fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32
+KIT_LIBS := $(foreach macro,$(KIT_MACROS),build/kit/$(macro).lib)
+CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: kit-libs ci-signoff ci-flow ci-early ci-floorplan check-floorplan power-sources signoff
+
+# macro Liberty without power
+# Sign-off adds the specification's macro power to the Liberty file's own, so
+# it reads these copies instead of the kit's views.
+kit-libs: $(KIT_LIBS)
+
+build/kit/%.lib: $(KIT_MACRO_DIR)/%.lib scripts/strip_macro_power.tcl
+	@mkdir -p build/kit
+	tclsh scripts/strip_macro_power.tcl $< $@
+
+# function checks on the sources
+ci-signoff: kit-libs
+	@echo "ci-signoff: signoff run --only lock,design,bench,mutants"
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci --only lock,design,bench,mutants
+	@echo "ci step ci-signoff passed"
+
+# constraints and supplies on the globally placed design
+ci-flow: gpl
+	@echo "ci-flow: checking $(BUILD)/4_gpl.odb against constraints/func.sdc"
+	DATABASE=$(BUILD)/4_gpl.odb SDC=constraints/func.sdc REPORTS=$(BUILD)/reports/ci_flow \
+	  $(CHECK_OPENROAD) scripts/check_flow_setup.tcl
+	@echo "ci step ci-flow passed"
+
+# early sign-off of the constraints and taps
+# The stitched placement is judged, because only with the chains in place are
+# the scan outputs' delays and the exceptions' paths checked.
+ci-early: stitch kit-libs
+	@echo "ci-early: signoff run --early $(BUILD)/4_stitch.odb"
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/early --early $(BUILD)/4_stitch.odb
+	@echo "ci step ci-early passed"
+
+# floorplan and scan targets on the stitched placement
+ci-floorplan: stitch
+	@echo "ci-floorplan: checking $(BUILD)/4_stitch.odb"
+	DATABASE=$(BUILD)/4_stitch.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+	@echo "ci step ci-floorplan passed"
+
+# the same check on any database, with no rebuild
+check-floorplan:
+	DATABASE=$(DATABASE) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# bump feed points against the final grid
+# The committed [power] sources must equal the points computed from the final
+# database, so a moved outline or strap fails here before sign-off reads them.
+power-sources: $(BUILD)/6_final.odb
+	@mkdir -p build/kit
+	DATABASE=$(BUILD)/6_final.odb SOURCES=build/kit/power_sources.toml \
+	  $(CHECK_OPENROAD) scripts/power_sources.tcl
+	@python3 -c "import sys, tomllib; \
+	  built = tomllib.load(open('build/kit/power_sources.toml', 'rb'))['power']['sources']; \
+	  committed = tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb'))['power']['sources']; \
+	  sys.exit(0 if built == committed else 'power-sources: $(SIGNOFF_CONFIG) differs from the final grid; paste the block from build/kit/power_sources.toml')"
+	@echo "power-sources: $(SIGNOFF_CONFIG) matches the final grid"
+
+# full sign-off
+signoff: kit-libs power-sources $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)

@@ -1,0 +1,108 @@
+# Skardu-SBD sign-off
+
+include = "signoff/skardu_sbd.limits.toml"
+design = "design.json"
+
+[vars]
+final_odb = "build/skardu_sbd/6_final.odb"
+
+[files]
+synth = "build/skardu_sbd/1_synth.v"
+odb = "$final_odb"
+gds = "build/skardu_sbd/6_final.gds"
+
+# timing modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# kit macros
+# Each lib is a run-time copy of the kit's view with its power groups removed
+# (make kit-libs), because sign-off adds power.macro_mw to what the Liberty
+# file charges and would otherwise count the macro power twice.
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "build/kit/fakeram7_128x64.lib" }
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/kit/fakeregfile_64x64.lib" }
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "build/kit/fakeram7_256x32.lib" }
+model = ["sim/macros/fakeram7_256x32.sv"]
+
+# bump feed points
+# Bump (i, j) sits at x = 25 + 50i, y = 25 + 50j um from the die's south-west
+# corner and is VDD where i + j is even. Each line holds one bump's points on
+# the M9 straps of its own rail inside its 20 um square, written from the grid
+# of the 203.04 x 101.52 um die. make power-sources recomputes them from the
+# final database and fails, with the block to paste here, when they differ.
+[power]
+sources.VDD = [
+  ["M9", 19.660, 17.500], ["M9", 19.660, 22.500], ["M9", 19.660, 27.500], ["M9", 19.660, 32.500], ["M9", 29.660, 17.500], ["M9", 29.660, 22.500], ["M9", 29.660, 27.500], ["M9", 29.660, 32.500],
+  ["M9", 69.660, 67.500], ["M9", 69.660, 72.500], ["M9", 69.660, 77.500], ["M9", 69.660, 82.500], ["M9", 79.660, 67.500], ["M9", 79.660, 72.500], ["M9", 79.660, 77.500], ["M9", 79.660, 82.500],
+  ["M9", 119.660, 17.500], ["M9", 119.660, 22.500], ["M9", 119.660, 27.500], ["M9", 119.660, 32.500], ["M9", 129.660, 17.500], ["M9", 129.660, 22.500], ["M9", 129.660, 27.500], ["M9", 129.660, 32.500],
+  ["M9", 169.660, 67.500], ["M9", 169.660, 72.500], ["M9", 169.660, 77.500], ["M9", 169.660, 82.500], ["M9", 179.660, 67.500], ["M9", 179.660, 72.500], ["M9", 179.660, 77.500], ["M9", 179.660, 82.500],
+]
+sources.VSS = [
+  ["M9", 24.660, 67.500], ["M9", 24.660, 72.500], ["M9", 24.660, 77.500], ["M9", 24.660, 82.500], ["M9", 34.660, 67.500], ["M9", 34.660, 72.500], ["M9", 34.660, 77.500], ["M9", 34.660, 82.500],
+  ["M9", 74.660, 17.500], ["M9", 74.660, 22.500], ["M9", 74.660, 27.500], ["M9", 74.660, 32.500], ["M9", 84.660, 17.500], ["M9", 84.660, 22.500], ["M9", 84.660, 27.500], ["M9", 84.660, 32.500],
+  ["M9", 124.660, 67.500], ["M9", 124.660, 72.500], ["M9", 124.660, 77.500], ["M9", 124.660, 82.500], ["M9", 134.660, 67.500], ["M9", 134.660, 72.500], ["M9", 134.660, 77.500], ["M9", 134.660, 82.500],
+  ["M9", 174.660, 17.500], ["M9", 174.660, 22.500], ["M9", 174.660, 27.500], ["M9", 174.660, 32.500], ["M9", 184.660, 17.500], ["M9", 184.660, 22.500], ["M9", 184.660, 27.500], ["M9", 184.660, 32.500],
+]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops are swapped in after the floorplan and stitched into eight chains after global placement, so the RTL has the scan ports but no chains."
+
+# asynchronous resets
+# In shift the scan flip-flops take only their scan inputs, so sign-off
+# searches no crossing there and a shift entry would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "Each reset pin reaches only the first stage of its own three-stage synchronizer, which acts synchronously in its domain."
+
+# register-port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level"]
+reason = "The request level of the four-phase handshake enters the clk domain through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.ack_level"]
+reason = "The acknowledge level of the four-phase handshake returns to the cfg_clk domain through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_write", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "The port holds direction, address and data stable while req_level is high, and the core samples them only after its synchronized copy of req_level rises."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.core_rdata", "u_cfg_regs.core_error"]
+reason = "The core holds read data and error stable from before ack_level rises until req_level falls, and the port captures them only after its synchronized copy of ack_level rises."
+
+# own check faults
+[[fault]]
+name = "clock_pin_east"
+build = "openroad -no_init -no_splash -exit tests/faults/clock_pin_east.tcl"
+command = "make check-floorplan DATABASE=build/skardu_sbd/4_stitch.odb"
+says = "port clk is on the 'east' edge, south expected"
+needs = ["build/skardu_sbd/4_stitch.odb"]
