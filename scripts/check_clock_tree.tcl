@@ -161,6 +161,11 @@ foreach name $clocks {
     set skew [expr {$latest - $earliest}]
     set line [format "%-8s %-6s %6d %9.1f %9.1f %9.1f  %s" $name $corner [llength $sorted] $earliest $latest $skew [lindex $sorted end 1]]
     puts $report $line
+    if {$name eq $clock} {
+      foreach entry [concat [lrange $sorted 0 4] [lrange $sorted end-4 end]] {
+        puts $report [format "%15s %9.1f  %s" "" {*}$entry]
+      }
+    }
     set summary [format "%s %s %s: insertion %.1f ps, skew %.1f ps over %d pins" $mode $corner $name $latest $skew [llength $sorted]]
     if {$name ne $clock} {
       puts "check_clock_tree: note $summary, not judged"

@@ -84,16 +84,18 @@ module check_reset_x_tb;
   end
 
   // core outputs, sampled mid-cycle after edges j+3 to j+202
+  // scan_out is left out: in function mode it is the last flip-flop of a
+  // chain, a data register without reset, so X there is expected.
   int core_checked = 0;
 
   always @(negedge clk) begin
     if (core_release >= 0 && core_edge > core_release + FIRST_CHECKED_EDGE && core_checked < WINDOW) begin
       core_checked++;
-      if ((^{rf_ready, res_valid, res_first, res_last, res_keep, scan_out}) === 1'bx) begin
+      if ((^{rf_ready, res_valid, res_first, res_last, res_keep}) === 1'bx) begin
         errors++;
         if (errors <= 10) begin
-          $display("check_reset_x: ERROR clk edge j+%0d: rf_ready=%b res_valid=%b res_first=%b res_last=%b res_keep=%b scan_out=%b",
-                   core_edge - 1 - core_release, rf_ready, res_valid, res_first, res_last, res_keep, scan_out);
+          $display("check_reset_x: ERROR clk edge j+%0d: rf_ready=%b res_valid=%b res_first=%b res_last=%b res_keep=%b",
+                   core_edge - 1 - core_release, rf_ready, res_valid, res_first, res_last, res_keep);
         end
       end
     end

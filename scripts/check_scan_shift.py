@@ -50,9 +50,12 @@ print(f"check_scan_shift: {report} gives " + ", ".join(
 # write the netlist and trace the chains
 print(f"check_scan_shift: writing the netlist of {database}")
 environment = dict(os.environ, DATABASE=database, NETLIST=netlist, TRACE=trace)
-code, seconds = subprocess.run(
+for path in (netlist, trace):
+    if os.path.exists(path):
+        os.remove(path)
+code = subprocess.run(
     ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, "scripts/check_scan_shift.tcl"],
-    env=environment).returncode, 0
+    env=environment).returncode
 if code != 0 or not os.path.isfile(trace):
     fail("openroad failed to write the netlist or the trace")
 

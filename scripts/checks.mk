@@ -6,9 +6,9 @@ KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_FILES := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_CELL_DIR)/empty.v
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# latest placed or routed database
-CHECK_DATABASE ?= $(lastword $(sort $(wildcard $(BUILD)/[5-9]_*.odb)))
-SCAN_DATABASE ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_place.odb $(BUILD)/4_repair.odb) $(BUILD)/4_stitch.odb)
+# newest placed or routed database, and the newest with scan chains
+CHECK_DATABASE ?= $(firstword $(shell ls -t $(BUILD)/[4-9]_*.odb 2>/dev/null))
+SCAN_DATABASE ?= $(firstword $(shell ls -t $(BUILD)/4_stitch.odb $(BUILD)/4_repair.odb $(BUILD)/[5-9]_*.odb 2>/dev/null))
 
 .PHONY: check-cells check-reset-x check-reset-x-rtl check-scan-shift check-slvt
 .PHONY: check-reset-x-fault check-scan-shift-fault check-slvt-fault checks-faults
@@ -22,15 +22,16 @@ check-cells: $(CHECK_CELLS)
 $(CHECK_CELLS): $(KIT_CELL_FILES) scripts/checks.mk
 	@mkdir -p $(@D)
 	@echo "checks: kit cell models for L, SL and R into $@"
-	@for vt in L SL R; do \
+	@temporary=$@.$$$$; \
+	for vt in L SL R; do \
 	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
 	      -e 's/buf (QN, int_fwire_IQN);/buf #(0.01) (QN, int_fwire_IQN);/' \
 	      -e '/ifnone/d' $(KIT_CELL_FILES) \
 	  | awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }'; \
-	done > $@.tmp
-	@awk '/^primitive/ { name = $$2; keep = !(name in seen); seen[name] = 1 } keep { print } /^endprimitive/ { keep = 0 }' \
-	  $(KIT_CELL_FILES) >> $@.tmp
-	@mv $@.tmp $@
+	done > $$temporary && \
+	awk '/^primitive/ { name = $$2; keep = !(name in seen); seen[name] = 1 } keep { print } /^endprimitive/ { keep = 0 }' \
+	  $(KIT_CELL_FILES) >> $$temporary && \
+	mv $$temporary $@
 
 # no unknown control output after reset
 check-reset-x: $(CHECK_CELLS) $(BUILD)/1_synth.v
