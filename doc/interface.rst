@@ -262,7 +262,8 @@ words. A one-word line has both ``res_first`` and ``res_last`` set. A line's las
 word can leave only after the line has closed, by ``rf_last`` or by the next
 ``rf_first``, because until then the block cannot know that the word is the last.
 
-The output path holds up to 512 words and the records of up to 16 lines. While
+The output path holds 514 words (512 in the output banks, one in the skid
+register and one on ``res_data``) and the records of up to 16 lines. While
 ``res_ready`` is low, the block keeps filtering until one of these is used up,
 and the input FIFO then fills and ``rf_ready`` falls. No result is ever dropped or
 overwritten. At least 2,048 results of one line, or 16 lines of one result, are

@@ -20,8 +20,8 @@ build/kit/%.lib: $(KIT_MACRO_DIR)/%.lib scripts/strip_macro_power.tcl
 
 # function checks on the sources
 ci-signoff: kit-libs
-	@echo "ci-signoff: signoff run --only lock,design,bench,mutants"
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci --only lock,design,bench,mutants
+	@echo "ci-signoff: signoff run --only lock,design,bench,mutants,coverage"
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci --only lock,design,bench,mutants,coverage
 	@echo "ci step ci-signoff passed"
 
 # constraints and supplies on the globally placed design

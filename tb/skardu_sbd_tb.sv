@@ -12,6 +12,7 @@ module skardu_sbd_tb;
 
   localparam int KERNEL_RANDOM = 0;
   localparam int KERNEL_VIRUS = 1;
+  localparam int KERNEL_SMALL = 2;
 
   localparam int VECTOR_DEPTH = 4096;
   localparam logic [3:0] RECORD_WRITE = 4'h1;
@@ -246,7 +247,7 @@ module skardu_sbd_tb;
     else if (addr >= ADDR_WEIGHT && addr < ADDR_WEIGHT + 4) sb_weight[addr - ADDR_WEIGHT] = int'(data[7:0]);
     else if (addr >= ADDR_GAIN && addr < ADDR_GAIN + 4) sb_gain[addr - ADDR_GAIN] = int'(data[7:0]);
     else if (addr >= ADDR_OFFSET && addr < ADDR_OFFSET + 4) sb_offset[addr - ADDR_OFFSET] = int'(data[11:0]);
-    else if (is_kernel(addr)) begin
+    else if (is_kernel(addr) && test_mode !== 1'b1) begin
       code = int'(addr[10:9]);
       band = int'(addr[8:7]);
       tap = int'(addr[6:0]);
@@ -691,14 +692,26 @@ module skardu_sbd_tb;
     if (data !== wanted) fail($sformatf("%s: read %08h from %04h, expected %08h", what, data, addr, wanted));
   endtask
 
+  // Mix full-scale and small parts into the uniform ones, so that both the top and the
+  // bottom bits of every lane are exercised.
+  function automatic logic [11:0] random_part();
+    case ($urandom_range(7))
+      0: return $urandom_range(1) ? 12'h7FF : 12'h800;
+      1, 2: return 12'(int'($urandom_range(15)) - 8);
+      default: return 12'($urandom);
+    endcase
+  endfunction
+
   function automatic logic [31:0] random_coefficient();
-    logic [11:0] i_part;
-    logic [11:0] q_part;
     logic [3:0] noise;
-    i_part = 12'($urandom);
-    q_part = 12'($urandom);
     noise = 4'($urandom);
-    return {noise, q_part, ~noise, i_part};
+    return {noise, random_part(), ~noise, random_part()};
+  endfunction
+
+  function automatic logic [31:0] small_coefficient();
+    logic [3:0] noise;
+    noise = 4'($urandom);
+    return {noise, 12'(int'($urandom_range(15)) - 8), 4'($urandom), 12'(int'($urandom_range(15)) - 8)};
   endfunction
 
   // load kernel taps 0 to taps-1 of every band of one code, back-to-back
@@ -707,6 +720,7 @@ module skardu_sbd_tb;
     for (int k = 0; k < taps; k++) begin
       for (int b = 0; b < BANDS; b++) begin
         if (pattern == KERNEL_VIRUS) value = k[0] ? 32'h07FF_0800 : 32'h0800_07FF;
+        else if (pattern == KERNEL_SMALL) value = small_coefficient();
         else value = random_coefficient();
         reg_write(kernel_address(code, b, k), value, chain_last || !(k == taps - 1 && b == BANDS - 1));
       end
@@ -930,7 +944,7 @@ module skardu_sbd_tb;
     start = rf_count;
     say("streaming 3 lines of 160 samples");
     $display("FIGURE stream_start_ns %0.1f", $realtime);
-    for (int n = 0; n < 3; n++) queue_line(160, 0, 1 << (11 + n), 0, 1'b1);
+    for (int n = 0; n < 3; n++) queue_line(160, 0, 1 << (n == 2 ? 12 : 15), 0, 1'b1);
     measure_rate(start + 32, start + 470, msps);
     wait_drain(4000, "workload");
     $display("FIGURE stream_end_ns %0.1f", $realtime);
@@ -1059,10 +1073,12 @@ module skardu_sbd_tb;
   // held results and line framing
   task automatic test_backpressure();
     longint start;
+    longint taken;
+    longint seen;
     random_start();
-    say("loading codes 1 and 2, taps 0 to 19");
-    load_kernel(1, 20, KERNEL_RANDOM);
-    load_kernel(2, 20, KERNEL_RANDOM);
+    say("loading codes 1 and 2");
+    load_kernel(1, TAPS, KERNEL_RANDOM);
+    load_kernel(2, TAPS, KERNEL_RANDOM);
     write_settings(1'b0, 'h30, 'h50, 'h40, 'h40, 'h14, 'h20);
 
     say("line boundaries with a code change while results are held");
@@ -1082,7 +1098,7 @@ module skardu_sbd_tb;
     res_mode = READY_RANDOM;
     for (int n = 0; n < 40; n++) begin
       res_percent = 10 + 20 * (n % 5);
-      queue_random_line(1 + n % 2, 20, n % 3);
+      queue_random_line(1 + n % 2, n % 4 == 3 ? 110 : 30, n % 3);
       while (rf_queue.size() > 8) wait_clk(8);
     end
     res_mode = READY_HIGH;
@@ -1103,6 +1119,24 @@ module skardu_sbd_tb;
     end
     res_mode = READY_HIGH;
     wait_drain(6000, "one-sample lines");
+
+    // The output path holds 512 words and the input FIFO 4 samples, so at least 2,052
+    // samples of one line must be taken before rf_ready stays low.
+    say("one line of 2200 samples against held results");
+    res_mode = READY_LOW;
+    wait_clk(4);
+    start = rf_count;
+    seen = words_seen;
+    queue_line(2200, 1, 1 << 15, 0, 1'b1);
+    wait_input_stall(300, 90000);
+    taken = rf_count - start;
+    say($sformatf("%0d samples taken before the input stalled", taken));
+    if (taken < 2052) fail($sformatf("only %0d samples of one line taken while results were held, at least 2052 expected", taken));
+    if (taken >= 2200) fail("the input never stalled while results were held");
+    if (words_seen != seen) fail("a word was taken while res_ready was low");
+    res_mode = READY_HIGH;
+    wait_drain(20000, "long line");
+    if (words_seen - seen != 550) fail($sformatf("%0d words of the long line came out, 550 expected", words_seen - seen));
     say($sformatf("%0d words checked", words_seen));
   endtask
 
@@ -1116,11 +1150,11 @@ module skardu_sbd_tb;
     real read_msps;
     int n;
     random_start();
-    say("loading code 0, taps 0 to 31");
-    load_kernel(0, 32, KERNEL_RANDOM);
+    say("loading code 0");
+    load_kernel(0, TAPS, KERNEL_RANDOM);
     write_settings(1'b1, 'h40, 'h40, 'h40, 'h40, 'h12, 'h10);
     stream_codes = '{0};
-    stream_length = 32;
+    stream_length = 100;
     stream_gap = 0;
     res_mode = READY_HIGH;
     stream_on = 1'b1;
@@ -1168,8 +1202,8 @@ module skardu_sbd_tb;
     real msps;
     longint start;
     random_start();
-    say("loading code 2, taps 0 to 47");
-    load_kernel(2, 48, KERNEL_RANDOM);
+    say("loading code 2");
+    load_kernel(2, TAPS, KERNEL_RANDOM);
     write_settings(1'b0, 'h20, 'h60, 'h50, 'h30, 'h13, 'h08);
 
     say("one 10-sample line, then idle");
@@ -1186,9 +1220,9 @@ module skardu_sbd_tb;
     say("lines at 30 MS/s");
     start = rf_count;
     for (int line = 0; line < 5; line++) begin
-      for (int n = 0; n < 40 + 8 * (line % 2); n++) begin
+      for (int n = 0; n < 100 + 8 * (line % 2); n++) begin
         interval = ((start + n) % 3 == 2) ? 34 : 33;
-        queue_sample(random_data(1 << (10 + line)), n == 0, n == 39 + 8 * (line % 2), 2, interval - 1);
+        queue_sample(random_data(1 << (11 + line)), n == 0, n == 99 + 8 * (line % 2), 2, interval - 1);
       end
       if (line == 3) res_mode = READY_RANDOM;
       res_percent = 60;
@@ -1196,7 +1230,24 @@ module skardu_sbd_tb;
     measure_rate(start + 10, start + 200, msps);
     say($sformatf("input rate %0.2f MS/s", msps));
     res_mode = READY_HIGH;
-    wait_drain(4000, "30 MS/s lines");
+    wait_drain(20000, "30 MS/s lines");
+
+    // The log keeps five significant bits, so an error in the low bits of a lane shows
+    // only in small sums. Weight one band at a time at unity gain to see its every step.
+    say("loading code 3 with small coefficients");
+    load_kernel(3, TAPS, KERNEL_SMALL);
+    for (int band = 0; band < BANDS; band++) begin
+      say($sformatf("small signals, band %0d weighted", band));
+      reg_write(ADDR_CTRL, 32'h0, 1'b1);
+      for (int b = 0; b < BANDS; b++) begin
+        reg_write(ADDR_WEIGHT + 16'(b), b == band ? 32'hFF : 32'h00, 1'b1);
+        reg_write(ADDR_GAIN + 16'(b), 32'h20, 1'b1);
+        reg_write(ADDR_OFFSET + 16'(b), 32'h50, b != BANDS - 1);
+      end
+      queue_line(110, 3, 1 << 8, 0, 1'b1);
+      queue_line(100, 3, 1 << 6, 0, 1'b1);
+      wait_drain(12000, "small signals");
+    end
     say($sformatf("%0d words checked", words_seen));
   endtask
 
@@ -1281,6 +1332,42 @@ module skardu_sbd_tb;
     reg_expect(kernel_address(1, 0, 0), 32'hF800_07FF, "kernel sign extension");
     reg_expect(kernel_address(1, 1, 0), 32'h07FF_F800, "kernel sign extension");
 
+    say("full read-back of code 2");
+    load_kernel(2, TAPS, KERNEL_RANDOM);
+    n = 0;
+    for (int k = 0; k < TAPS; k++) begin
+      for (int b = 0; b < BANDS; b++) begin
+        reg_read(kernel_address(2, b, k), data, !(k == TAPS - 1 && b == BANDS - 1));
+        if (data !== kernel_word(2, b, k)) begin
+          fail($sformatf("code 2 band %0d tap %0d reads %08h, expected %08h", b, k, data, kernel_word(2, b, k)));
+        end
+        n++;
+      end
+    end
+    say($sformatf("%0d kernel words read back", n));
+
+    // While test_mode is high the banks' chip and write enables are held low, so a
+    // kernel write is acknowledged but leaves the stored word as it was.
+    say("kernel writes while test_mode is high");
+    wait_clk(8);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    test_mode = 1'b1;
+    for (int k = 0; k < TAPS; k += 19) begin
+      for (int b = 0; b < BANDS; b++) begin
+        cfg_access(1'b1, kernel_address(2, b, k), ~kernel_word(2, b, k), data, error, done);
+        if (!done || error) fail($sformatf("kernel write with test_mode high: done %0d error %0d", done, error));
+      end
+    end
+    wait_clk(8);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    test_mode = 1'b0;
+    wait_clk(8);
+    for (int k = 0; k < TAPS; k += 19)
+      for (int b = 0; b < BANDS; b++)
+        reg_expect(kernel_address(2, b, k), kernel_word(2, b, k), "kernel word after a write with test_mode high");
+
     say("unmapped addresses");
     unmapped = '{16'h0003, 16'h0010, 16'h0011, 16'h00FF, 16'h1000, 16'h1FFF, 16'h2060, 16'h207F,
                  16'h20E0, 16'h2160, 16'h21FF, 16'h2260, 16'h22E0, 16'h27E0, 16'h27FF, 16'h2800, 16'h4000, 16'h8000, 16'hFFFF};
@@ -1304,17 +1391,16 @@ module skardu_sbd_tb;
     reg_expect(kernel_address(1, 1, 0), 32'h07FF_F800, "kernel tap 0 after a write to tap 96");
 
     say("settings change the result");
-    load_kernel(0, 8, KERNEL_RANDOM);
     res_mode = READY_HIGH;
     for (int round = 0; round < 6; round++) begin
       write_settings(round % 2, 16 * round + 8, 255 - 30 * round, 40 + 9 * round, 7 * round,
                      'h0C + 5 * round, 'h08 + 'h50 * (round % 3));
-      for (int line = 0; line < 4; line++) queue_line(1 + (line * 3 + round) % 8, 0, 1 << (9 + round), 0, 1'b1);
-      wait_drain(3000, "settings lines");
+      for (int line = 0; line < 4; line++) queue_line(1 + 13 * ((line * 3 + round) % 8), 2, 1 << (9 + round), 0, 1'b1);
+      wait_drain(12000, "settings lines");
     end
 
     say("STATUS while a line is open and while results are held");
-    queue_line(3, 0, 1 << 15, 0, 1'b0);
+    queue_line(3, 2, 1 << 15, 0, 1'b0);
     wait_clk(200);
     reg_read(ADDR_STATUS, data);
     if (data[2] !== 1'b1 || data[0] !== 1'b1) fail($sformatf("STATUS %08h with a line open and the input empty", data));
@@ -1322,10 +1408,10 @@ module skardu_sbd_tb;
     wait_drain(1000, "status line");
     reg_expect(ADDR_STATUS, 32'h3, "STATUS after the line closed");
     res_mode = READY_LOW;
-    for (int line = 0; line < 3; line++) queue_line(1, 0, 1 << 15, 0, 1'b1);
+    for (int line = 0; line < 3; line++) queue_line(1, 2, 1 << 15, 0, 1'b1);
     wait_clk(400);
     reg_expect(ADDR_STATUS, 32'h1, "STATUS with words held");
-    for (int line = 0; line < 30; line++) queue_line(1, 0, 1 << 15, 0, 1'b1);
+    for (int line = 0; line < 30; line++) queue_line(1, 2, 1 << 15, 0, 1'b1);
     wait_input_stall(200, 3000);
     reg_expect(ADDR_STATUS, 32'h0, "STATUS with the input full");
     res_mode = READY_HIGH;
@@ -1342,6 +1428,10 @@ module skardu_sbd_tb;
     int weights [8];
     logic [15:0] data;
     int shift;
+    int power;
+    logic [11:0] coefficient;
+    logic [31:0] value;
+    logic [15:0] levels [4];
     random_start();
     say("loading code 1, taps 0 and 1");
     reg_write(kernel_address(1, 0, 0), {4'h0, 12'hFFF, 4'h0, 12'h003}, 1'b1);
@@ -1374,6 +1464,44 @@ module skardu_sbd_tb;
       end
       wait_drain(4000, "detector lines");
     end
+
+    // Negative sums with long runs of trailing zero bits carry through every block of
+    // the magnitude and put the leading one at every position of the log.
+    say("negative powers of two from one tap");
+    reg_write(ADDR_CTRL, 32'h0, 1'b1);
+    for (int b = 0; b < BANDS; b++) begin
+      reg_write(ADDR_WEIGHT + 16'(b), 32'h40, 1'b1);
+      reg_write(ADDR_GAIN + 16'(b), 32'h10, 1'b1);
+      reg_write(ADDR_OFFSET + 16'(b), 32'h0, b != BANDS - 1);
+    end
+    for (int step = 0; step < 12; step++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int b = 0; b < BANDS; b++) begin
+          power = (step + 3 * b) % 12;
+          coefficient = 12'(-(1 << power));
+          if ((b + parity) % 2 == 0) value = {4'($urandom), 12'h000, 4'($urandom), coefficient};
+          else value = {4'($urandom), coefficient, 4'($urandom), 12'h000};
+          reg_write(kernel_address(2, b, 0), value, b != BANDS - 1);
+        end
+        for (int j = 0; j < 11; j++) begin
+          queue_sample(16'((1 << j) << 4), 1'b1, 1'b1, 2, 0);
+          queue_sample(16'(-((1 << j) << 4)), 1'b1, 1'b1, 2, 0);
+        end
+        wait_drain(4000, "negative powers of two");
+      end
+    end
+
+    // Every tap at -2048 on alternate parts gives sums of -E * 2^21 for E taps, which
+    // reach -2^24 to -3 * 2^25 with all lower bits zero.
+    say("negative multiples of 2^21 from all 96 taps");
+    for (int k = 0; k < TAPS; k++)
+      for (int b = 0; b < BANDS; b++)
+        reg_write(kernel_address(3, b, k), ((k + b) % 2 == 0) ? 32'hF000_0800 : 32'h0800_F000,
+                  !(k == TAPS - 1 && b == BANDS - 1));
+    levels = '{16'h4000, 16'h0010, 16'h8000, 16'hFFF0};
+    foreach (levels[i])
+      for (int n = 0; n < TAPS; n++) queue_sample(levels[i], n == 0, n == TAPS - 1, 3, 0);
+    wait_drain(20000, "constant lines");
     say($sformatf("%0d results, %0d words checked", results_made, words_seen));
   endtask
 
@@ -1406,8 +1534,8 @@ module skardu_sbd_tb;
     realtime ack_at;
     longint start;
     random_start();
-    say("loading code 0 taps 0 to 39 and code 3 taps 0 to 7");
-    load_kernel(0, 40, KERNEL_RANDOM);
+    say("loading code 0 and code 3 taps 0 to 7");
+    load_kernel(0, TAPS, KERNEL_RANDOM);
     load_kernel(3, 8, KERNEL_RANDOM);
 
     say("credits before any core reset");
@@ -1418,7 +1546,7 @@ module skardu_sbd_tb;
     say("core reset in mid-line while the samples keep coming");
     res_mode = READY_HIGH;
     start = rf_count;
-    queue_line(36, 0, 1 << 15, 0, 1'b1);
+    queue_line(76, 0, 1 << 15, 0, 1'b1);
     queue_line(20, 0, 1 << 14, 0, 1'b1);
     wait (rf_count >= start + 17);
     core_reset(16);
@@ -1480,9 +1608,23 @@ module skardu_sbd_tb;
     if (data !== WEIGHT_RESET) fail($sformatf("WEIGHT0 read during the core reset gave %08h, expected %08h", data, WEIGHT_RESET));
     if (ack_at < core_rise_time) fail("an access made during the core reset was acknowledged before the reset ended");
 
+    say("settings written just before a core reset");
+    reg_write(ADDR_GAIN + 1, 32'h2F);
+    wait_clk(60);
+    core_reset(16);
+    reg_expect(ADDR_GAIN + 1, GAIN_RESET, "GAIN1 after a core reset");
+    reg_write(ADDR_OFFSET + 2, 32'h155);
+    wait_clk(60);
+    core_reset(16);
+    reg_expect(ADDR_OFFSET + 2, OFFSET_RESET, "OFFSET2 after a core reset");
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_clk(60);
+    core_reset(16);
+    reg_expect(ADDR_CTRL, 32'h0, "CTRL after a core reset");
+
     say("core reset in every cycle of a kernel write");
     stream_codes = '{0};
-    stream_length = 40;
+    stream_length = 100;
     stream_gap = 0;
     for (int offset = 0; offset < 64; offset++) begin
       int band;
@@ -1528,12 +1670,12 @@ module skardu_sbd_tb;
     bit error;
     bit done;
     random_start();
-    say("loading code 0 taps 0 to 23 and code 3 taps 0 to 7");
-    load_kernel(0, 24, KERNEL_RANDOM);
+    say("loading code 0 and code 3 taps 0 to 7");
+    load_kernel(0, TAPS, KERNEL_RANDOM);
     load_kernel(3, 8, KERNEL_RANDOM);
     write_settings(1'b1, 'h40, 'h40, 'h40, 'h40, 'h11, 'h30);
     stream_codes = '{0};
-    stream_length = 24;
+    stream_length = 100;
     stream_gap = 1;
     res_mode = READY_RANDOM;
     res_percent = 80;
@@ -1585,14 +1727,14 @@ module skardu_sbd_tb;
     bit error;
     bit done;
     random_start();
-    say("loading code 0 taps 0 to 23 and code 3 taps 0 to 7");
-    load_kernel(0, 24, KERNEL_RANDOM);
+    say("loading code 0 and code 3 taps 0 to 7");
+    load_kernel(0, TAPS, KERNEL_RANDOM);
     load_kernel(3, 8, KERNEL_RANDOM);
     stall_count(24, 0, baseline);
 
     say("both resets in mid-traffic");
     stream_codes = '{0};
-    stream_length = 24;
+    stream_length = 100;
     stream_gap = 0;
     res_mode = READY_RANDOM;
     res_percent = 70;

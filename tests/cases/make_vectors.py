@@ -15,8 +15,6 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 import sbd_model as model  # noqa: E402
 
 SEED = 20250107
-FULL_CODE = 1
-SHORT_TAPS = 8
 
 
 def write_record(addr, data):
@@ -49,9 +47,18 @@ class Case:
     def drain(self):
         self.stimulus.append(model.KIND_DRAIN << 60)
 
+    def part(self):
+        # mostly uniform, with some full-scale and some small values
+        kind = self.rng.randint(0, 7)
+        if kind == 0:
+            return self.rng.choice([2047, -2048])
+        if kind <= 2:
+            return self.rng.randint(-8, 7)
+        return self.rng.randint(-2048, 2047)
+
     def coefficient(self):
-        i_part = self.rng.randint(-2048, 2047)
-        q_part = self.rng.randint(-2048, 2047)
+        i_part = self.part()
+        q_part = self.part()
         # fill the unused bits above each part; the block must ignore them
         noise = self.rng.randint(0, 15)
         return ((noise << 28) | ((q_part & 0xFFF) << 16) | ((15 - noise) << 12)
@@ -93,14 +100,14 @@ class Case:
 def build():
     case = Case(SEED)
     print("make_vectors: loading kernels")
-    case.load_kernel(FULL_CODE, model.TAPS)
-    for code in (0, 2, 3):
-        case.load_kernel(code, SHORT_TAPS)
+    for code in range(model.CODES):
+        case.load_kernel(code, model.TAPS)
 
     # weighted average, back-to-back lines with code changes
     print("make_vectors: weighted-average lines")
     case.settings(0, [0x50, 0x30, 0x58, 0x28], [0x12, 0x14, 0x10, 0x16], [0x20, 0x40, 0x10, 0x50])
-    plan = [(1, 2), (2, 3), (3, 0), (5, 2), (6, 3), (7, 0), (80, 1), (100, 1), (7, 2), (300, 1)]
+    plan = [(1, 2), (2, 3), (3, 0), (5, 2), (6, 3), (7, 0), (80, 1), (100, 1), (7, 2), (300, 1),
+            (110, 0), (120, 2), (100, 3)]
     scales = [1 << 15, 1 << 11, 1 << 8]
     for length, code in plan:
         case.line(length, code, case.rng.choice(scales))
