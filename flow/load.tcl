@@ -1,0 +1,115 @@
+# Common set-up for the OpenROAD stages
+
+set top $::env(TOP)
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+set lib_dir $::env(LIB_DIR)
+set vt_tags $::env(FLOW_VT)
+set stage_start [clock seconds]
+if {![info exists corners]} {
+  set corners {ss}
+}
+
+set_thread_count $::env(THREADS)
+
+# silence the kit Liberty's timing groups on outputs
+suppress_message STA 1212
+
+# read the technology and the cell and macro views
+set macro_masters {fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# read Liberty for each corner
+define_corners {*}$corners
+foreach corner $corners {
+  set kit_corner [string toupper $corner]
+  foreach vt $vt_tags {
+    set vt_name [dict get {L LVT R RVT SL SLVT} $vt]
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt_name}_${kit_corner}_nldm_*.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+puts "load: [llength $vt_tags] Vt flavours, corners $corners"
+
+# set up timing on the linked design
+# The constraints are read with the variables that the sign-off sets. With
+# scan_free, scan_en and test_mode are left free so that repair also buffers
+# their nets. Clock wires are estimated on M5, whose resistance is well below
+# the platform's average clock wire.
+proc set_up_timing {mode {scan_free 0}} {
+  set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7*}]
+  set ::env(SCAN_CONTROLS_FREE) $scan_free
+  set ::env(SIGNOFF_MODE) $mode
+  set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 0
+  puts "load: reading $::env(FUNC_SDC) for mode $mode, scan controls [expr {$scan_free ? "free" : "held"}]"
+  read_sdc $::env(FUNC_SDC)
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+# fail on unplaced cells, illegal macros and open supply pins
+proc check_database {stage {placed 0}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set problems {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend macros $inst
+      set box [$inst getBBox]
+      if {![$inst isFixed]} {
+        lappend problems "macro [$inst getName] is not fixed"
+      }
+      if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+          || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend problems "macro [$inst getName] lies outside the core"
+      }
+    } elseif {$placed && ![$inst isPlaced]} {
+      lappend problems "[$inst getName] is not placed"
+    }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] has no $type net"
+      }
+    }
+  }
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getId] >= [$second getId]} continue
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+          && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend problems "macros [$first getName] and [$second getName] overlap"
+      }
+    }
+  }
+  if {[llength $problems]} {
+    foreach line [lrange $problems 0 19] {
+      puts "$stage: ERROR $line"
+    }
+    error "$stage: [llength $problems] database problems"
+  }
+  puts "$stage: database check passed ([llength $macros] macros)"
+}
+
+proc finish_stage {stage odb} {
+  write_db $odb
+  puts "$stage: wrote $odb in [expr {[clock seconds] - $::stage_start}] s"
+}
