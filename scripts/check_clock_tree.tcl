@@ -9,9 +9,9 @@ set sdc_files {func constraints/func.sdc shift constraints/shift.sdc}
 if {![dict exists $sdc_files $mode]} {
   error "check_clock_tree: unknown mode '$mode'"
 }
-set sdc [dict get $sdc_files $mode]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get $sdc_files $mode]}]
 
-# targets for the core clock, in ps
+# set the core clock targets, in ps
 set clock clk
 set latency_limit 350.0
 set skew_limit 80.0
@@ -30,9 +30,37 @@ puts "check_clock_tree: $database, mode $mode, corners $corners"
 read_db $database
 set block [ord::get_db_block]
 
-# parasitics
+# record the clock slew limits while the constraints are read
+set clock_slew_limits {}
+rename ::set_max_transition ::check_clock_tree_set_max_transition
+proc ::set_max_transition {args} {
+  if {[lsearch -exact $args -clock_path] >= 0} {
+    set values [lsearch -all -inline -regexp $args {^[0-9.eE+-]+$}]
+    set objects [lindex $args end]
+    lappend ::clock_slew_limits [list [lindex $values 0] [lmap object $objects {sta::get_name $object}]]
+  }
+  uplevel 1 [list ::check_clock_tree_set_max_transition {*}$args]
+}
+
+# read the mode with the tree built
+set ::env(SIGNOFF_MODE) $mode
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# In shift mode scan_en holds the test enable of every clock gate at 1, and
+# OpenSTA then passes no clock edge through the gate. The gate's delay from
+# CLK to GCLK does not depend on its test enable, so the case analysis is
+# lifted here to reach the gated registers.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# estimate or extract the parasitics
 # A routed database is extracted and the SPEF read into every corner.
-# Otherwise wires are estimated from placement, clock wires as M5.
+# Otherwise wires are estimated from placement, clock wires as M5. The
+# estimate follows the constraints, which tell it the clock nets.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -56,34 +84,7 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# record max transition limits while the constraints are read
-set clock_slew_limits {}
-rename ::set_max_transition ::check_clock_tree_set_max_transition
-proc ::set_max_transition {args} {
-  if {[lsearch -exact $args -clock_path] >= 0} {
-    set values [lsearch -all -inline -regexp $args {^[0-9.eE+-]+$}]
-    set objects [lindex $args end]
-    lappend ::clock_slew_limits [list [lindex $values 0] [get_object_name $objects]]
-  }
-  uplevel 1 [list ::check_clock_tree_set_max_transition {*}$args]
-}
-
-# read the mode with the tree built
-set ::env(SIGNOFF_MODE) $mode
-set ::SIGNOFF_MODE $mode
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
-# In shift mode scan_en holds the test enable of every clock gate at 1, and
-# OpenSTA then passes no clock edge through the gate. The gate's delay from
-# CLK to GCLK does not depend on its test enable, so the case analysis is
-# lifted here to reach the gated registers.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
-# clock pins of flip-flops and macros
+# collect the clock pins of flip-flops and macros
 proc sink_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -103,20 +104,29 @@ proc sink_pins {} {
   return $pins
 }
 
-# late arrival of the rising clock edge at a pin, by clock and corner
+# arrival of the rising clock edge at a pin, by clock and corner
+# Insertion delay is taken midway between the early and the late arrival, so
+# the 5% derates of the constraints cancel and the figure is the tree's own
+# latency at that corner.
 proc rise_arrivals {pin} {
-  set found {}
+  set times {}
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name]} continue
-    set time [expr {([$path arrival] - [[sta::find_clock $name] time rise]) * 1e12}]
-    if {![dict exists $found $name $corner] || $time > [dict get $found $name $corner]} {
-      dict set found $name $corner $time
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner name]} continue
+      set time [expr {([$path arrival] - [[sta::find_clock $name] time rise]) * 1e12}]
+      dict lappend times [list $name $corner] $time
     }
+    $paths finish
   }
-  $paths finish
+  set found {}
+  dict for {key values} $times {
+    set early [tcl::mathfunc::min {*}$values]
+    set late [tcl::mathfunc::max {*}$values]
+    dict set found {*}$key [expr {($early + $late) / 2}]
+  }
   return $found
 }
 
@@ -124,7 +134,7 @@ sta::worst_slack_cmd max
 set sinks [sink_pins]
 puts "check_clock_tree: [llength $sinks] register and macro clock pins"
 
-# insertion delay and skew at each corner
+# judge insertion delay and skew at each corner
 set arrivals {}
 set unreached {}
 foreach pin $sinks {
@@ -178,7 +188,19 @@ foreach name $clocks {
 }
 close $report
 
-# clock network pins, from the clock ports through buffers and gates
+# note the worst slew at the sinks, over all corners
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach pin $sinks {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+puts [format "check_clock_tree: note worst slew at a clock pin %.1f ps at %s, any corner" $worst_slew $worst_slew_pin]
+
+# collect the clock network pins from each clock port
 proc clock_network_pins {port} {
   set pins {}
   set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -204,14 +226,14 @@ proc clock_network_pins {port} {
   return $pins
 }
 
-# slew at every clock network pin, where the constraints limit it
+# judge the slew at every clock network pin, where the constraints limit it
 if {![llength $clock_slew_limits]} {
   puts "check_clock_tree: note $sdc sets no set_max_transition -clock_path, clock slew not judged"
 } else {
   foreach entry $clock_slew_limits {
     lassign $entry limit names
     foreach name $names {
-      set port [get_object_name [get_property [get_clocks $name] sources]]
+      set port [get_full_name [lindex [get_property [get_clocks $name] sources] 0]]
       set worst 0.0
       set worst_pin ""
       set over 0

@@ -1,0 +1,422 @@
+# Clock tree
+
+set corners {ss ff}
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build/5_place.odb
+set_up_timing func
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The clock buffers and gates are SLVT. With LVT the tree from the corner pin
+# reached 480 ps at SS, against the 350 ps limit, and they are a few hundred
+# of the 50,000 instances.
+set clock_vt SL
+
+# convert between DBU and microns
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc dbu {value} {
+  expr {round($value * $::dbu)}
+}
+
+proc is_clock_gate {inst} {
+  string match ICG* [[$inst getMaster] getName]
+}
+
+proc is_buffer {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+# collect the register clock pins below a net
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      lappend pins {*}[register_pins [[$inst findITerm GCLK] getNet]]
+    } elseif {[is_buffer $inst]} {
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend pins {*}[register_pins $output]
+      }
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc pin_centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# place an instance by its centre, in DBU
+proc place_centre {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] \
+    [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+
+# check that clk is still unbuffered
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+    error "cts: clk already drives buffer [[$iterm getInst] getName]"
+  }
+}
+
+# move each clock gate to its registers
+# Placement leaves the gates beside their enable logic, up to 90 um from the
+# registers that they clock, and the gated branch would then start that far
+# from its sinks.
+set gates 0
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} continue
+  set sinks [register_pins [[$inst findITerm GCLK] getNet]]
+  lassign [pin_centroid $sinks] x y
+  lassign [pin_centroid [list [$inst findITerm GCLK]]] old_x old_y
+  set moved [microns [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+  set farthest [expr {max($farthest, $moved)}]
+  place_centre $inst $x $y
+  incr gates
+  puts [format "cts: gate %s moved %.1f um to its %d registers" [$inst getName] $moved [llength $sinks]]
+}
+puts [format "cts: %d clock gates placed, farthest move %.1f um" $gates $farthest]
+
+# upsize the clock gates
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$clock_vt]
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# take the macro clock pins off the net
+# The tree builder would give the macros a tree of their own, apart from the
+# registers that capture their read data. They join the register tree below.
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    lappend macro_pins $iterm
+  }
+}
+foreach iterm $macro_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_pins] macro clock pins held apart"
+
+# space the trunk stops toward the sink centroid
+set sinks [concat [register_pins $clock_net] $macro_pins]
+lassign [pin_centroid $sinks] centre_x centre_y
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+set start_y [expr {[[$block getCoreArea] yMin] + [dbu 1.5]}]
+puts [format "cts: %d clk sinks, centroid (%.1f, %.1f) um" [llength $sinks] [microns $centre_x] [microns $centre_y]]
+
+set trunk_step 75.0
+set length [microns [expr {abs($centre_x - $pin_x) + abs($centre_y - $start_y)}]]
+set segments [expr {max(1, int(ceil($length / $trunk_step)))}]
+set stops [list [list $pin_x $start_y]]
+for {set index 1} {$index <= $segments} {incr index} {
+  set fraction [expr {double($index) / $segments}]
+  lappend stops [list [expr {$pin_x + $fraction * ($centre_x - $pin_x)}] \
+    [expr {$start_y + $fraction * ($centre_y - $start_y)}]]
+}
+
+# keep each stop 3 um clear of the macros
+set halo [dbu 3.0]
+set placed_stops {}
+foreach stop $stops {
+  lassign $stop x y
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} continue
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo
+        && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      set below [expr {$y - ([$box yMin] - $halo)}]
+      set above [expr {[$box yMax] + $halo - $y}]
+      set y [expr {$below < $above ? [$box yMin] - $halo : [$box yMax] + $halo}]
+    }
+  }
+  lappend placed_stops [list $x $y]
+}
+
+# build the trunk
+# Every trunk net gets a rule of minimum width and double spacing. Twice the
+# minimum width (0.064 um) is not in the M6 and M7 width tables.
+create_ndr -name CLOCK_TRUNK -spacing *2 -width *1
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt]
+set loads {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set driving_net $clock_net
+set trunk_nets [list [$clock_net getName]]
+set index 0
+foreach stop $placed_stops {
+  lassign $stop x y
+  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_$index]
+  place_centre $buffer $x $y
+  [$buffer findITerm A] connect $driving_net
+  set driving_net [odb::dbNet_create $block clk_trunk_net_$index]
+  $driving_net setSigType CLOCK
+  [$buffer findITerm Y] connect $driving_net
+  lappend trunk_nets [$driving_net getName]
+  puts [format "cts: trunk buffer %d at (%.1f, %.1f) um" $index [microns $x] [microns $y]]
+  incr index
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $driving_net
+}
+set tap_net $driving_net
+foreach name $trunk_nets {
+  assign_ndr -ndr CLOCK_TRUNK -net $name
+}
+global_connect
+puts "cts: trunk of $index buffers, tap net [$tap_net getName] with [llength $loads] loads"
+
+# legalize the gates and the trunk
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# build the tree below the tap
+# The builder starts at the clk port, passes the one-load trunk nets and
+# builds its tree from the tap net, with each gated branch as a child tree
+# whose latency it balances against the tap's registers.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_$clock_vt \
+  -buf_list [list BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt] \
+  -sink_clustering_enable \
+  -apply_ndr none
+
+# hang each macro on the register tree
+# A macro clock pin carries 25 fF, as much as 40 flops, so each macro gets a
+# buffer of its own. It is driven from the net one level above the nearest
+# leaf buffer of the ungated tree, because its own load and the wire to the
+# pin at the macro's corner make it a stage slower than a leaf.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return gate
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return none
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![is_buffer $inst] || [$inst getSourceType] ne "TIMING"} continue
+  set output [[$inst getFirstOutput] getNet]
+  if {$output eq "NULL"} continue
+  set drives_registers 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_registers 1
+      break
+    }
+  }
+  if {$drives_registers && [clock_root [[$inst findITerm A] getNet]] eq "clk"} {
+    lappend leaf_buffers $inst
+  }
+}
+puts "cts: [llength $leaf_buffers] leaf buffers on the ungated tree"
+
+set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt]
+set macro_groups {}
+set macro_index 0
+foreach iterm $macro_pins {
+  dict lappend macro_groups [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $macro_groups {
+  lassign [pin_centroid $iterms] x y
+  set nearest ""
+  set best 1e30
+  foreach leaf $leaf_buffers {
+    lassign [pin_centroid [list [$leaf findITerm A]]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [is_buffer [$parent getInst]] && [[$parent getInst] getSourceType] eq "TIMING"} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $macro_master clkbuf_macro_$macro_index]
+  incr macro_index
+  $buffer setSourceType TIMING
+  set inst [[lindex $iterms 0] getInst]
+  set box [$inst getBBox]
+  set side [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 ? -1 : 1}]
+  place_centre $buffer [expr {$x + $side * [dbu 2.0]}] $y
+  set net [odb::dbNet_create $block [$buffer getName]_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "cts: macro %s on %s, beside leaf %s %.1f um away" $name [$feed getName] [$nearest getName] [microns $best]]
+}
+global_connect
+
+# legalize the tree
+detailed_placement
+check_placement
+
+# trim the delay chain above the register tree
+# The builder delays the ungated register tree to match the gated branches,
+# but its estimate leaves out the macro buffers and the long top wires of that
+# tree, which reaches the input stage at the west edge. Buffers of the chain
+# are taken out while its latest sink arrives more than 10 ps after the latest
+# gated register.
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach iterm $pins {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+set register_net [$block findNet "[$tap_net getName]_regs"]
+set register_root [[$register_net getFirstOutput] getInst]
+set register_sinks [concat [register_pins $register_net] $macro_pins]
+set gated_sinks {}
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst]} {
+    lappend gated_sinks {*}[register_pins [[$inst findITerm GCLK] getNet]]
+  }
+}
+set chain {}
+set net [[$register_root findITerm A] getNet]
+while {1} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+  if {[llength [$net getITerms]] != 2} break
+  lappend chain [$driver getInst]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+estimate_parasitics -placement
+set register_latest [latest_arrival $register_sinks]
+set gated_latest [latest_arrival $gated_sinks]
+puts [format "cts: latest register %.1f ps, latest gated register %.1f ps, chain of %d delay buffers" \
+  $register_latest $gated_latest [llength $chain]]
+foreach buffer $chain {
+  if {$register_latest - $gated_latest < 10.0} break
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  set register_latest [latest_arrival $register_sinks]
+  puts [format "cts: removed a delay buffer, latest register now %.1f ps" $register_latest]
+}
+
+# read the constraints again with the tree built
+set ::clock_tree_built 1
+estimate_parasitics -placement
+puts "cts: reading $::env(FUNC_SDC) with the tree built"
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+set reports $build/reports
+puts "cts: before repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# keep repair off the trunk
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# repair setup at SS
+puts "cts: repairing setup"
+repair_timing -setup -repair_tns 100
+
+# Lift the scan controls for the rest of the repair. Their nets then get a
+# buffer tree, and the hold checks on each scan input, which apply only while
+# SE is high, are repaired with the rest. Both controls are constant in every
+# mode that sign-off times, so paths from them are left out of hold repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+puts "cts: repairing slew, capacitance and fanout with the scan controls free"
+repair_design
+estimate_parasitics -placement
+set_false_path -from [get_ports {scan_en test_mode}]
+
+# repair hold at FF and SS
+puts "cts: repairing hold"
+repair_timing -hold -hold_margin 10
+global_connect
+
+# hold the scan controls again, as the functional constraints do
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# legalize the repair
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# write the reports
+report_clock_latency -include_internal_latency > $reports/cts_latency.txt
+report_clock_skew > $reports/cts_skew.txt
+report_checks -path_delay max -group_path_count 20 -corner ss -fields {slew cap fanout} > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -corner ff > $reports/cts_hold.txt
+puts "cts: setup, worst of SS and FF"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+puts "cts: hold, worst of SS and FF"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+check_database cts 1
+finish_stage cts $build/6_1_cts.odb

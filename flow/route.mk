@@ -1,0 +1,54 @@
+# Clock tree, routing and final views
+
+# stages
+$(BUILD)/6_1_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl $(FUNC_SDC)
+	$(OPENROAD) -log $(LOG_DIR)/6_1_cts.log flow/cts.tcl
+
+$(BUILD)/6_2_grt.odb: $(BUILD)/6_1_cts.odb flow/route_global.tcl
+	$(OPENROAD) -log $(LOG_DIR)/6_2_grt.log flow/route_global.tcl
+
+$(BUILD)/6_3_drt.odb: $(BUILD)/6_2_grt.odb flow/route_detail.tcl
+	$(OPENROAD) -log $(LOG_DIR)/6_3_drt.log flow/route_detail.tcl
+
+$(BUILD)/6_final.odb: $(BUILD)/6_3_drt.odb flow/finish.tcl
+	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/finish.tcl
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# stream the GDS and draw the routed layout
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $@ $(BUILD)/reports/routed.png
+
+.PHONY: cts grt drt final gds check-clock-tree check-clock-tree-fault
+cts: $(BUILD)/6_1_cts.odb
+grt: $(BUILD)/6_2_grt.odb
+drt: $(BUILD)/6_3_drt.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+# check insertion delay, skew and clock slew in both modes
+CLOCK_CHECK_DATABASE ?= $(BUILD)/6_final.odb
+check-clock-tree: $(CLOCK_CHECK_DATABASE)
+	@for mode in func shift; do \
+	  echo "check-clock-tree: $(CLOCK_CHECK_DATABASE), mode $$mode"; \
+	  DATABASE=$(CLOCK_CHECK_DATABASE) MODE=$$mode \
+	    $(OPENROAD) -log $(LOG_DIR)/check_clock_tree_$$mode.log scripts/check_clock_tree.tcl || exit 1; \
+	done
+
+# faults that the clock tree check must reject
+# A placed database has no tree, so its skew is far above the limit, and a
+# clock slew limit of 20 ps is below what any buffer of the tree drives.
+CLOCK_FAULT_DIR := $(BUILD)/fault_clock
+
+check-clock-tree-fault: $(BUILD)/5_place.odb $(CLOCK_CHECK_DATABASE)
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	@if DATABASE=$(BUILD)/5_place.odb MODE=func \
+	    $(OPENROAD) -log $(CLOCK_FAULT_DIR)/no_tree.log scripts/check_clock_tree.tcl; then \
+	  echo "check-clock-tree-fault: the check passed a database without a tree"; exit 1; \
+	else echo "check-clock-tree-fault: no tree rejected as expected"; fi
+	@cp $(FUNC_SDC) $(CLOCK_FAULT_DIR)/tight_slew.sdc
+	@echo 'set_max_transition 20 -clock_path [get_clocks clk]' >> $(CLOCK_FAULT_DIR)/tight_slew.sdc
+	@if DATABASE=$(CLOCK_CHECK_DATABASE) MODE=func SDC=$(CLOCK_FAULT_DIR)/tight_slew.sdc \
+	    $(OPENROAD) -log $(CLOCK_FAULT_DIR)/tight_slew.log scripts/check_clock_tree.tcl; then \
+	  echo "check-clock-tree-fault: the check passed a 20 ps clock slew limit"; exit 1; \
+	else echo "check-clock-tree-fault: 20 ps clock slew limit rejected as expected"; fi
