@@ -1,0 +1,50 @@
+Runs
+====
+
+Every figure is at SS for setup and the worst of SS and FF for hold, in
+function mode. Records of the runs that decided something are beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - r01
+     - f81737b
+     - global placement
+     - -84 ps (band sum, trial placement)
+     - -994 ps
+     - not run
+     - not run
+     - not run
+     - 5,942 um2 synthesized
+     - r01_trial_netlist.rst
+   * - r02
+     - a9d496c
+     - detailed placement
+     - +29.6 ps
+     - 0
+     - -14.1 ps (before the tree)
+     - not run
+     - not run
+     - 7,004.8 um2
+     - r02_placement.rst
+   * - r03
+     - a9d496c
+     - GDS, full sign-off
+     - +30.2 ps
+     - 0
+     - +3.4 ps
+     - 0
+     - 0 router, 0 deck
+     - 7,291.4 um2
+     - r03_first_route.rst
