@@ -33,8 +33,8 @@ FLOW_VT ?= L SL R
 # functional constraints, read as the sign-off reads them
 FUNC_SDC := constraints/func.sdc
 
-# outline height in rows, set at RTL freeze (empty sizes the core from the synthesized area)
-CORE_ROWS ?=
+# outline height in rows, fixed at RTL freeze (empty sizes the core from the synthesized area)
+CORE_ROWS ?= 376
 
 export BUILD THREADS PLATFORM_DIR LIB_DIR FLOW_VT FUNC_SDC CORE_ROWS TOP
 export RTL_FILES

@@ -5,9 +5,16 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_db $build/4_stitch.odb
 
+# buffer every data port
+# Sign-off wants a buffer at each port that switches; the reset pins and
+# some scan outputs otherwise drive a flip-flop or leave one directly.
+# Clock ports are left to the clock tree.
+puts "repair: buffering ports"
+set_up_timing func 1
+buffer_ports -inputs -outputs
+
 # slew, capacitance, fanout and long wires, scan nets included
 puts "repair: repairing slew, capacitance and fanout"
-set_up_timing func 1
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -4,12 +4,14 @@ include = "signoff/skardu_sbd.limits.toml"
 design = "design.json"
 
 [vars]
+synth_netlist = "build/skardu_sbd/1_synth.v"
 final_odb = "build/skardu_sbd/6_final.odb"
+layout_gds = "build/skardu_sbd/6_final.gds"
 
 [files]
-synth = "build/skardu_sbd/1_synth.v"
+synth = "$synth_netlist"
 odb = "$final_odb"
-gds = "build/skardu_sbd/6_final.gds"
+gds = "$layout_gds"
 
 # timing modes
 [[mode]]
@@ -77,6 +79,12 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "Each reset pin reaches only the first stage of its own three-stage synchronizer, which acts synchronously in its domain."
+
+# inputs that the function ignores
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "rf_data[0]", "rf_data[1]", "rf_data[2]"]
+reason = "A kernel word stores each 12-bit part sign-extended, so bits 15:12 and 31:28 of a write are ignored (Skardu-SBD Interface, register map). Rounding adds 8 and drops four bits, so rf_data[2:0] cannot change a sample."
 
 # register-port handshake
 [[crossing]]
