@@ -21,12 +21,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 2.0
 
-# M8 and M9 interleave VDD and VSS at 5 um, so every 20 um bump landing
-# square holds two straps of each rail.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 2.5 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 2.5 -extend_to_boundary
+# M8 and M9 interleave VDD and VSS at 3 um, so every 20 um bump landing
+# square holds three straps of each rail. The width stays under the 2.0 um
+# maximum with 1.1 um between straps, above the 1.0 um that wide metal needs.
+# The first routed grid (1.6 um straps every 10 um, M7 every 10.8 um) dropped
+# 3.1% in the north-west corner, which lies farthest from its VDD bumps.
+add_pdn_stripe -grid core -layer M8 -width 1.9 -pitch 6.0 -offset 1.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.9 -pitch 6.0 -offset 1.5 -extend_to_boundary
 
 # vias
 # The cut pitches on M6 to M7 and M8 to M9 keep the via arrays clear of the
