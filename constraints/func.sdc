@@ -27,7 +27,11 @@ if {![info exists ::env(SCAN_CONTROLS_FREE)] || !$::env(SCAN_CONTROLS_FREE)} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for the top level are written without the driver, because
+# write_timing_model would count its delay into every arc of the view.
+if {![info exists ::env(VIEW_WITHOUT_DRIVER)] || !$::env(VIEW_WITHOUT_DRIVER)} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports -filter "direction == output" res_*]
 

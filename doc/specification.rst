@@ -647,6 +647,31 @@ after placement and scan plus the macros, over the core area. From the area
 budget in section Budgets, the first outline is about 191 by 95 um. It is fixed at RTL freeze from the
 measured area.
 
+The RTL is frozen at commit a9d496c. The outline is sized as the synthesized
+standard-cell area times 1.12 (scan flip-flops, taps and repair buffers) plus the
+macro area, over 0.52, and is held at 376 rows from then on.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 203.04 x 101.52 um (20,612.6 um\ :sup:`2`)
+   * - Die
+     - 207.36 x 103.68 um (21,499.1 um\ :sup:`2`)
+   * - Standard cells, synthesized
+     - 6,372 um\ :sup:`2` (50,122 instances)
+   * - Standard cells, placed with scan
+     - 7,004.8 um\ :sup:`2`, 51.3% utilization with the macros and taps
+   * - Standard cells, routed
+     - 7,291.4 um\ :sup:`2`, 53.1% utilization
+   * - Macros
+     - 3,571.4 um\ :sup:`2`
+
+After freeze an RTL change needs a reason from a report, a review or a failing
+test.
+
 Data flows from west to east:
 
 * West strip. The input stage sits behind the RF pins at mid-height on the west

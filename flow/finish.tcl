@@ -3,7 +3,7 @@
 set corners {ss ff}
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/6_3_drt.odb
+read_db $build/6_4_eco.odb
 set block [ord::get_db_block]
 set reports $build/reports
 

@@ -10,7 +10,10 @@ $(BUILD)/6_2_grt.odb: $(BUILD)/6_1_cts.odb flow/route_global.tcl
 $(BUILD)/6_3_drt.odb: $(BUILD)/6_2_grt.odb flow/route_detail.tcl
 	$(OPENROAD) -log $(LOG_DIR)/6_3_drt.log flow/route_detail.tcl
 
-$(BUILD)/6_final.odb: $(BUILD)/6_3_drt.odb flow/finish.tcl
+$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_drt.odb flow/eco_route.tcl
+	$(OPENROAD) -log $(LOG_DIR)/6_4_eco.log flow/eco_route.tcl
+
+$(BUILD)/6_final.odb: $(BUILD)/6_4_eco.odb flow/finish.tcl
 	$(OPENROAD) -log $(LOG_DIR)/6_final.log flow/finish.tcl
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
@@ -19,10 +22,11 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $(BUILD)/6_final.def $@ $(BUILD)/reports/routed.png
 
-.PHONY: cts grt drt final gds check-clock-tree check-clock-tree-fault
+.PHONY: cts grt drt eco final gds check-clock-tree check-clock-tree-fault
 cts: $(BUILD)/6_1_cts.odb
 grt: $(BUILD)/6_2_grt.odb
 drt: $(BUILD)/6_3_drt.odb
+eco: $(BUILD)/6_4_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -52,3 +56,14 @@ check-clock-tree-fault: $(BUILD)/5_place.odb $(CLOCK_CHECK_DATABASE)
 	    $(OPENROAD) -log $(CLOCK_FAULT_DIR)/tight_slew.log scripts/check_clock_tree.tcl; then \
 	  echo "check-clock-tree-fault: the check passed a 20 ps clock slew limit"; exit 1; \
 	else echo "check-clock-tree-fault: 20 ps clock slew limit rejected as expected"; fi
+
+# hand-off views, one session a corner
+VIEW_CORNERS := ss tt ff
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
+
+$(BUILD)/views/$(TOP)_ss.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl $(FUNC_SDC)
+$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(BUILD)/views
+	VIEW_CORNER=$* $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl

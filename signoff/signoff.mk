@@ -63,5 +63,18 @@ power-sources: $(BUILD)/6_final.odb
 	@echo "power-sources: $(SIGNOFF_CONFIG) matches the final grid"
 
 # full sign-off
+# The project's own checks run after the command, whatever its verdict, and
+# the target fails if either part fails.
 signoff: kit-libs power-sources $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP); \
+	  verdict=$$?; \
+	  $(MAKE) own-checks || exit 1; \
+	  exit $$verdict
+
+.PHONY: own-checks
+own-checks:
+	$(MAKE) check-floorplan DATABASE=$(BUILD)/6_final.odb
+	$(MAKE) check-slvt CHECK_DATABASE=$(BUILD)/6_final.odb
+	$(MAKE) check-clock-tree
+	$(MAKE) check-reset-x
+	$(MAKE) check-scan-shift

@@ -48,20 +48,20 @@ model = ["sim/macros/fakeram7_256x32.sv"]
 # Bump (i, j) sits at x = 25 + 50i, y = 25 + 50j um from the die's south-west
 # corner and is VDD where i + j is even. Each line holds one bump's points on
 # the M9 straps of its own rail inside its 20 um square, written from the grid
-# of the 203.04 x 101.52 um die. make power-sources recomputes them from the
+# of the 207.36 x 103.68 um die. make power-sources recomputes them from the
 # final database and fails, with the block to paste here, when they differ.
 [power]
 sources.VDD = [
-  ["M9", 19.660, 17.500], ["M9", 19.660, 22.500], ["M9", 19.660, 27.500], ["M9", 19.660, 32.500], ["M9", 29.660, 17.500], ["M9", 29.660, 22.500], ["M9", 29.660, 27.500], ["M9", 29.660, 32.500],
-  ["M9", 69.660, 67.500], ["M9", 69.660, 72.500], ["M9", 69.660, 77.500], ["M9", 69.660, 82.500], ["M9", 79.660, 67.500], ["M9", 79.660, 72.500], ["M9", 79.660, 77.500], ["M9", 79.660, 82.500],
-  ["M9", 119.660, 17.500], ["M9", 119.660, 22.500], ["M9", 119.660, 27.500], ["M9", 119.660, 32.500], ["M9", 129.660, 17.500], ["M9", 129.660, 22.500], ["M9", 129.660, 27.500], ["M9", 129.660, 32.500],
-  ["M9", 169.660, 67.500], ["M9", 169.660, 72.500], ["M9", 169.660, 77.500], ["M9", 169.660, 82.500], ["M9", 179.660, 67.500], ["M9", 179.660, 72.500], ["M9", 179.660, 77.500], ["M9", 179.660, 82.500],
+  ["M9", 18.660, 17.500], ["M9", 18.660, 22.500], ["M9", 18.660, 27.500], ["M9", 18.660, 32.500], ["M9", 24.660, 17.500], ["M9", 24.660, 22.500], ["M9", 24.660, 27.500], ["M9", 24.660, 32.500], ["M9", 30.660, 17.500], ["M9", 30.660, 22.500], ["M9", 30.660, 27.500], ["M9", 30.660, 32.500],
+  ["M9", 66.660, 67.500], ["M9", 66.660, 72.500], ["M9", 66.660, 77.500], ["M9", 66.660, 82.500], ["M9", 72.660, 67.500], ["M9", 72.660, 72.500], ["M9", 72.660, 77.500], ["M9", 72.660, 82.500], ["M9", 78.660, 67.500], ["M9", 78.660, 72.500], ["M9", 78.660, 77.500], ["M9", 78.660, 82.500], ["M9", 84.660, 67.500], ["M9", 84.660, 72.500], ["M9", 84.660, 77.500], ["M9", 84.660, 82.500],
+  ["M9", 120.660, 17.500], ["M9", 120.660, 22.500], ["M9", 120.660, 27.500], ["M9", 120.660, 32.500], ["M9", 126.660, 17.500], ["M9", 126.660, 22.500], ["M9", 126.660, 27.500], ["M9", 126.660, 32.500], ["M9", 132.660, 17.500], ["M9", 132.660, 22.500], ["M9", 132.660, 27.500], ["M9", 132.660, 32.500],
+  ["M9", 168.660, 67.500], ["M9", 168.660, 72.500], ["M9", 168.660, 77.500], ["M9", 168.660, 82.500], ["M9", 174.660, 67.500], ["M9", 174.660, 72.500], ["M9", 174.660, 77.500], ["M9", 174.660, 82.500], ["M9", 180.660, 67.500], ["M9", 180.660, 72.500], ["M9", 180.660, 77.500], ["M9", 180.660, 82.500],
 ]
 sources.VSS = [
-  ["M9", 24.660, 67.500], ["M9", 24.660, 72.500], ["M9", 24.660, 77.500], ["M9", 24.660, 82.500], ["M9", 34.660, 67.500], ["M9", 34.660, 72.500], ["M9", 34.660, 77.500], ["M9", 34.660, 82.500],
-  ["M9", 74.660, 17.500], ["M9", 74.660, 22.500], ["M9", 74.660, 27.500], ["M9", 74.660, 32.500], ["M9", 84.660, 17.500], ["M9", 84.660, 22.500], ["M9", 84.660, 27.500], ["M9", 84.660, 32.500],
-  ["M9", 124.660, 67.500], ["M9", 124.660, 72.500], ["M9", 124.660, 77.500], ["M9", 124.660, 82.500], ["M9", 134.660, 67.500], ["M9", 134.660, 72.500], ["M9", 134.660, 77.500], ["M9", 134.660, 82.500],
-  ["M9", 174.660, 17.500], ["M9", 174.660, 22.500], ["M9", 174.660, 27.500], ["M9", 174.660, 32.500], ["M9", 184.660, 17.500], ["M9", 184.660, 22.500], ["M9", 184.660, 27.500], ["M9", 184.660, 32.500],
+  ["M9", 15.660, 67.500], ["M9", 15.660, 72.500], ["M9", 15.660, 77.500], ["M9", 15.660, 82.500], ["M9", 21.660, 67.500], ["M9", 21.660, 72.500], ["M9", 21.660, 77.500], ["M9", 21.660, 82.500], ["M9", 27.660, 67.500], ["M9", 27.660, 72.500], ["M9", 27.660, 77.500], ["M9", 27.660, 82.500], ["M9", 33.660, 67.500], ["M9", 33.660, 72.500], ["M9", 33.660, 77.500], ["M9", 33.660, 82.500],
+  ["M9", 69.660, 17.500], ["M9", 69.660, 22.500], ["M9", 69.660, 27.500], ["M9", 69.660, 32.500], ["M9", 75.660, 17.500], ["M9", 75.660, 22.500], ["M9", 75.660, 27.500], ["M9", 75.660, 32.500], ["M9", 81.660, 17.500], ["M9", 81.660, 22.500], ["M9", 81.660, 27.500], ["M9", 81.660, 32.500],
+  ["M9", 117.660, 67.500], ["M9", 117.660, 72.500], ["M9", 117.660, 77.500], ["M9", 117.660, 82.500], ["M9", 123.660, 67.500], ["M9", 123.660, 72.500], ["M9", 123.660, 77.500], ["M9", 123.660, 82.500], ["M9", 129.660, 67.500], ["M9", 129.660, 72.500], ["M9", 129.660, 77.500], ["M9", 129.660, 82.500],
+  ["M9", 165.660, 17.500], ["M9", 165.660, 22.500], ["M9", 165.660, 27.500], ["M9", 165.660, 32.500], ["M9", 171.660, 17.500], ["M9", 171.660, 22.500], ["M9", 171.660, 27.500], ["M9", 171.660, 32.500], ["M9", 177.660, 17.500], ["M9", 177.660, 22.500], ["M9", 177.660, 27.500], ["M9", 177.660, 32.500], ["M9", 183.660, 17.500], ["M9", 183.660, 22.500], ["M9", 183.660, 27.500], ["M9", 183.660, 32.500],
 ]
 
 # scan
