@@ -48,3 +48,23 @@ table.
      - 0 router, 0 deck
      - 7,291.4 um2
      - r03_first_route.rst
+   * - r04
+     - a9d496c
+     - stopped in detailed route
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     -
+     - r05_grid_and_ports.rst
+   * - r05
+     - a9d496c
+     - GDS, full sign-off
+     - +27.2 ps
+     - 0
+     - +0.4 ps
+     - 0
+     - 6 router, 0 deck
+     - 7,197.2 um2
+     - r05_grid_and_ports.rst
