@@ -19,7 +19,7 @@ read_sdc $::env(FUNC_SDC)
 
 # write the timing model
 puts "views: writing the $corner timing model"
-write_timing_model -corner $corner -library_name ${top}_$corner $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
 # corner-independent views once, from the slow session
 if {$corner eq "ss"} {

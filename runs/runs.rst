@@ -68,3 +68,13 @@ table.
      - 6 router, 0 deck
      - 7,197.2 um2
      - r05_grid_and_ports.rst
+   * - r06
+     - a9d496c
+     - router ECO on r05, stopped
+     - not run
+     - not run
+     - not run
+     - 0
+     - 6 router markers after 24 passes
+     -
+     - r06_router_eco.rst

@@ -33,7 +33,7 @@ touch the SRAMs rest on their typical-only views and are estimates.
 | SLVT share of instances | at most 32% | 1.3% | r03 |
 | Outline | 2:1 at 52% | 203.04 x 101.52 um core, 52.7% after routing, 51.3% after placement | r05, r02 |
 | Signal layers | M7 and below | no signal wire on M8 or M9 | r05 |
-| Router and deck DRC | none | 6 router markers, 0 deck markers; 0 router markers after the ECO is pending | r05 |
+| Router and deck DRC | none | 6 router markers (open), 0 deck markers | r05, r06 |
 | LVS, equivalence, RTL match, crossings | pass | pass | r05 |
 | Instances | about 50,000 placed | 52,397 placed, 50,111 synthesized | r05 |
 | Throughput | at least 30 MS/s | 31.25 MS/s; 30.27 MS/s with continuous kernel writes | bench |
@@ -47,9 +47,9 @@ The design is complete at full size and routed, and every sign-off check but
 two passes in both modes at every corner. What is open:
 
 - `routing`: six M4 end-of-line markers at the pin edge of slot 1's window
-  bank in run r05. The router ECO stage (`make eco`) reroutes those nets on
-  the routed database; until its result has passed a full run, the item stays
-  in `signoff/pending`.
+  bank in run r05, which came with the doubled M7 power straps. The router ECO
+  stage (`make eco`) brought them to two and then back to six
+  (`runs/r06_router_eco.rst`), so the item stays in `signoff/pending`.
 - `record`: `runs/signoff.csv` is written by the first full run with
   `--record`.
 - Hold at FF passes by only 0.4 ps.
