@@ -62,3 +62,12 @@ read-data nets and a clock leaf net there. The ECO stage ``flow/eco_route.tcl``
 reroutes the nets named in the router's markers on the routed database; its
 result is run r06. Hold at FF dropped to +0.4 ps, which passes with almost no
 margin. Not checked here: the hand-off views.
+
+The project's own checks on this database all passed: clock insertion 323.5 ps
+and skew 50.0 ps at SS to every flip-flop and macro clock pin, in both modes
+(``check-clock-tree``); SLVT 1.3% of instances (``check-slvt``); no handshake
+output unknown after the minimum-length resets from an all-X start
+(``check-reset-x``, on the synthesized netlist); a 96-bit pattern through each
+of the eight chains with 0 errors (``check-scan-shift``, on the routed
+netlist); the floorplan and scan targets (``check-floorplan``, 52.7%
+utilization, 2:1 outline).

@@ -26,8 +26,8 @@ touch the SRAMs rest on their typical-only views and are estimates.
 | Scan shift at 100 MHz, setup | 10 ns | +705.7 ps | r05 |
 | Register-port clock, 250 MHz, asynchronous | 4.0 ns, 120 ps uncertainty | met (slack check, 36 items) | r05 |
 | Port budgets (RF 450 ps, results 500 ps, register port 1.8 ns) | from the mean clock arrival | met (sdc and clocks checks), port skew 22.7 ps | r05 |
-| Core clock insertion delay | at most 350 ps | 316 ps at SS (own check); 298 ps mean (sign-off) | r03, r05 |
-| Core clock skew | at most 80 ps | 49 ps at SS (own check); 50 ps (sign-off) | r03, r05 |
+| Core clock insertion delay | at most 350 ps | 323.5 ps at SS, latest pin (own check); 298 ps mean (sign-off) | r05 |
+| Core clock skew | at most 80 ps | 50.0 ps at SS (own check and sign-off) | r05 |
 | Static IR drop at the power-virus power | at most 2.4% (3% at 1.25 times) | VDD 2.18%, VSS 1.74% (estimate) | r05 |
 | Power on the virus window at TT | | 61.0 mW, of which macros 33.4 mW (estimate) | r05 |
 | SLVT share of instances | at most 32% | 1.3% | r03 |
@@ -63,8 +63,9 @@ is `runs/r03_first_route.rst`; the second is `runs/r05_grid_and_ports.rst`.
 
 The design is described in `doc/specification.rst` (function, pipeline,
 floorplan, clocking, power grid, budgets) and `doc/interface.rst` (ports,
-handshakes, registers, reset behaviour). `doc/design_review.rst` lists the
-faults found in the plan and the tests that cover them. Run records are in
+handshakes, registers, reset behaviour). `doc/integration.rst` covers the
+hand-off views and what the level above must provide, and
+`doc/design_review.rst` lists the faults found in the plan and the tests that cover them. Run records are in
 `runs/`.
 
 | Command | What it does |
@@ -73,6 +74,7 @@ faults found in the plan and the tests that cover them. Run records are in
 | `make place` | RTL to detailed placement (`build/skardu_sbd/5_place.odb`) |
 | `make gds` | clock tree, routing, fill, final database, SPEF, netlist and GDS |
 | `make signoff` | rebuilds everything to GDS and runs the full sign-off and the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, a timing model per corner, netlist, SPEF and SDC |
 | `make check-reset-x check-scan-shift check-slvt check-clock-tree check-floorplan` | the project's own checks of targets that sign-off does not measure |
 
 `build/` holds every generated file. It can be a link to a cache folder.
