@@ -10,8 +10,9 @@ instances.
 
 ![Routed layout, run r05](runs/r05_routed_small.png)
 
-The block is **not signed off**. The open items are listed under Status below
-and in `signoff/pending`.
+The block is **not signed off**: 28 sign-off checks pass, routing is open,
+and `record` awaits a run without its stale pending row.
+The open items are listed under Status below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,14 +45,15 @@ touch the SRAMs rest on their typical-only views and are estimates.
 ## Status
 
 The design is complete at full size and routed, and every sign-off check but
-two passes in both modes at every corner. What is open:
+routing and record passes in both modes at every corner. What is open:
 
 - `routing`: six M4 end-of-line markers at the pin edge of slot 1's window
   bank in run r05, which came with the doubled M7 power straps. The router ECO
   stage (`make eco`) brought them to two and then back to six
   (`runs/r06_router_eco.rst`), so the item stays in `signoff/pending`.
-- `record`: `runs/signoff.csv` is written by the first full run with
-  `--record`.
+- The full run with `--record` on run r05 wrote `runs/signoff.csv`. It ended
+  SIGNOFF FAIL on `record` only because the pending list still had a row for
+  it, which is now removed; no full run has been made since the removal.
 - Hold at FF passes by only 0.4 ps.
 - The power-virus window is 4,445 cycles, because loading one code's kernel
   through the register port takes 15,285 of the 20,000 cycles.
