@@ -14,5 +14,5 @@ include signoff/signoff.mk
 .PHONY: ci
 ci: ci-signoff ci-flow ci-early ci-floorplan
 
--include flow/route.mk
--include scripts/checks.mk
+include flow/route.mk
+include scripts/checks.mk
