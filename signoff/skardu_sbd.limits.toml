@@ -108,3 +108,8 @@ macro_mw = { fakeram7_128x64 = 3.0, fakeregfile_64x64 = 3.5, fakeram7_256x32 = 2
 [[goal]]
 figure = "bench_throughput_msps"
 min = 30.0
+
+# outline fixed at RTL freeze: a 2:1 die of 207.36 x 103.68 um around the 52% core
+[[goal]]
+figure = "die_area_um2"
+max = 21500.0
