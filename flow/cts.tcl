@@ -259,6 +259,42 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $leaf_buffers] leaf buffers on the ungated tree"
 
 set macro_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt]
+
+# find a site for a macro clock buffer
+# The buffer goes level with the clock pin just beyond the end of the rows,
+# which stop 5 um from every macro pin edge, and then moves along the edge,
+# one row at a time, until it stands at least 4 um from every other clock
+# driver that the tree has placed. The macro buffers, each driving 25 fF, then
+# draw their current from other rail segments than the leaf buffers and one
+# another.
+set clock_centres {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  lappend clock_centres [pin_centroid [list $output]]
+}
+proc macro_buffer_site {x y side} {
+  set x [expr {$x + $side * [dbu 6.0]}]
+  set spacing [dbu 4.0]
+  set row [dbu 0.27]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15} {
+    set candidate [expr {$y + $step * $row}]
+    set clear 1
+    foreach centre $::clock_centres {
+      lassign $centre cx cy
+      if {abs($cx - $x) < $spacing && abs($cy - $candidate) < $spacing} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return [list $x $candidate]
+    }
+  }
+  puts [format "cts: no site 4 um clear of other clock drivers near (%.1f, %.1f) um" [microns $x] [microns $y]]
+  return [list $x $y]
+}
 set macro_groups {}
 set macro_index 0
 foreach iterm $macro_pins {
@@ -287,7 +323,9 @@ dict for {name iterms} $macro_groups {
   set inst [[lindex $iterms 0] getInst]
   set box [$inst getBBox]
   set side [expr {$x < ([$box xMin] + [$box xMax]) / 2.0 ? -1 : 1}]
-  place_centre $buffer [expr {$x + $side * [dbu 2.0]}] $y
+  lassign [macro_buffer_site $x $y $side] buffer_x buffer_y
+  place_centre $buffer $buffer_x $buffer_y
+  lappend clock_centres [list $buffer_x $buffer_y]
   set net [odb::dbNet_create $block [$buffer getName]_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -300,7 +338,9 @@ dict for {name iterms} $macro_groups {
 global_connect
 
 # legalize the tree
+pad_clock_cells
 detailed_placement
+pad_clock_cells 0
 check_placement
 
 # trim the delay chain above the register tree
@@ -394,15 +434,20 @@ estimate_parasitics -placement
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # repair hold at FF and SS
+# The margin is above the 8 ps hold uncertainty. Run r05 repaired with 10 ps
+# here and 5 ps after global routing, and its extracted routed database kept
+# only +0.4 ps at FF: routing took about 5 ps from the worst paths.
 puts "cts: repairing hold"
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 18
 global_connect
 
 # hold the scan controls again, as the functional constraints do
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # legalize the repair
+pad_clock_cells
 detailed_placement
+pad_clock_cells 0
 check_placement -verbose
 estimate_parasitics -placement
 

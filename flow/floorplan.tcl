@@ -166,6 +166,78 @@ foreach slot {0 1} {
   puts [format "floorplan: soft blockage (%.3f %.3f) to (%.3f %.3f)" $x0 $y0 $x1 $core_top]
 }
 
+# keep cells off the macro pin edges
+# Every signal pin of a fakeram or fakeregfile is an M4 stub at one edge, one
+# every second M4 track. With rows ending 2 um from the macros, clock leaf
+# buffers and datapath cells stood against the pins and their nets crossed
+# the pin-access region, where run r05 left end-of-line markers between
+# read-data stubs and those nets. Rows on the pin side of every macro, found
+# from the pins themselves, stop PIN_HALO um short of it instead, so that
+# region is left to the macro's own nets. Rows are cut before the taps, so
+# that each cut row still gets its endcaps and taps.
+set pin_halo 5.0
+set row_halo 2.0
+set pin_bands {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {([$pin xMin] + [$pin xMax]) / 2.0 < $centre} { incr west } else { incr east }
+  }
+  if {$west && $east} {
+    error "floorplan: [$inst getName] has signal pins on both sides"
+  }
+  set y0 [expr {[$box yMin] - round($row_halo * $dbu)}]
+  set y1 [expr {[$box yMax] + round($row_halo * $dbu)}]
+  if {$west} {
+    set x0 [expr {[$box xMin] - round($pin_halo * $dbu)}]
+    set x1 [$box xMin]
+  } else {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + round($pin_halo * $dbu)}]
+  }
+  lappend pin_bands [list $x0 $y0 $x1 $y1]
+  puts [format "floorplan: rows cut %s of %s, (%.3f %.3f) to (%.3f %.3f)" \
+    [expr {$west ? "west" : "east"}] [$inst getName] \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
+# cut each row that crosses a pin band
+set cut_rows 0
+foreach band $pin_bands {
+  lassign $band x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_y [$box yMin]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $row_x0) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_start [expr {$row_x0 + int(ceil(double($x1 - $row_x0) / $site_width)) * $site_width}]
+    set right_sites [expr {($row_x1 - $right_start) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_start $row_y $orient HORIZONTAL $right_sites $site_width
+    }
+    incr cut_rows
+  }
+}
+puts "floorplan: [llength $pin_bands] macro pin edges, $cut_rows rows cut $pin_halo um short of them"
+
 # place the pins
 # Pins sit on every fourth track: M4 on the west and east edges, M5 on the south.
 set die_box [$block getDieArea]

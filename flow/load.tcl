@@ -113,3 +113,45 @@ proc finish_stage {stage odb} {
   write_db $odb
   puts "$stage: wrote $odb in [expr {[clock seconds] - $::stage_start}] s"
 }
+
+# pad the clock cells
+# Every buffer, inverter and gate that drives a clock net gets padding of its
+# own width on each side before legalization, so that no two clock drivers
+# abut. The first routed IR analysis found its worst drops at abutting macro
+# clock buffers and lane leaf buffers, whose switching current shares the
+# same rail segment. Padding is not kept in the database: each stage that
+# legalizes calls this first, and afterwards with 0, which clears the padding
+# and reports the cells that the legalizer could not pad.
+proc pad_clock_cells {{apply 1}} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set by_sites {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+        break
+      }
+    }
+    if {!$clock} continue
+    set sites [expr {int(ceil(double([[$inst getMaster] getWidth]) / $site_width))}]
+    dict lappend by_sites $sites [$inst getName]
+  }
+  set count 0
+  if {!$apply} {
+    if {[catch {check_placement -verbose}]} {
+      puts "load: the padding of some clock cells is not met, see the DPL-0011 lines above"
+    }
+  }
+  dict for {sites names} $by_sites {
+    set padding [expr {$apply ? $sites : 0}]
+    set_placement_padding -instances [get_cells $names] -left $padding -right $padding
+    incr count [llength $names]
+  }
+  if {$apply} {
+    puts "load: $count clock cells padded by their own width on each side"
+  }
+  return $count
+}

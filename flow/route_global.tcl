@@ -74,16 +74,20 @@ report_tns -min -digits 1
 
 # repair what the routes moved
 # Hold is repaired with the scan controls free, as after the tree, so that
-# the shift paths into the scan inputs keep their margin.
+# the shift paths into the scan inputs keep their margin. The margin of 14 ps
+# allows for the 5 ps that detailed routing took from the worst hold paths of
+# run r05, and leaves the sign-off about 9 ps.
 global_route -start_incremental
 puts "grt: repairing setup"
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 puts "grt: repairing hold"
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 14
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+pad_clock_cells
 detailed_placement
+pad_clock_cells 0
 check_placement -verbose
 file delete $reports/congestion_repair.rpt
 if {[catch {global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt} message]} {
