@@ -15,4 +15,5 @@ include signoff/signoff.mk
 ci: ci-signoff ci-flow ci-early ci-floorplan
 
 include flow/route.mk
+include flow/views.mk
 include scripts/checks.mk

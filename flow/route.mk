@@ -56,14 +56,3 @@ check-clock-tree-fault: $(BUILD)/5_place.odb $(CLOCK_CHECK_DATABASE)
 	    $(OPENROAD) -log $(CLOCK_FAULT_DIR)/tight_slew.log scripts/check_clock_tree.tcl; then \
 	  echo "check-clock-tree-fault: the check passed a 20 ps clock slew limit"; exit 1; \
 	else echo "check-clock-tree-fault: 20 ps clock slew limit rejected as expected"; fi
-
-# hand-off views, one session a corner
-VIEW_CORNERS := ss tt ff
-
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib)
-
-$(BUILD)/views/$(TOP)_ss.lib: $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl $(FUNC_SDC)
-$(BUILD)/views/$(TOP)_%.lib: $(BUILD)/6_final.odb flow/views.tcl $(FUNC_SDC)
-	@mkdir -p $(BUILD)/views
-	VIEW_CORNER=$* $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl

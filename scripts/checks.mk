@@ -12,6 +12,7 @@ SCAN_DATABASE ?= $(firstword $(shell ls -t $(BUILD)/4_stitch.odb $(BUILD)/4_repa
 
 .PHONY: check-cells check-reset-x check-reset-x-rtl check-scan-shift check-slvt
 .PHONY: check-reset-x-fault check-scan-shift-fault check-slvt-fault checks-faults
+.PHONY: ir-report check-ir-report-fault
 
 # kit cell models for every flavour
 # The kit models cover RVT only, so each flavour is a renamed copy. Flip-flops
@@ -50,7 +51,7 @@ check-slvt:
 
 # faults that each check must reject
 # Each target passes only when its check fails on the bad input.
-checks-faults: check-reset-x-fault check-scan-shift-fault check-slvt-fault
+checks-faults: check-reset-x-fault check-scan-shift-fault check-slvt-fault check-ir-report-fault
 
 check-reset-x-fault: $(CHECK_CELLS)
 	@rm -rf $(CHECKS_DIR)/fault_reset/rtl && mkdir -p $(CHECKS_DIR)/fault_reset
@@ -73,3 +74,19 @@ check-slvt-fault:
 	@if DATABASE=$(CHECK_DATABASE) SLVT_LIMIT=0 $(CHECK_OPENROAD) scripts/check_slvt.tcl; then \
 	  echo "check-slvt-fault: the check passed a bad input"; exit 1; \
 	else echo "check-slvt-fault: rejected as expected"; fi
+
+# IR report tables and maps from a sign-off run
+IR_RUN ?= $(SIGNOFF_OUT)/$(TOP)
+IR_BEFORE ?=
+IR_NAME ?= final
+
+ir-report:
+	@mkdir -p $(CHECKS_DIR)/ir
+	python3 scripts/ir_report.py $(IR_RUN) $(IR_BEFORE) --name $(IR_NAME) \
+	  --maps $(CHECKS_DIR)/ir --out $(CHECKS_DIR)/ir/$(IR_NAME).rst
+
+check-ir-report-fault:
+	@mkdir -p $(CHECKS_DIR)/fault_ir
+	@if python3 scripts/ir_report.py tests/faults/ir_truncated_csv --maps $(CHECKS_DIR)/fault_ir; then \
+	  echo "check-ir-report-fault: the report passed a truncated voltage file"; exit 1; \
+	else echo "check-ir-report-fault: rejected as expected"; fi

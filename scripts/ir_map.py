@@ -2,6 +2,8 @@
 """Static IR drop map"""
 
 import csv
+import math
+import os
 import struct
 import sys
 import zlib
@@ -10,19 +12,35 @@ import zlib
 if len(sys.argv) != 5:
     sys.exit("usage: ir_map.py NET.voltage.csv SUPPLY_V FULL_SCALE_MV OUT.png")
 voltage_file, supply, full_scale, out_file = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
-ground = voltage_file.rsplit("/", 1)[-1].startswith("VSS")
+ground = os.path.basename(voltage_file).startswith("VSS")
+if not os.path.isfile(voltage_file):
+    sys.exit(f"ir_map: FAIL: {voltage_file} does not exist")
 
 # bin the worst drop per square micron
 print(f"ir_map: reading {voltage_file}")
+columns = ("X location", "Y location", "Voltage")
 worst = {}
-with open(voltage_file) as handle:
-    for row in csv.DictReader(handle):
-        volts = float(row["Voltage"])
+with open(voltage_file, newline="") as handle:
+    reader = csv.reader(handle)
+    names = next(reader, None)
+    missing = [name for name in columns if not names or name not in names]
+    if missing:
+        sys.exit(f"ir_map: FAIL: {voltage_file} has no column {', '.join(repr(name) for name in missing)}")
+    x_index, y_index, volt_index = (names.index(name) for name in columns)
+    for row in reader:
+        try:
+            if len(row) != len(names):
+                raise ValueError
+            x, y, volts = float(row[x_index]), float(row[y_index]), float(row[volt_index])
+            if not all(math.isfinite(value) for value in (x, y, volts)) or x < 0 or y < 0:
+                raise ValueError
+        except ValueError:
+            sys.exit(f"ir_map: FAIL: {voltage_file}:{reader.line_num}: unparsed line: {','.join(row)}")
         drop = volts if ground else supply - volts
-        cell = (int(float(row["X location"])), int(float(row["Y location"])))
+        cell = (int(x), int(y))
         worst[cell] = max(worst.get(cell, 0.0), drop)
 if not worst:
-    sys.exit(f"ir_map: no nodes in {voltage_file}")
+    sys.exit(f"ir_map: FAIL: no nodes in {voltage_file}")
 width = max(x for x, _ in worst) + 1
 height = max(y for _, y in worst) + 1
 print(f"ir_map: {len(worst)} bins over {width} x {height} um, worst {1000 * max(worst.values()):.1f} mV")
