@@ -1,0 +1,62 @@
+# Hand-off views
+
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_SDC_func := $(FUNC_SDC)
+VIEW_SDC_shift := constraints/shift.sdc
+VIEW_SCRIPTS := flow/views.tcl flow/load.tcl
+
+VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+
+.PHONY: views check-views check-views-fault
+views: $(VIEW_FILES)
+
+# layout
+$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# abstract, netlist and parasitics
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef &: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS) $(LOG_DIR)
+	VIEW_STEP=layout $(OPENROAD) -log $(LOG_DIR)/views_layout.log flow/views.tcl
+
+# timing model, one session a corner
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef $(BUILD)/6_final.odb $(VIEW_SCRIPTS) $(FUNC_SDC)
+	@mkdir -p $(LOG_DIR)
+	VIEW_STEP=model VIEW_CORNER=$* $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+
+# constraints, one session a mode
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef $(BUILD)/6_final.odb $(VIEW_SCRIPTS) $(FUNC_SDC) $(VIEW_SDC_shift)
+	@mkdir -p $(LOG_DIR)
+	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*) \
+	  $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+
+# each view against the final database
+VIEW_CHECK_DIR := $(BUILD)/views_check
+
+check-views: $(VIEW_FILES)
+	VIEWS=$(VIEWS) WORK=$(VIEW_CHECK_DIR) DATABASE=$(BUILD)/6_final.odb VIEW_CORNERS="$(VIEW_CORNERS)" \
+	  python3 scripts/check_views.py
+
+# faults that the view check must reject
+# The abstract moves clk to the west edge and the FF model stands in for the
+# SS model. Both must be reported, and the slow corner alone is timed.
+VIEW_FAULT_DIR := $(BUILD)/views_fault
+
+check-views-fault: $(VIEW_FILES)
+	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)/views
+	@for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS))/$$file $(VIEW_FAULT_DIR)/views/$$file; done
+	@rm $(VIEW_FAULT_DIR)/views/$(TOP).lef $(VIEW_FAULT_DIR)/views/$(TOP)_ss.lib
+	sed -f tests/faults/views_clock_pin_west.sed $(VIEWS)/$(TOP).lef > $(VIEW_FAULT_DIR)/views/$(TOP).lef
+	sed -f tests/faults/views_fast_model_as_slow.sed $(VIEWS)/$(TOP)_ff.lib > $(VIEW_FAULT_DIR)/views/$(TOP)_ss.lib
+	@if VIEWS=$(VIEW_FAULT_DIR)/views WORK=$(VIEW_FAULT_DIR)/check DATABASE=$(BUILD)/6_final.odb \
+	    VIEW_CORNERS="$(VIEW_CORNERS)" CHECK_CORNERS=ss python3 scripts/check_views.py > $(VIEW_FAULT_DIR)/check.log 2>&1; then \
+	  echo "check-views-fault: the check passed a bad input"; exit 1; fi
+	@grep 'FAIL' $(VIEW_FAULT_DIR)/check.log
+	@grep -q 'FAIL LEF pins' $(VIEW_FAULT_DIR)/check.log && grep -q 'FAIL ss: setup' $(VIEW_FAULT_DIR)/check.log \
+	  || { echo "check-views-fault: not rejected for both faults, see $(VIEW_FAULT_DIR)/check.log"; exit 1; }
+	@echo "check-views-fault: moved clock pin and fast model under the slow name rejected as expected"
