@@ -8,7 +8,7 @@ VIEW_SDC_shift := constraints/shift.sdc
 VIEW_SCRIPTS := flow/views.tcl flow/load.tcl
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 
 .PHONY: views check-views check-views-fault
@@ -23,6 +23,12 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef &: $(BUILD)/6_final.odb $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS) $(LOG_DIR)
 	VIEW_STEP=layout $(OPENROAD) -log $(LOG_DIR)/views_layout.log flow/views.tcl
+
+# parasitics by corner
+# The kit's extraction rules hold one RC corner, so each corner's file is a
+# copy of the one extraction, as in sign-off's own parasitics.
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).spef
+	cp $< $@
 
 # timing model, one session a corner
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef $(BUILD)/6_final.odb $(VIEW_SCRIPTS) $(FUNC_SDC)
@@ -56,7 +62,7 @@ check-views-fault: $(VIEW_FILES)
 	@if VIEWS=$(VIEW_FAULT_DIR)/views WORK=$(VIEW_FAULT_DIR)/check DATABASE=$(BUILD)/6_final.odb \
 	    VIEW_CORNERS="$(VIEW_CORNERS)" CHECK_CORNERS=ss python3 scripts/check_views.py > $(VIEW_FAULT_DIR)/check.log 2>&1; then \
 	  echo "check-views-fault: the check passed a bad input"; exit 1; fi
-	@grep 'FAIL' $(VIEW_FAULT_DIR)/check.log
+	@grep -e 'FAIL' -e '^check_views:   ' $(VIEW_FAULT_DIR)/check.log
 	@grep -q 'FAIL LEF pins' $(VIEW_FAULT_DIR)/check.log && grep -q 'FAIL ss: setup' $(VIEW_FAULT_DIR)/check.log \
 	  || { echo "check-views-fault: not rejected for both faults, see $(VIEW_FAULT_DIR)/check.log"; exit 1; }
 	@echo "check-views-fault: moved clock pin and fast model under the slow name rejected as expected"

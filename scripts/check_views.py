@@ -1,0 +1,422 @@
+"""Hand-off view check"""
+
+import os
+import re
+import struct
+import subprocess
+import sys
+import time
+from collections import Counter, defaultdict
+
+TOP = os.environ.get("TOP", "skardu_sbd")
+BUILD = os.environ.get("BUILD", f"build/{TOP}")
+DATABASE = os.environ.get("DATABASE", f"{BUILD}/6_final.odb")
+VIEWS = os.environ.get("VIEWS", f"{BUILD}/views")
+WORK = os.environ.get("WORK", f"{BUILD}/views_check")
+THREADS = os.environ.get("THREADS", "2")
+CORNERS = os.environ.get("CHECK_CORNERS", "ss ff").split()
+MODEL_CORNERS = os.environ.get("VIEW_CORNERS", "ss tt ff").split()
+
+# representative ports of each interface
+INPUTS = ["rf_valid", "rf_data[3]", "rf_data[15]", "res_ready", "cfg_req", "cfg_addr[0]",
+          "cfg_wdata[0]", "scan_in[0]", "scan_in[7]"]
+OUTPUTS = ["rf_ready", "res_valid", "res_data[0]", "res_data[31]", "cfg_ack", "cfg_rdata[0]",
+           "scan_out[0]", "scan_out[7]"]
+
+# output loads in fF: the constraints' own and a heavier one along the table
+LOADS = [4, 20]
+
+# tolerances in ps
+# Setup and hold are scalar arcs and must agree to rounding. The latest
+# clock-to-output is interpolated along the output driver's own load axis,
+# which leaves about 1.5 ps at 20 fF. The earliest clock-to-output has no arc
+# of its own, because the model repeats the latest, so it is reported and not
+# judged.
+TOLERANCE = {"setup": 1.0, "hold": 1.0, "output_max": 2.0}
+
+passed = 0
+failed = 0
+
+
+def verdict(ok, message):
+    global passed, failed
+    if ok:
+        passed += 1
+        print(f"check_views: pass {message}")
+    else:
+        failed += 1
+        print(f"check_views: FAIL {message}")
+    sys.stdout.flush()
+
+
+def openroad(step, corner, extra, log):
+    environment = dict(os.environ, CHECK_STEP=step, CHECK_CORNER=corner, WORK=WORK, VIEWS=VIEWS,
+                       DATABASE=DATABASE, TOP=TOP, BUILD=BUILD,
+                       CHECK_INPUTS=" ".join(INPUTS), CHECK_OUTPUTS=" ".join(OUTPUTS),
+                       CHECK_LOADS=" ".join(str(load) for load in LOADS), **extra)
+    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS,
+               "-log", f"{WORK}/{log}.log", "scripts/check_views.tcl"]
+    start = time.time()
+    result = subprocess.run(command, env=environment, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    with open(f"{WORK}/{log}.out", "w") as output:
+        output.write(result.stdout)
+    print(f"check_views: session {log} took {time.time() - start:.0f} s")
+    if result.returncode != 0:
+        tail = "\n".join(result.stdout.splitlines()[-10:])
+        raise SystemExit(f"check_views: session {log} failed, exit {result.returncode}\n{tail}")
+    return result.stdout
+
+
+def read_database_facts():
+    facts = {"ports": {}, "shapes": defaultdict(list), "masters": {}}
+    with open(f"{WORK}/database.txt") as source:
+        for line in source:
+            fields = line.split()
+            if fields[0] == "top":
+                facts["top"] = fields[1]
+            elif fields[0] == "units":
+                facts["units"] = int(fields[1])
+            elif fields[0] == "die":
+                facts["die"] = tuple(int(value) for value in fields[1:5])
+            elif fields[0] == "port":
+                facts["ports"][fields[1]] = (fields[2], fields[3])
+            elif fields[0] == "shape":
+                facts["shapes"][fields[1]].append((fields[2], *(int(value) for value in fields[3:7])))
+            elif fields[0] == "master":
+                facts["masters"][fields[1]] = int(fields[2])
+            else:
+                raise SystemExit(f"check_views: unparsed database line '{line.strip()}'")
+    return facts
+
+
+def side(box, die):
+    layer, x_min, y_min, x_max, y_max = box
+    sides = []
+    if y_min == die[1]:
+        sides.append("S")
+    if y_max == die[3]:
+        sides.append("N")
+    if x_min == die[0]:
+        sides.append("W")
+    if x_max == die[2]:
+        sides.append("E")
+    return "".join(sides) or "inside"
+
+
+# abstract against the placed pins
+def check_lef(facts):
+    path = f"{VIEWS}/{TOP}.lef"
+    text = open(path).read()
+    units = re.search(r"DATABASE MICRONS (\d+)", text)
+    macro = re.search(rf"^MACRO {re.escape(TOP)}\s*$(.*?)^END {re.escape(TOP)}\s*$", text, re.M | re.S)
+    verdict(macro is not None, f"LEF {path} has MACRO {TOP}")
+    if not macro or not units:
+        verdict(False, "LEF units and macro could be read")
+        return
+    scale = int(units.group(1))
+    body = macro.group(1)
+
+    def dbu(value):
+        return round(float(value) * facts["units"])
+
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", body)
+    origin = re.search(r"ORIGIN ([-\d.]+) ([-\d.]+) ;", body)
+    x_min, y_min, x_max, y_max = facts["die"]
+    lef_size = (dbu(size.group(1)), dbu(size.group(2))) if size else None
+    lef_origin = (dbu(origin.group(1)), dbu(origin.group(2))) if origin else (0, 0)
+    verdict(lef_size == (x_max - x_min, y_max - y_min) and lef_origin == (-x_min, -y_min),
+            f"LEF outline {size.group(1) if size else '?'} by {size.group(2) if size else '?'} um, "
+            f"origin {lef_origin}, against die {facts['die']} dbu at {facts['units']} per um "
+            f"(LEF {scale} per um)")
+
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", body, re.M | re.S):
+        name, pin_body = match.groups()
+        direction = re.search(r"DIRECTION (\S+) ;", pin_body)
+        use = re.search(r"USE (\S+) ;", pin_body)
+        shapes = []
+        layer = None
+        for line in pin_body.splitlines():
+            fields = line.split()
+            if fields[:1] == ["LAYER"]:
+                layer = fields[1]
+            elif fields[:1] == ["RECT"]:
+                shapes.append((layer, *(dbu(value) for value in fields[1:5])))
+        pins[name] = (direction.group(1) if direction else None, use.group(1) if use else None, shapes)
+
+    lef_only = sorted(set(pins) - set(facts["ports"]))
+    database_only = sorted(set(facts["ports"]) - set(pins))
+    verdict(not lef_only and not database_only,
+            f"LEF has {len(pins)} pins, database {len(facts['ports'])} ports"
+            + (f", LEF only {lef_only[:5]}" if lef_only else "")
+            + (f", database only {database_only[:5]}" if database_only else ""))
+
+    wrong = []
+    sides = Counter()
+    layers = Counter()
+    for name, (io_type, signal_type) in sorted(facts["ports"].items()):
+        if name not in pins:
+            continue
+        direction, use, shapes = pins[name]
+        database_shapes = sorted(facts["shapes"][name])
+        if direction != io_type or use != signal_type:
+            wrong.append(f"{name} is {direction}/{use} in the LEF, {io_type}/{signal_type} in the database")
+        if sorted(shapes) != database_shapes:
+            wrong.append(f"{name} has shapes {sorted(shapes)[:2]} in the LEF, {database_shapes[:2]} in the database")
+            continue
+        if signal_type in ("POWER", "GROUND"):
+            layers.update(f"{name} {shape[0]}" for shape in shapes)
+            continue
+        lef_sides = {side(shape, facts["die"]) for shape in shapes}
+        database_sides = {side(shape, facts["die"]) for shape in database_shapes}
+        if lef_sides != database_sides or "inside" in lef_sides:
+            wrong.append(f"{name} lies on {lef_sides} in the LEF, {database_sides} in the database")
+        sides.update(lef_sides)
+        layers.update(shape[0] for shape in shapes)
+    for line in wrong[:10]:
+        print(f"check_views:   {line}")
+    verdict(not wrong, f"LEF pins match the placed pins in direction, use, layer and position "
+            f"({len(wrong)} differ); signal pins by side {dict(sorted(sides.items()))}, "
+            f"shapes by layer {dict(sorted(layers.items()))}")
+
+
+# layout, by its top cell and the cells placed in it
+def check_gds(facts):
+    path = f"{VIEWS}/{TOP}.gds"
+    with open(path, "rb") as stream:
+        data = stream.read()
+    structures = []
+    references = Counter()
+    placed = defaultdict(Counter)
+    current = None
+    position = 0
+    while position + 4 <= len(data):
+        length, record, _ = struct.unpack_from(">HBB", data, position)
+        if length < 4:
+            break
+        if record == 0x06:
+            current = data[position + 4:position + length].rstrip(b"\0").decode()
+            structures.append(current)
+        elif record == 0x12:
+            name = data[position + 4:position + length].rstrip(b"\0").decode()
+            references[name] += 1
+            placed[current][name] += 1
+        elif record == 0x04:
+            break
+        position += length
+    tops = [name for name in structures if name not in references]
+    verdict(tops == [TOP], f"GDS {path} has {len(structures)} cells and the top cell {tops}")
+    if tops != [TOP]:
+        return
+    cells = {name: count for name, count in placed[TOP].items() if name in facts["masters"]}
+    differ = {name: (cells.get(name, 0), count) for name, count in facts["masters"].items()
+              if cells.get(name, 0) != count}
+    verdict(not differ, f"GDS top cell places {sum(cells.values())} instances of {len(cells)} masters, "
+            f"database {sum(facts['masters'].values())} of {len(facts['masters'])}"
+            + (f", differ (GDS, database) {dict(list(differ.items())[:5])}" if differ else ""))
+
+
+# netlist, by its module, ports and instances
+def check_netlist(facts):
+    path = f"{VIEWS}/{TOP}.v"
+    text = open(path).read()
+    module = re.search(rf"^module {re.escape(TOP)}\s*\((.*?)\);(.*?)^endmodule", text, re.M | re.S)
+    verdict(module is not None, f"netlist {path} has module {TOP}")
+    if not module:
+        return
+    ports = set()
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", module.group(2), re.M):
+        _, high, low, name = match.groups()
+        if high is None:
+            ports.add(name)
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                ports.add(f"{name}[{bit}]")
+    signal_ports = {name for name, (_, signal_type) in facts["ports"].items()
+                    if signal_type not in ("POWER", "GROUND")}
+    verdict(ports == signal_ports, f"netlist declares {len(ports)} port bits, database {len(signal_ports)} signal ports")
+    instances = Counter(re.findall(r"^\s*(\w+)\s+\S+\s*\(", module.group(2), re.M))
+    differ = {name: (instances.get(name, 0), count) for name, count in facts["masters"].items()
+              if instances.get(name, 0) != count}
+    verdict(not differ, f"netlist has {sum(instances.values())} instances, database "
+            f"{sum(facts['masters'].values())}"
+            + (f", differ (netlist, database) {dict(list(differ.items())[:5])}" if differ else ""))
+
+
+# parasitics, against a fresh extraction of the database
+def check_spef():
+    path = f"{VIEWS}/{TOP}.spef"
+    header = re.compile(r"^\*(DATE|VENDOR|PROGRAM|VERSION)\b")
+    nets = 0
+    first_difference = None
+    with open(path) as view, open(f"{WORK}/database.spef") as fresh:
+        design = None
+        for number, (line, reference) in enumerate(zip(view, fresh), 1):
+            if line.startswith("*DESIGN "):
+                design = line.split()[1].strip('"')
+            if line.startswith("*D_NET"):
+                nets += 1
+            if line != reference and not (header.match(line) and header.match(reference)):
+                first_difference = number
+                break
+        leftover = view.readline() or fresh.readline()
+    verdict(design == TOP and nets > 0, f"SPEF {path} names design {design}, {nets} nets read")
+    verdict(first_difference is None and not leftover,
+            "SPEF equals a fresh extraction of the database"
+            + (f", first difference at line {first_difference}" if first_difference else "")
+            + (", lengths differ" if leftover and first_difference is None else ""))
+
+
+# constraints, by design, clocks and scan controls
+def check_sdc(database_output):
+    for mode, held in (("func", "0"), ("shift", "1")):
+        path = f"{VIEWS}/{TOP}_{mode}.sdc"
+        text = open(path).read()
+        clocks = sorted(re.findall(r"^create_clock -name (\S+)", text, re.M))
+        controls = {port: value for value, port in
+                    re.findall(r"^set_case_analysis (\d) \[get_ports \{?(\w+)\}?\]", text, re.M)}
+        ok = (re.search(rf"^current_design {re.escape(TOP)}$", text, re.M) is not None
+              and clocks == ["cfg_clk", "clk"]
+              and controls == {"scan_en": held, "test_mode": held})
+        verdict(ok, f"SDC {path} names {TOP}, clocks {clocks}, scan controls {controls}")
+        block = re.search(rf"reading {re.escape(path)}\n(.*?)check_views: read {re.escape(path)}",
+                          database_output, re.S)
+        messages = [line for line in block.group(1).splitlines() if re.search(r"warning|error", line, re.I)] \
+            if block else ["the read was not logged"]
+        for line in messages[:5]:
+            print(f"check_views:   {line}")
+        verdict(not messages, f"SDC {path} reads back on the database with {len(messages)} messages")
+
+
+def check_models_named():
+    for corner in MODEL_CORNERS:
+        path = f"{VIEWS}/{TOP}_{corner}.lib"
+        text = open(path).read()
+        ok = (re.search(rf'^library \({re.escape(TOP)}_{corner}\)', text, re.M) is not None
+              and re.search(rf'cell \("{re.escape(TOP)}"\)', text) is not None)
+        verdict(ok, f"Liberty {path} holds library {TOP}_{corner} with cell {TOP}")
+
+
+def read_figures(path):
+    figures = {}
+    periods = {}
+    missing = []
+    with open(path) as source:
+        for line in source:
+            fields = line.split()
+            if fields[0] == "figure":
+                kind, port, edge, clock, value = fields[1:6]
+                figures[(kind, port, edge, clock)] = float(value)
+            elif fields[0] == "period":
+                periods[fields[1]] = fields[2]
+            elif fields[0] == "missing":
+                missing.append(" ".join(fields[1:]))
+            else:
+                raise SystemExit(f"check_views: unparsed figure line '{line.strip()}' in {path}")
+    return figures, periods, missing
+
+
+def write_wrapper(facts):
+    buses = defaultdict(list)
+    directions = {}
+    for name, (io_type, signal_type) in facts["ports"].items():
+        if signal_type in ("POWER", "GROUND"):
+            continue
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base = match.group(1) if match else name
+        if match:
+            buses[base].append(int(match.group(2)))
+        directions[base] = io_type.lower()
+    lines = [f"module model_top ({', '.join(sorted(directions))});"]
+    for base in sorted(directions):
+        width = f"[{max(buses[base])}:{min(buses[base])}] " if base in buses else ""
+        lines.append(f"  {directions[base]} {width}{base};")
+    connections = ", ".join(f".{base}({base})" for base in sorted(directions))
+    lines.append(f"  {TOP} u_block ({connections});")
+    lines.append("endmodule")
+    with open(f"{WORK}/model_top.v", "w") as target:
+        target.write("\n".join(lines) + "\n")
+
+
+# timing model against the block's own paths
+def check_timing(corner):
+    openroad("block", corner, {}, f"block_{corner}")
+    block, periods, block_missing = read_figures(f"{WORK}/block_{corner}.txt")
+    clock_periods = " ".join(f"{clock} {period}" for clock, period in sorted(periods.items()))
+    input_clocks = " ".join(sorted({f"{port} {clock}" for kind, port, _, clock in block if kind == "setup"}))
+    openroad("model", corner, {"CHECK_PERIODS": clock_periods, "CHECK_INPUT_CLOCKS": input_clocks},
+             f"model_{corner}")
+    model, _, model_missing = read_figures(f"{WORK}/model_{corner}.txt")
+    for line in block_missing:
+        verdict(False, f"{corner}: no block path for {line}")
+    for line in model_missing:
+        verdict(False, f"{corner}: no model path for {line}")
+
+    rows = []
+    worst = defaultdict(float)
+    for key in sorted(set(block) | set(model)):
+        kind, port, edge, clock = key
+        base = kind.split("@")[0]
+        if key not in block or key not in model:
+            verdict(False, f"{corner}: {kind} {port} {edge} {clock} only in the "
+                    f"{'block' if key in block else 'model'}")
+            continue
+        difference = model[key] - block[key]
+        rows.append((kind, port, edge, clock, block[key], model[key], difference))
+        if base in TOLERANCE:
+            worst[base] = max(worst[base], abs(difference))
+        else:
+            worst[base] = max(worst[base], difference)
+
+    report = f"{WORK}/figures_{corner}.txt"
+    with open(report, "w") as target:
+        target.write(f"{'kind':<14} {'port':<14} {'edge':<5} {'clock':<8} {'block':>9} {'model':>9} {'model-block':>12}\n")
+        for kind, port, edge, clock, block_value, model_value, difference in rows:
+            target.write(f"{kind:<14} {port:<14} {edge:<5} {clock:<8} {block_value:9.2f} "
+                         f"{model_value:9.2f} {difference:12.2f}\n")
+    print(f"check_views: {corner} figures in {report} (ps)")
+    print(open(report).read(), end="")
+    for base, limit in TOLERANCE.items():
+        count = sum(1 for row in rows if row[0].split("@")[0] == base)
+        verdict(count > 0 and worst[base] <= limit,
+                f"{corner}: {base} of the model within {limit} ps of the block over {count} figures "
+                f"(worst {worst[base]:.2f} ps)")
+    print(f"check_views: {corner}: the model's clock-to-output is up to {worst['output_min']:.2f} ps later "
+          f"than the block's earliest path (not judged)")
+
+
+def main():
+    os.makedirs(WORK, exist_ok=True)
+    print(f"check_views: views in {VIEWS} against {DATABASE}, work in {WORK}")
+    for name in [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef", f"{TOP}_func.sdc", f"{TOP}_shift.sdc"] \
+            + [f"{TOP}_{corner}.lib" for corner in MODEL_CORNERS]:
+        path = f"{VIEWS}/{name}"
+        size = os.path.getsize(path) if os.path.isfile(path) else 0
+        verdict(size > 0, f"{path} exists, {size} bytes")
+    if failed:
+        raise SystemExit(f"check_views: {failed} views missing or empty")
+
+    start = time.time()
+    database_output = openroad("database", CORNERS[0], {}, "database")
+    facts = read_database_facts()
+    verdict(facts["top"] == TOP, f"database {DATABASE} holds block {facts['top']}")
+
+    for label, check in (("LEF", lambda: check_lef(facts)), ("GDS", lambda: check_gds(facts)),
+                         ("netlist", lambda: check_netlist(facts)), ("SPEF", check_spef),
+                         ("SDC", lambda: check_sdc(database_output)), ("Liberty", check_models_named)):
+        begun = time.time()
+        check()
+        print(f"check_views: {label} checked in {time.time() - begun:.0f} s")
+
+    write_wrapper(facts)
+    for corner in CORNERS:
+        check_timing(corner)
+
+    print(f"check_views: done in {time.time() - start:.0f} s")
+    print(f"check_views: {passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,186 @@
+# Hand-off view check, OpenROAD sessions
+
+set step $::env(CHECK_STEP)
+set work $::env(WORK)
+set views $::env(VIEWS)
+set top $::env(TOP)
+set corner $::env(CHECK_CORNER)
+
+proc picoseconds {seconds} {
+  return [format %.2f [expr {$seconds * 1e12}]]
+}
+
+# time of the launching clock edge, from the path tag
+proc launch_time {path} {
+  if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} {
+    error "check_views: no launching clock in path tag '[$path tag]'"
+  }
+  return [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+}
+
+# OpenSTA times a load set after the SPEF with the load it had before, so the
+# block session reads its SPEF again after each change. The wrapper has none.
+proc reload_parasitics {} {
+  if {[info exists ::spef]} {
+    read_spef -corner $::corner $::spef
+  }
+}
+
+# setup and hold requirement of each input and clock-to-output of each output
+# An input's requirement is counted from its own port, so the port's input
+# delay drops out: setup is data delay less capture latency plus the setup
+# time, hold is capture latency less data delay plus the hold time. The worst
+# path of each clock group carries the largest requirement. Each figure line
+# reads: kind port edge clock picoseconds.
+proc measure_ports {inputs outputs loads channel} {
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      foreach {kind side} {setup max hold min} {
+        set ends [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
+                    -group_path_count 1 -endpoint_path_count 1]
+        set worst {}
+        foreach end $ends {
+          if {![$end is_check]} continue
+          set path [$end path]
+          set delay [expr {[$end data_arrival_time] - [[$path start_path] arrival]}]
+          set latency [$end target_clk_delay]
+          if {$kind eq "setup"} {
+            set value [expr {$delay - $latency + [$end margin]}]
+          } else {
+            set value [expr {$latency - $delay + [$end margin]}]
+          }
+          set clock [sta::get_name [$end target_clk]]
+          if {![dict exists $worst $clock] || $value > [dict get $worst $clock]} {
+            dict set worst $clock $value
+          }
+        }
+        if {![dict size $worst]} {
+          puts $channel "missing $kind $port $edge"
+        }
+        dict for {clock value} $worst {
+          puts $channel "figure $kind $port $edge $clock [picoseconds $value]"
+        }
+      }
+    }
+  }
+  foreach load $loads {
+    foreach port $outputs {
+      set_load $load [get_ports $port]
+    }
+    reload_parasitics
+    foreach port $outputs {
+      foreach edge {rise fall} {
+        foreach {kind side} {output_max max output_min min} {
+          set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side \
+                      -group_path_count 1 -endpoint_path_count 1 -unconstrained]
+          set found 0
+          foreach end $ends {
+            set path [$end path]
+            if {[catch {launch_time $path} edge_time]} continue
+            set value [expr {[$end data_arrival_time] - $edge_time}]
+            set clock [lindex [regexp -inline {^\S+ \S+ \S+ (\S+)} [$path tag]] 1]
+            puts $channel "figure ${kind}@$load $port $edge $clock [picoseconds $value]"
+            set found 1
+            break
+          }
+          if {!$found} {
+            puts $channel "missing ${kind}@$load $port $edge"
+          }
+        }
+      }
+    }
+  }
+}
+
+# database facts, fresh parasitics and the constraint views read back
+if {$step eq "database"} {
+  set corners [list $corner]
+  source [file join [file dirname [info script]] .. flow load.tcl]
+  read_db $::env(DATABASE)
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+
+  # write the outline, ports, pins and instance counts
+  set facts [open $work/database.txt w]
+  puts $facts "top [$block getName]"
+  puts $facts "units $units"
+  puts $facts "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    puts $facts "port $name [$bterm getIoType] [$bterm getSigType]"
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $facts "shape $name [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  set counts {}
+  foreach inst [$block getInsts] {
+    dict incr counts [[$inst getMaster] getName]
+  }
+  dict for {master count} $counts {
+    puts $facts "master $master $count"
+  }
+  close $facts
+  puts "check_views: wrote $work/database.txt, [llength [$block getBTerms]] ports, [dict size $counts] masters"
+
+  # extract afresh, for the SPEF view and the timing reference
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $work/database.spef
+  puts "check_views: wrote $work/database.spef"
+
+  # read back the constraint views, so that every name must match the design
+  foreach mode {func shift} {
+    puts "check_views: reading $views/${top}_$mode.sdc"
+    read_sdc $views/${top}_$mode.sdc
+    puts "check_views: read $views/${top}_$mode.sdc, clocks [lsort [lmap clock [all_clocks] {sta::get_name $clock}]]"
+  }
+}
+
+# block timing on the database, as the models are written
+# The constraints are read without the port driver and the derates are
+# removed, because the model carries neither.
+if {$step eq "block"} {
+  set corners [list $corner]
+  source [file join [file dirname [info script]] .. flow load.tcl]
+  read_db $::env(DATABASE)
+  set spef $work/database.spef
+  read_spef -corner $corner $spef
+  set ::env(VIEW_WITHOUT_DRIVER) 1
+  set ::env(SIGNOFF_MODE) func
+  set ::SIGNOFF_MODE func
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+  unset_timing_derate
+  set channel [open $work/block_$corner.txt w]
+  foreach clock [all_clocks] {
+    puts $channel "period [sta::get_name $clock] [picoseconds [$clock period]]"
+  }
+  measure_ports $::env(CHECK_INPUTS) $::env(CHECK_OUTPUTS) $::env(CHECK_LOADS) $channel
+  close $channel
+  puts "check_views: wrote $work/block_$corner.txt"
+}
+
+# the same paths through the timing model, instantiated in a wrapper
+# The block is linked from its abstract and model, as at the level above, and
+# the clocks are propagated.
+if {$step eq "model"} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+  read_lef $views/$top.lef
+  read_liberty $views/${top}_$corner.lib
+  read_verilog $work/model_top.v
+  link_design model_top
+  foreach {clock period} $::env(CHECK_PERIODS) {
+    create_clock -name $clock -period $period [get_ports $clock]
+  }
+  set_propagated_clock [all_clocks]
+  foreach {port clock} $::env(CHECK_INPUT_CLOCKS) {
+    set_input_delay 0 -clock $clock -add_delay [get_ports $port]
+  }
+  set channel [open $work/model_$corner.txt w]
+  measure_ports $::env(CHECK_INPUTS) $::env(CHECK_OUTPUTS) $::env(CHECK_LOADS) $channel
+  close $channel
+  puts "check_views: wrote $work/model_$corner.txt"
+}
