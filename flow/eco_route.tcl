@@ -43,7 +43,7 @@ set markers [marker_count $last_report]
 puts "eco: round 0, $markers markers after detailed routing"
 set best_markers $markers
 set round 0
-file copy -force $build/6_3_drt.odb $build/6_4_eco.odb
+write_db $build/6_4_eco.odb
 while {$markers > 0 && $round < 4} {
   incr round
   set nets [marker_nets $last_report]
