@@ -327,11 +327,12 @@ proc clock_port {net} {
 }
 
 # The next scan input or scan output from a net, through any buffers and
-# inverters that repair put in; functional loads are passed over.
+# inverters that repair put in; functional loads are passed over. Hold repair
+# strings up to eight buffers on a scan input, so the search goes 32 deep.
 proc next_in_chain {net} {
     set found {}
     set front [list $net]
-    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
         set next_front {}
         foreach current $front {
             foreach iterm [$current getITerms] {
