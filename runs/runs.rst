@@ -78,3 +78,13 @@ table.
      - 6 router markers after 24 passes
      -
      - r06_router_eco.rst
+   * - r07
+     - a9d496c
+     - GDS, full sign-off
+     - +28.0 ps
+     - 0
+     - +8.9 ps
+     - 0
+     - 0 router, 0 deck
+     - 7,411.0 um2
+     - r07_pin_edges.rst
