@@ -429,7 +429,10 @@ repair_timing -setup -repair_tns 100
 # mode that sign-off times, so paths from them are left out of hold repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts "cts: repairing slew, capacitance and fanout with the scan controls free"
-repair_design
+# Run r07 left six pins 1 to 9 ps over the 320 ps slew limit at SS once
+# routed, on nets that the placement estimate had just under it, so slew and
+# capacitance are repaired to 90% of their limits.
+repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 set_false_path -from [get_ports {scan_en test_mode}]
 

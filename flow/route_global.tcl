@@ -78,6 +78,8 @@ report_tns -min -digits 1
 # allows for the 5 ps that detailed routing took from the worst hold paths of
 # run r05, and leaves the sign-off about 9 ps.
 global_route -start_incremental
+puts "grt: repairing slew and capacitance on the global routes"
+repair_design -slew_margin 10 -cap_margin 10
 puts "grt: repairing setup"
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
