@@ -117,8 +117,10 @@ run on the synthesized and final netlists in gatesim.
        synthesized cells, far above the estimate of 47,500.
      - medium
      - None. The locked figure is a ceiling, because synthesis settings alone
-       move the count by half. The planned size of about 47,500 instances
-       stands in the specification and is reached with ``SLOTS``.
+       move the count by half. The planned size stands in the specification
+       and is reached with ``SLOTS``. It was 47,500 instances and is now about
+       50,000, from the measured counts, because every adder and comparator of
+       detection and compounding is a parallel-prefix structure.
      - Size check at the first synthesis, with the count per unit against the
        estimate.
    * - R11
@@ -128,8 +130,9 @@ run on the synthesized and final netlists in gatesim.
        of 20,000.
      - medium
      - Only the code that the virus uses is loaded, the load counts within the
-       cap, and ``virus_start_ns`` is printed after it, leaving a window of about
-       8,000 cycles.
+       cap, and ``virus_start_ns`` is printed after it. The load takes 14,141
+       cycles at 36 to 39 cycles a write, which leaves a window of 5,666 cycles
+       rather than the 8,000 first estimated.
      - ``power_virus``: prints its total cycles and fails above 20,000.
    * - R12
      - ``rst_n`` pulses in mid-line. The tail of the line arrives without

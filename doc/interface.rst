@@ -266,8 +266,27 @@ The output path holds 514 words (512 in the output banks, one in the skid
 register and one on ``res_data``) and the records of up to 16 lines. While
 ``res_ready`` is low, the block keeps filtering until one of these is used up,
 and the input FIFO then fills and ``rf_ready`` falls. No result is ever dropped or
-overwritten. At least 2,048 results of one line, or 16 lines of one result, are
-held this way before the input stops.
+overwritten. The skid register and ``res_data`` each free the word credit and,
+for a line's last word, the record credit of the word they hold, so with the
+output path empty and no line open when ``res_ready`` falls, the input stops
+after exactly these numbers of samples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Input while ``res_ready`` is low
+     - Samples taken
+     - Where they wait
+   * - One line of at least 2,061 samples
+     - 2,060
+     - 2,056 results in 514 words, 4 samples in the input FIFO
+   * - Lines of one sample each
+     - 22
+     - 18 one-word lines with their records, 4 samples in the input FIFO
+
+After the last of them ``rf_ready`` stays low until a word is taken. Words of an
+earlier line that still wait, or a line left open, use part of the same room.
 
 With ``res_ready`` held high and no earlier words waiting, a line's last word
 reaches ``res_valid`` within 300 ``clk`` cycles after the sample that closes the
@@ -627,3 +646,36 @@ A request in progress is dropped without ``cfg_ack`` and may or may not have bee
 performed. The registers, the input and output FIFOs and the open line are
 cleared as by a core reset, and the kernel keeps its contents. Once both resets have ended, the first access is
 performed and acknowledged as usual, whichever reset ended first.
+
+Test mode
+=========
+
+``test_mode`` is 0 in function. Scan test raises it, and it then holds the chip
+and write enables of every macro low, so that no memory is read or written while
+the chains shift. The logic around the macros runs on if the clocks run with
+``scan_en`` at 0, and the ports then behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Situation
+     - Outcome
+   * - Memory contents
+     - The kernel, the window banks and the words in the output FIFO keep their
+       contents. A word that is still waiting in its bank when ``test_mode``
+       falls leaves afterwards with its own results.
+   * - Kernel write
+     - Acknowledged without ``cfg_error``, and the stored coefficient keeps its
+       value.
+   * - Word that leaves the output FIFO
+     - The output stage reads each word from its bank up to two words ahead of
+       ``res_data`` (into ``res_data`` and the skid register). A word whose read
+       falls while ``test_mode`` is 1 leaves with its own ``res_first``,
+       ``res_last`` and ``res_keep``, but ``res_data`` repeats the data that its
+       bank last returned, and the word's results are lost. Words alternate
+       between two banks, so when no result has been written since, that is the
+       data of the word two places earlier.
+   * - Kernel read, and results computed while ``test_mode`` is 1
+     - Undefined, and so are the later results of a line that takes a sample in
+       that time, because the sample is not written into the window.

@@ -11,9 +11,9 @@ packed four to a 32-bit word. A register port on its own clock loads the filter
 kernels and the detection settings.
 
 The block is one flat level named ``skardu_sbd``, written in SystemVerilog and
-built in ASAP7 for a 1.0 GHz core clock. It contains about 47,500 standard-cell
-instances and 11 SRAM macros. The ports, handshakes and registers are specified
-in Skardu-SBD Interface.
+built in ASAP7 for a 1.0 GHz core clock. It contains about 50,000 standard-cell
+instances after synthesis and 11 SRAM macros. The ports, handshakes and registers
+are specified in Skardu-SBD Interface.
 
 Function
 ========
@@ -161,43 +161,43 @@ output FIFO on the east edge.
      - Placed at
    * - Input stage (handshake, input FIFO of sample, first, last and code, rounding)
      - ``sbd_input_stage``
-     - part of 3,000
+     - part of 2,400
      - west strip
    * - Sequencer (step counter, line index, window pointer, zero flags, bubbles,
        credits)
      - ``sbd_sequencer``
-     - 2,000
+     - 700
      - below the band sum
    * - Tap slot, three copies, each with two coefficient banks, one window bank
        and four lanes
      - ``sbd_slot``
-     - 31,000 for the 12 lanes
+     - 29,800 for the 12 lanes
      - three columns
    * - MAC lane (12-bit real sample by 12-bit complex coefficient, two 32-bit
        accumulators)
      - ``sbd_mac_lane``
-     - about 2,600 each
+     - about 2,500 each
      - beside its bank
    * - Band sum (three-input adds of the slot sums)
      - ``sbd_band_sum``
-     - part of 9,500
+     - part of 13,200
      - middle of slot 1
    * - Detection per band (magnitude, log, gain and offset)
      - ``sbd_envelope_log``
-     - part of 9,500
+     - part of 13,200
      - east strip
    * - Compounding (band minimum or weighted average)
      - ``sbd_compound``
-     - part of 9,500
+     - part of 13,200
      - east strip
    * - Output stage (packing, output FIFO, line-record FIFO, output register with
        skid)
      - ``sbd_output_stage``
-     - part of 3,000
+     - part of 2,400
      - east strip
    * - Register port (port-clock front end, core-clock register block)
      - ``sbd_cfg_port``, ``sbd_cfg_regs``
-     - 2,000
+     - 2,100
      - south edge
    * - Wrappers of macros, clock gate and synchronizers
      - ``sbd_coef_bank``, ``sbd_window_bank``, ``sbd_out_bank``,
@@ -205,14 +205,26 @@ output FIFO on the east edge.
      -
      -
 
-The estimates add up to 47,500 instances (lanes 31,000, band sum through
-compounding 9,500, input and output stages 3,000, sequencer 2,000, register port
-2,000). The locked cells figure of 95,000 is a
-ceiling, not the planned size. The size is set by ``SLOTS`` in the package
-``sbd_pkg`` (3 by default, with ``TAPS`` = 96 and ``STEPS`` = ``TAPS`` /
-``SLOTS``). Three or four slots are acceptable. If the first synthesis comes in
-well short of the estimate, you can raise ``SLOTS`` to 4, which makes 14 macros,
-and the design must then be reviewed again.
+The planned size is about 50,000 synthesized instances. The counts in the table
+are measured. Band sum through compounding (13,242) is from run r02, and the other
+units are from the first synthesis (run r01), which used the default adder map.
+Run r02 mapped every adder to the Kogge-Stone form, which raised the band sum's
+slack before placement from +48.6 ps to +110.9 ps, and this added about 1,800
+instances to the other units together. The synthesized total is 50,122 in run r02
+and 50,111 at the last sign-off (run r05), and sign-off's size check counts 47,371
+of these, without buffers and ties. With scan flip-flops, taps and repair buffers,
+52,397 instances are placed.
+
+The first estimate was 47,500, with 9,500 for band sum through compounding. That
+part came out 39% larger, because every adder and comparator in it is a
+parallel-prefix structure. The lanes, staging, sequencer and register port came
+out close to or below their estimates. The locked cells figure of 95,000 is a
+ceiling, not the planned size.
+
+The size is set by ``SLOTS`` in the package ``sbd_pkg`` (3, with ``TAPS`` = 96 and
+``STEPS`` = ``TAPS`` / ``SLOTS``). Three or four slots are acceptable. The first
+synthesis came to 45,390 instances with three slots, and four slots would add
+about 10,000, so ``SLOTS`` stays at 3.
 
 Pipeline
 ========
@@ -303,7 +315,9 @@ Memories and word layouts
 
 Each macro sits behind its wrapper (``sbd_coef_bank``, ``sbd_window_bank``,
 ``sbd_out_bank``). While ``test_mode`` is 1 the wrappers hold the chip and write
-enables low (``ce_in``, ``we_in``, ``ren_in``, ``wen_in``).
+enables low (``ce_in``, ``we_in``, ``ren_in``, ``wen_in``). A macro held this way
+keeps its contents and its read data, and the logic around it runs on. The
+outcomes at the ports are listed in Skardu-SBD Interface, section Test mode.
 
 Coefficient word
 ----------------
@@ -332,6 +346,10 @@ newest, so tap 0 is read by slot 0 in step 31.
    * - 15:0
      - I, half 0
      - band 0 or 2, real part, 12 bits sign-extended
+
+The lanes take bits 11:0 and 27:16 of their half, and a kernel read returns those
+bits sign-extended again, so the stored copies of the sign in bits 15:12 and 31:28
+of each half are never read.
 
 Window word
 -----------
@@ -643,9 +661,10 @@ Floorplan
 =========
 
 The outline is a 2:1 rectangle at 52% utilization, counted as the standard cells
-after placement and scan plus the macros, over the core area. From the area
-budget in section Budgets, the first outline is about 191 by 95 um. It is fixed at RTL freeze from the
-measured area.
+after placement and scan plus the macros, over the core area. Before synthesis the
+estimate of 47,500 instances gave a first outline of about 191 by 95 um. The
+outline was fixed at RTL freeze from the measured area, as derived in section
+Budgets.
 
 The RTL is frozen at commit a9d496c. The outline is sized as the synthesized
 standard-cell area times 1.12 (scan flip-flops, taps and repair buffers) plus the
@@ -687,12 +706,12 @@ Data flows from west to east:
   output banks on the north and south edges and the result pins at mid-height on
   the east edge, fed from the output registers.
 
-Each slot column needs about 4,300 um\ :sup:`2` at 52% (four lanes of about 2,600
-instances and 957 um\ :sup:`2` of macros), about 45 um of the 191 um width. The
-remaining 56 um hold the west strip, the east strip with its two 8.4 by 42 um
+Each slot column needs about 4,600 um\ :sup:`2` at 52% (four lanes of about 2,500
+instances and 957 um\ :sup:`2` of macros), about 45 um of the 203 um width. The
+remaining 68 um hold the west strip, the east strip with its two 8.4 by 42 um
 output banks, and the band sum and sequencer area that widens slot 1. The north
 edge of a column holds bank A (16.7 by 21.6 um) beside the window bank (8.4 by
-28 um), which leaves about 45 um of height between the macro rows for the lanes.
+28 um), which leaves about 52 um of height between the macro rows for the lanes.
 
 The macros' signal pins lie on one vertical edge on M4, and their supply pins are
 horizontal M4 stripes. Each macro is therefore placed unrotated or mirrored about
@@ -779,8 +798,10 @@ Static drop is linear in current, so sign-off holds the drop at the measured pow
 to 3% / 1.25 = 2.4%. The power-virus testbench run (``+test=power_virus``) lasts
 at most 20,000 cycles including the kernel load. It loads one code (384
 coefficients), then drives every lane with full-scale alternating data and
-coefficients and reads every slot macro in every cycle, and it prints
-``virus_start_ns`` and ``virus_end_ns`` around the window that sign-off uses.
+coefficients and reads every slot macro in every cycle. It prints
+``virus_start_ns`` and ``virus_end_ns`` around that window, and sign-off's static
+power and IR analysis averages the activity over it. Section Verification derives
+the window's length.
 
 For IR, each macro is charged a fixed power. If you run a power or IR analysis of
 your own, use the same figures.
@@ -835,18 +856,17 @@ power.
      - Derivation
      - Figure
    * - Standard cells
-     - 47,500 instances at 0.12 um\ :sup:`2` is 5,700 um\ :sup:`2`, plus about
-       200 um\ :sup:`2` for the larger scan flip-flops (0.073 um\ :sup:`2` more
-       per flip-flop at x1)
-     - 5,900 um\ :sup:`2`
+     - 50,122 synthesized instances of 6,372 um\ :sup:`2` (0.127 um\ :sup:`2`
+       each), times 1.12 for the scan flip-flops, taps and repair buffers
+     - 7,137 um\ :sup:`2`
    * - Macros
      - 6 x 361.2 (16.72 x 21.6) + 3 x 234.1 (8.36 x 28.0) + 2 x 351.1
        (8.36 x 42.0)
      - 3,571 um\ :sup:`2`
    * - Core
-     - (5,900 + 3,571) / 0.52 = 18,213 um\ :sup:`2`. A 2:1 rectangle of that
-       area is 191 by 95 um.
-     - 18,200 um\ :sup:`2`
+     - (7,137 + 3,571) / 0.52 = 20,592 um\ :sup:`2`. A 2:1 rectangle of 376
+       rows (101.52 um) is 203.04 um wide.
+     - 20,613 um\ :sup:`2`
    * - Coefficient read (estimate)
      - access 218 ps with the 10% derate of a typical-only view (240), wire from
        the bank to the lane (60), one bank-select mux (30), setup (20), local
@@ -885,3 +905,152 @@ section Port timing.
 Flip-flops and clock buffers are LVT. SLVT is used only on paths that miss with
 LVT, and RVT where the slack allows. The 12 by 12 multipliers are split into two
 pipeline stages in the RTL, so the two one-cycle paths above set the clock.
+
+Verification
+============
+
+The testbench ``skardu_sbd_tb`` drives all three interfaces and checks every
+result word, with its flags, and every register read against its own model of
+section Function. You select a run with ``+test=NAME``, and each run ends with
+``BENCH PASS`` or ``BENCH FAIL``. Sign-off runs them all on the RTL, on the
+synthesized and final netlists and with each drawn mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - three lines of 160 samples at full rate, and the throughput
+   * - ``power_virus``
+     - the activity window for power and IR, described below
+   * - ``vectors``
+     - directed lines from the vector files against the reference model's words
+   * - ``backpressure``
+     - held results across line and code changes, 600 one-sample lines, and the
+       exact number of samples of one long line taken while results are held
+   * - ``kernel_traffic``
+     - continuous kernel writes and reads while streaming, at least 30 MS/s
+   * - ``idle_rate``
+     - a short line followed by idle input, input at 30 MS/s, small signals per
+       band
+   * - ``registers``
+     - the register map, kernel read-back and sign extension, unmapped
+       addresses, ``STATUS``, and kernel writes and words read from the output
+       FIFO while ``test_mode`` is 1
+   * - ``detector``
+     - magnitude, log, gain, offset and compounding corners
+   * - ``reset_core``, ``reset_port``, ``reset_both``
+     - resets in every cycle of an access, and the exact number of one-sample
+       lines taken while results are held, before and after the resets
+
+The numbers of samples that are taken while results are held are given in
+Skardu-SBD Interface, section Results, and the outcomes while ``test_mode`` is 1
+in its section Test mode.
+
+Power-virus run
+---------------
+
+The run loads code 0 and then streams one line whose samples alternate between
+``0x7FF0`` and ``0x8000`` (2047 and -2048 after rounding). In all four bands, tap
+``k`` holds I = -2048 and Q = 2047 for odd ``k`` and the reverse for even ``k``, so
+every lane multiplies full-scale values whose signs change from step to step.
+
+The length of the window follows from the register port. A kernel write takes 36
+``clk`` cycles while the sequencer is idle, about nine ``cfg_clk`` cycles of
+handshake, so the 384 writes need at least 13,824 of the 20,000 cycles. The window
+can open only after the last write, because every write takes two bubbles, and
+only once 96 samples of the line have started, because the zero flags clear the
+older taps until then. The run writes taps 0 to 70 of every band with the input
+idle (284 writes, 36 cycles each) and starts the line while taps 71 to 95 are
+written, one sample per 39 cycles (100 writes, 39 cycles each). A sample that
+waited in the input FIFO when a write's read returned would put a whole output
+ahead of the write, so the pace fits one output between two writes. The window
+opens once the input FIFO is full, which the sequencer needs to issue a step in
+every cycle, and it ends 20 cycles before the cap. The run prints these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Unit
+   * - ``virus_load_cycles``, from the first write to the last acknowledge
+     - 14,141
+     - cycles
+   * - ``virus_start_ns``
+     - 14,314.5
+     - ns
+   * - ``virus_end_ns``
+     - 19,980.5
+     - ns
+   * - ``virus_window_cycles``
+     - 5,666
+     - cycles
+   * - ``virus_cycles``, the whole run
+     - 19,982
+     - cycles
+
+A static power or IR analysis averages over these 5,666 cycles, so the run checks
+that they are what the analysis assumes. While the input FIFO is full, a sample is
+taken in the cycle after each output starts, so the run requires every sample of
+the window to be taken exactly 32 cycles after the one before, which means a step
+in every cycle. It prints the window cycles that this covers as
+``virus_issue_cycles``, which must equal ``virus_window_cycles``, and compares
+every result of the window with its model.
+
+Sign-off does not allow the testbench to reach inside the design, so the reads at
+the macro pins are counted by a check of the project's own,
+``tb/check_virus_reads.sh``. It builds the same testbench with a monitor bound to
+the two slot macro models, runs ``power_virus`` and requires, in every cycle of the
+window, the read enable of each of the nine slot macros (window bank, banks A and
+B of three slots) to be active and every read to return full-scale parts that
+differ from the previous read. A window bank repeats its sample once per output,
+where step 0 reads a sample 30 places older than step 31 did. The run then prints
+the reads of each macro as ``virus_reads_slot0_bank_a`` to
+``virus_reads_slot2_window``, and the fewest full-scale reads of any of them as
+``virus_full_scale_reads``. Each must equal ``virus_window_cycles``.
+
+Two faults in the sign-off configuration show both checks failing, and the results
+of the run change with neither. ``virus_word_bubble`` leaves one cycle without a
+step before every output that begins a word, and the run fails on its sample
+spacing. ``virus_bank_idle`` stops slot 2's bank B in step 0 of every output, and
+the macro read check fails with ``slot2_bank_b read in 5489 of 5666 window
+cycles``. ``tb/check_virus_reads.sh fault`` shows the second failure on its own.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The survivors
+below change nothing that the testbench can see at the ports, and they stay listed
+here with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - ``sbd_coef_bank``, a sign copy in the write data of a coefficient bank
+       stuck at 0 (``wd_in`` bit 29 of slot 0, bank A)
+     - Bits 15:12 and 31:28 of a half are never read (section Coefficient word).
+   * - ``sbd_cfg_regs``, bit 8 of the offset of
+       ``kop_rdata[64*kernel_slot +: 64]`` inverted
+     - The simulator takes the offset in the 8 bits that index the 192-bit
+       vector and drops bit 8, so the kernel read is unchanged. In logic the
+       select would fall outside the vector, which the simulator cannot show.
+   * - ``sbd_slot``, the condition of ``fwd_valid`` inverted
+     - The next slot's window is written in every cycle but the right one, always
+       at address ``p + 1``, with the forwarded sample of the previous or the
+       current output. No step reads that address during output ``p``, and it
+       holds the right sample from one cycle later on.
+   * - ``sbd_mac_lane``, ``product_valid`` stuck at 1
+     - An accumulator also loads in cycles without a product. The band sum has
+       taken the sums by then, and the next output's first product replaces the
+       accumulator.
+   * - ``sbd_envelope_log``, the reset of band 0's valid pipeline lost
+     - The seven-stage pipeline shifts in zeros while the core reset is held, and
+       a reset of the minimum length holds it for 16 edges, so the pipeline is
+       empty when the reset ends.

@@ -12,7 +12,7 @@ SCAN_DATABASE ?= $(firstword $(shell ls -t $(BUILD)/4_stitch.odb $(BUILD)/4_repa
 
 .PHONY: check-cells check-reset-x check-reset-x-rtl check-scan-shift check-slvt
 .PHONY: check-reset-x-fault check-scan-shift-fault check-slvt-fault checks-faults
-.PHONY: ir-report check-ir-report-fault
+.PHONY: ir-report check-ir-report-fault check-virus-reads check-virus-reads-fault
 
 # kit cell models for every flavour
 # The kit models cover RVT only, so each flavour is a renamed copy. Flip-flops
@@ -51,7 +51,7 @@ check-slvt:
 
 # faults that each check must reject
 # Each target passes only when its check fails on the bad input.
-checks-faults: check-reset-x-fault check-scan-shift-fault check-slvt-fault check-ir-report-fault
+checks-faults: check-reset-x-fault check-scan-shift-fault check-slvt-fault check-ir-report-fault check-virus-reads-fault
 
 check-reset-x-fault: $(CHECK_CELLS)
 	@rm -rf $(CHECKS_DIR)/fault_reset/rtl && mkdir -p $(CHECKS_DIR)/fault_reset
@@ -90,3 +90,10 @@ check-ir-report-fault:
 	@if python3 scripts/ir_report.py tests/faults/ir_truncated_csv --maps $(CHECKS_DIR)/fault_ir; then \
 	  echo "check-ir-report-fault: the report passed a truncated voltage file"; exit 1; \
 	else echo "check-ir-report-fault: rejected as expected"; fi
+
+# slot macro reads in the power-virus window
+check-virus-reads:
+	THREADS=$(THREADS) tb/check_virus_reads.sh design
+
+check-virus-reads-fault:
+	THREADS=$(THREADS) tb/check_virus_reads.sh fault

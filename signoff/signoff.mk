@@ -78,3 +78,4 @@ own-checks:
 	$(MAKE) check-clock-tree
 	$(MAKE) check-reset-x
 	$(MAKE) check-scan-shift
+	$(MAKE) check-virus-reads

@@ -114,3 +114,17 @@ build = "openroad -no_init -no_splash -exit tests/faults/clock_pin_east.tcl"
 command = "make check-floorplan DATABASE=build/skardu_sbd/4_stitch.odb"
 says = "port clk is on the 'east' edge, south expected"
 needs = ["build/skardu_sbd/4_stitch.odb"]
+
+# power-virus window faults
+# Neither changes a result. A bank left idle shows only at the macro pins, which
+# the bench may not reach, so the project's macro read check must catch it.
+[[fault]]
+name = "virus_bank_idle"
+patch = "tests/faults/virus_bank_idle.patch"
+command = "tb/check_virus_reads.sh"
+says = "slot2_bank_b read in"
+
+[[fault]]
+name = "virus_word_bubble"
+patch = "tests/faults/virus_word_bubble.patch"
+fails = "bench:run/test=power_virus"

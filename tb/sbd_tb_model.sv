@@ -3,6 +3,8 @@
 package sbd_tb_model;
 
   localparam int TAPS = 96;
+  localparam int SLOTS = 3;
+  localparam int STEPS = TAPS / SLOTS;
   localparam int BANDS = 4;
   localparam int CODES = 4;
 

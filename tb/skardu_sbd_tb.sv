@@ -22,8 +22,12 @@ module skardu_sbd_tb;
   localparam logic [3:0] RECORD_HEADER = 4'hA;
   localparam logic [3:0] RECORD_END = 4'hF;
   localparam logic [15:0] VECTOR_MAGIC = 16'h5BD0;
+  localparam int HELD_LINE_SAMPLES = 2060;
+  localparam int HELD_SHORT_LINES = 22;
   localparam int VIRUS_CYCLE_CAP = 20000;
-  localparam int VIRUS_OVERLAP_TAPS = 12;
+  localparam int VIRUS_PACED_TAPS = 25;
+  localparam int VIRUS_PACE = 39;
+  localparam int VIRUS_END_MARGIN = 20;
 
   typedef struct {
     logic [15:0] data;
@@ -196,6 +200,10 @@ module skardu_sbd_tb;
   bit vector_mode;
   longint words_seen;
   longint results_made;
+  longint fifo_words;
+  longint unread_from;
+  longint unread_to;
+  logic [31:0] bank_data [2];
 
   function automatic void sb_settings_reset();
     sb_mode = 1'b0;
@@ -214,6 +222,9 @@ module skardu_sbd_tb;
     sb_open_words = 0;
     expected.delete();
     expected_care.delete();
+    fifo_words = 0;
+    unread_from = 0;
+    unread_to = 0;
   endfunction
 
   initial begin
@@ -232,6 +243,7 @@ module skardu_sbd_tb;
     vector_mode = 1'b0;
     words_seen = 0;
     results_made = 0;
+    bank_data = '{32'h0, 32'h0};
     sb_core_reset();
   end
 
@@ -337,17 +349,24 @@ module skardu_sbd_tb;
 
   // Bytes whose result was made while the kernel was being written are compared only
   // where the word's flags are concerned, because either coefficient value is allowed.
+  // Word n of the output FIFO since the core reset sits in bank n[0]. A word read
+  // while test_mode was high (unread_from to unread_to) carries the data that its bank
+  // last returned.
   function automatic void sb_check(word_t seen);
     word_t wanted;
     logic [3:0] care;
     words_seen++;
     if (expected.size() == 0) begin
       fail($sformatf("unexpected result word %s", word_text(seen)));
+      fifo_words++;
     end else begin
       wanted = expected.pop_front();
       care = expected_care.pop_front();
       for (int i = 0; i < 4; i++)
         if (!care[i] && wanted.keep[i]) wanted.data[8 * i +: 8] = seen.data[8 * i +: 8];
+      if (fifo_words >= unread_from && fifo_words < unread_to) wanted.data = bank_data[fifo_words[0]];
+      else bank_data[fifo_words[0]] = wanted.data;
+      fifo_words++;
       if (seen !== wanted)
         fail($sformatf("result word %0d: seen %s, expected %s", words_seen, word_text(seen), word_text(wanted)));
     end
@@ -870,6 +889,15 @@ module skardu_sbd_tb;
     wait_drain(lines * 40 + 2000, "stall drain");
   endtask
 
+  // let at least a number of held words leave, then hold the rest again
+  task automatic take_words(input int words);
+    longint start;
+    start = words_seen;
+    res_mode = READY_HIGH;
+    wait (words_seen >= start + words);
+    res_mode = READY_LOW;
+  endtask
+
   task automatic core_reset(input int edges);
     @(posedge clk);
     #(clk_period / 4.0);
@@ -954,6 +982,79 @@ module skardu_sbd_tb;
     if (msps < 30.0) fail($sformatf("throughput %0.2f MS/s is below 30", msps));
   endtask
 
+  // While the input FIFO is full a sample is taken in the cycle after each output
+  // starts, so the outputs of the window follow each other with no cycle between
+  // them exactly when the samples are taken STEPS cycles apart.
+  bit virus_watch;
+  longint virus_cycle;
+  longint virus_last_take;
+  longint virus_idle_cycles;
+
+  initial begin
+    virus_watch = 1'b0;
+    virus_cycle = 0;
+    virus_last_take = 0;
+    virus_idle_cycles = 0;
+  end
+
+  always @(negedge clk) begin
+    longint gap;
+    if (virus_watch) begin
+      virus_cycle++;
+      if (rf_valid && rf_ready) begin
+        gap = virus_cycle - virus_last_take;
+        if (gap > STEPS) virus_idle_cycles += gap - STEPS;
+        if (gap > STEPS || (gap < STEPS && virus_last_take > 0))
+          fail($sformatf("samples taken %0d cycles apart in the window, %0d expected", gap, STEPS));
+        virus_last_take = virus_cycle;
+      end
+    end
+  end
+
+  function automatic void check_issue_cycles(longint window);
+    if (virus_cycle != window) fail($sformatf("%0d window cycles watched, %0d expected", virus_cycle, window));
+    if (window - virus_last_take > STEPS) begin
+      virus_idle_cycles += window - virus_last_take - STEPS;
+      fail($sformatf("no sample taken in the last %0d cycles of the window", window - virus_last_take));
+    end
+    $display("FIGURE virus_issue_cycles %0d", window - virus_idle_cycles);
+  endfunction
+
+`ifdef SBD_TB_MACRO_READS
+  // Every slot macro must be read in every cycle of the window, and each lane must
+  // see full-scale data that alternates from one read to the next. A window bank
+  // repeats its sample once per output, where step 31 reads the newest sample and
+  // the next step 0 reads one 30 samples older.
+  function automatic void check_macro_reads(longint window);
+    sbd_tb_reads::macro_t by_label [string];
+    string label;
+    longint fewest;
+    longint repeats;
+    foreach (sbd_tb_reads::macros[i]) begin
+      label = sbd_tb_reads::label(sbd_tb_reads::macros[i].place);
+      if (label == "") fail($sformatf("no slot macro is named in %s", sbd_tb_reads::macros[i].place));
+      else if (by_label.exists(label)) fail($sformatf("two macros are named %s", label));
+      else by_label[label] = sbd_tb_reads::macros[i];
+    end
+    if (by_label.size() != 3 * SLOTS) fail($sformatf("%0d slot macros found, %0d expected", by_label.size(), 3 * SLOTS));
+    fewest = window;
+    foreach (by_label[name]) begin
+      sbd_tb_reads::macro_t entry;
+      entry = by_label[name];
+      repeats = entry.full_scale - entry.alternating;
+      $display("FIGURE virus_reads_%s %0d", name, entry.reads);
+      if (entry.full_scale < fewest) fewest = entry.full_scale;
+      if (entry.cycles != window) fail($sformatf("%s counted %0d window cycles, expected %0d", name, entry.cycles, window));
+      if (entry.reads < window) fail($sformatf("%s read in %0d of %0d window cycles", name, entry.reads, window));
+      if (entry.full_scale < entry.reads)
+        fail($sformatf("%s returned %0d reads that are not full scale", name, entry.reads - entry.full_scale));
+      if (repeats > (entry.coefficient ? 0 : entry.reads / STEPS + 1))
+        fail($sformatf("%s returned the previous value in %0d reads", name, repeats));
+    end
+    $display("FIGURE virus_full_scale_reads %0d", fewest);
+  endfunction
+`endif
+
   // full-scale activity for IR analysis
   task automatic test_power_virus();
     longint start;
@@ -966,40 +1067,66 @@ module skardu_sbd_tb;
     random_start();
     say("loading code 0 with full-scale alternating coefficients");
     load_start = clk_cycles;
-    load_kernel(0, TAPS - VIRUS_OVERLAP_TAPS, KERNEL_VIRUS, 1'b1);
+    load_kernel(0, TAPS - VIRUS_PACED_TAPS, KERNEL_VIRUS, 1'b1);
 
-    // Start the line while the last taps are written, so that the window opens with no
-    // zeroed sample at any lane. Results made before the last write are not compared.
-    say("starting the line while the last taps are written");
+    // Start the line while the last taps are written, so that no lane has a zeroed
+    // sample in the window. The samples are paced at one per write, because a sample
+    // that waits when a write's read returns puts a whole output before the write.
+    // Results made before the last write are not compared.
+    say($sformatf("starting the line, one sample per %0d cycles, while the last %0d taps are written", VIRUS_PACE, VIRUS_PACED_TAPS));
     sb_dont_care = 1'b1;
     high = 1'b0;
     line_start = rf_count;
-    for (int n = 0; n < 480; n++) begin
-      queue_sample(high ? 16'h7FF0 : 16'h8000, n == 0, 1'b0, 0, 0);
+    for (int n = 0; n < VIRUS_PACED_TAPS * BANDS + 16; n++) begin
+      queue_sample(high ? 16'h7FF0 : 16'h8000, n == 0, 1'b0, 0, VIRUS_PACE - 1);
       high = !high;
     end
-    for (int k = TAPS - VIRUS_OVERLAP_TAPS; k < TAPS; k++)
+    for (int k = TAPS - VIRUS_PACED_TAPS; k < TAPS; k++)
       for (int b = 0; b < BANDS; b++)
         reg_write(kernel_address(0, b, k), k[0] ? 32'h07FF_0800 : 32'h0800_07FF, !(k == TAPS - 1 && b == BANDS - 1));
     sb_dont_care = 1'b0;
     load_cycles = clk_cycles - load_start;
     say($sformatf("kernel load took %0d cycles, %0d samples taken meanwhile", load_cycles, rf_count - line_start));
-    wait (rf_count >= line_start + TAPS + 5);
 
-    window = VIRUS_CYCLE_CAP - 100 - clk_cycles;
-    if (window > 7000) window = 7000;
+    // stream back-to-back from here
+    foreach (rf_queue[i]) rf_queue[i].gap = 0;
+    if (rf_gap_left > 0) rf_gap_left = 0;
+    for (int n = 0; n < 320; n++) begin
+      queue_sample(high ? 16'h7FF0 : 16'h8000, 1'b0, 1'b0, 0, 0);
+      high = !high;
+    end
+
+    // Open the window once 96 samples of the line have started and the input FIFO
+    // is full, from which point the sequencer issues a step in every cycle.
+    wait (rf_count >= line_start + TAPS + 5);
+    wait (rf_ready === 1'b0);
+    @(posedge clk);
+    window = VIRUS_CYCLE_CAP - VIRUS_END_MARGIN - clk_cycles;
     window_start = clk_cycles;
     start = rf_count;
+    virus_watch = 1'b1;
+`ifdef SBD_TB_MACRO_READS
+    sbd_tb_reads::window_open = 1'b1;
+`endif
     $display("FIGURE virus_start_ns %0.1f", $realtime);
     wait_clk(int'(window));
+    virus_watch = 1'b0;
+`ifdef SBD_TB_MACRO_READS
+    sbd_tb_reads::window_open = 1'b0;
+`endif
     $display("FIGURE virus_end_ns %0.1f", $realtime);
     say($sformatf("window of %0d cycles, %0d samples taken", clk_cycles - window_start, rf_count - start));
     if (rf_queue.size() == 0) fail("the input ran dry inside the window");
     rf_queue.delete();
+    check_issue_cycles(window);
+    wait_clk(2);
+`ifdef SBD_TB_MACRO_READS
+    check_macro_reads(window);
+`endif
     say($sformatf("%0d cycles in all, kernel load %0d", clk_cycles, load_cycles));
     $display("FIGURE virus_cycles %0d", clk_cycles);
     $display("FIGURE virus_load_cycles %0d", load_cycles);
-    $display("FIGURE virus_window_cycles %0d", clk_cycles - window_start);
+    $display("FIGURE virus_window_cycles %0d", window);
     if (clk_cycles > VIRUS_CYCLE_CAP) fail($sformatf("power virus run took %0d cycles, above %0d", clk_cycles, VIRUS_CYCLE_CAP));
     if (words_seen < (rf_count - line_start) / 4 - 8) fail($sformatf("only %0d result words came out", words_seen));
   endtask
@@ -1120,8 +1247,8 @@ module skardu_sbd_tb;
     res_mode = READY_HIGH;
     wait_drain(6000, "one-sample lines");
 
-    // The output path holds 512 words and the input FIFO 4 samples, so at least 2,052
-    // samples of one line must be taken before rf_ready stays low.
+    // The output path holds 514 words and the input FIFO 4 samples, so exactly 2,060
+    // samples of one line are taken before rf_ready stays low.
     say("one line of 2200 samples against held results");
     res_mode = READY_LOW;
     wait_clk(4);
@@ -1131,8 +1258,8 @@ module skardu_sbd_tb;
     wait_input_stall(300, 90000);
     taken = rf_count - start;
     say($sformatf("%0d samples taken before the input stalled", taken));
-    if (taken < 2052) fail($sformatf("only %0d samples of one line taken while results were held, at least 2052 expected", taken));
-    if (taken >= 2200) fail("the input never stalled while results were held");
+    if (taken != HELD_LINE_SAMPLES)
+      fail($sformatf("%0d samples of one line taken while results were held, %0d expected", taken, HELD_LINE_SAMPLES));
     if (words_seen != seen) fail("a word was taken while res_ready was low");
     res_mode = READY_HIGH;
     wait_drain(20000, "long line");
@@ -1368,6 +1495,32 @@ module skardu_sbd_tb;
       for (int b = 0; b < BANDS; b++)
         reg_expect(kernel_address(2, b, k), kernel_word(2, b, k), "kernel word after a write with test_mode high");
 
+    // The output banks are held idle as well, so a word read from its bank while
+    // test_mode is high repeats the data that the bank last returned. Three words
+    // leave first, so that the last bank accesses before test_mode rises are reads.
+    say("words that leave the output FIFO while test_mode is high");
+    res_mode = READY_LOW;
+    queue_line(48, 2, 1 << 14, 0, 1'b1);
+    wait_clk(48 * STEPS + 300);
+    take_words(3);
+    wait_clk(20);
+    @(posedge clk);
+    #(clk_period / 4.0);
+    test_mode = 1'b1;
+    unread_from = fifo_words + 2;
+    unread_to = 64'h7FFF_FFFF_FFFF_FFFF;
+    wait_clk(8);
+    take_words(4);
+    wait_clk(20);
+    unread_to = fifo_words + 2;
+    @(posedge clk);
+    #(clk_period / 4.0);
+    test_mode = 1'b0;
+    wait_clk(8);
+    say($sformatf("words %0d to %0d of the FIFO were read while test_mode was high", unread_from, unread_to - 1));
+    res_mode = READY_HIGH;
+    wait_drain(1000, "words after test_mode");
+
     say("unmapped addresses");
     unmapped = '{16'h0003, 16'h0010, 16'h0011, 16'h00FF, 16'h1000, 16'h1FFF, 16'h2060, 16'h207F,
                  16'h20E0, 16'h2160, 16'h21FF, 16'h2260, 16'h22E0, 16'h27E0, 16'h27FF, 16'h2800, 16'h4000, 16'h8000, 16'hFFFF};
@@ -1541,7 +1694,8 @@ module skardu_sbd_tb;
     say("credits before any core reset");
     stall_count(24, 0, baseline);
     say($sformatf("%0d one-sample lines taken while results were held", baseline));
-    if (baseline < 17) fail($sformatf("only %0d one-sample lines taken while results were held", baseline));
+    if (baseline != HELD_SHORT_LINES)
+      fail($sformatf("%0d one-sample lines taken while results were held, %0d expected", baseline, HELD_SHORT_LINES));
 
     say("core reset in mid-line while the samples keep coming");
     res_mode = READY_HIGH;
@@ -1731,6 +1885,8 @@ module skardu_sbd_tb;
     load_kernel(0, TAPS, KERNEL_RANDOM);
     load_kernel(3, 8, KERNEL_RANDOM);
     stall_count(24, 0, baseline);
+    if (baseline != HELD_SHORT_LINES)
+      fail($sformatf("%0d one-sample lines taken while results were held, %0d expected", baseline, HELD_SHORT_LINES));
 
     say("both resets in mid-traffic");
     stream_codes = '{0};
