@@ -125,7 +125,7 @@ proc finish_stage {stage odb} {
 proc pad_clock_cells {{apply 1}} {
   set block [ord::get_db_block]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set by_sites {}
+  set clock_cells {}
   foreach inst [$block getInsts] {
     if {[$inst isBlock]} continue
     set clock 0
@@ -137,7 +137,7 @@ proc pad_clock_cells {{apply 1}} {
     }
     if {!$clock} continue
     set sites [expr {int(ceil(double([[$inst getMaster] getWidth]) / $site_width))}]
-    dict lappend by_sites $sites [$inst getName]
+    lappend clock_cells [list $inst $sites]
   }
   set count 0
   if {!$apply} {
@@ -145,10 +145,13 @@ proc pad_clock_cells {{apply 1}} {
       puts "load: the padding of some clock cells is not met, see the DPL-0011 lines above"
     }
   }
-  dict for {sites names} $by_sites {
+  # The database objects go straight to the legalizer, because names with
+  # escaped brackets (every gated branch) do not match as cell patterns.
+  foreach entry $clock_cells {
+    lassign $entry inst sites
     set padding [expr {$apply ? $sites : 0}]
-    set_placement_padding -instances [get_cells $names] -left $padding -right $padding
-    incr count [llength $names]
+    dpl::set_padding_inst $inst $padding $padding
+    incr count
   }
   if {$apply} {
     puts "load: $count clock cells padded by their own width on each side"
