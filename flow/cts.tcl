@@ -429,10 +429,10 @@ repair_timing -setup -repair_tns 100
 # mode that sign-off times, so paths from them are left out of hold repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts "cts: repairing slew, capacitance and fanout with the scan controls free"
-# Run r07 left six pins 1 to 9 ps over the 320 ps slew limit at SS once
-# routed, on nets that the placement estimate had just under it, so slew and
-# capacitance are repaired to 90% of their limits.
-repair_design -slew_margin 10 -cap_margin 10
+# The extracted slew of long register-port nets came out up to 14% above the
+# global-route estimate (run r08: 324.6 ps against 285.5 ps on one net, with a
+# 320 ps limit), so slew and capacitance are repaired to 80% of their limits.
+repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 set_false_path -from [get_ports {scan_en test_mode}]
 

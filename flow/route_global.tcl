@@ -79,7 +79,7 @@ report_tns -min -digits 1
 # run r05, and leaves the sign-off about 9 ps.
 global_route -start_incremental
 puts "grt: repairing slew and capacitance on the global routes"
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 puts "grt: repairing setup"
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
