@@ -65,8 +65,11 @@ power-sources: $(BUILD)/6_final.odb
 # full sign-off
 # The project's own checks run after the command, whatever its verdict, and
 # the target fails if either part fails.
+# SIGNOFF_FLAGS passes --record or --release to the command.
+SIGNOFF_FLAGS ?=
+
 signoff: kit-libs power-sources $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP); \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_FLAGS); \
 	  verdict=$$?; \
 	  $(MAKE) own-checks || exit 1; \
 	  exit $$verdict
