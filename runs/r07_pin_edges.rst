@@ -86,8 +86,9 @@ Fix
 ``flow/floorplan.tcl`` finds the pin side of each macro from its pins and cuts
 the rows there 5 um short of the macro instead of 2 um, before the taps go in,
 so that the pin-access region carries only the macro's own nets. The clock
-tree script pads every clock driver by its own width on each side before each
-legalization, puts each macro clock buffer beyond the cut rows and at least
+tree script pads clock drivers by their own width on each side before each
+legalization (in this run only the trunk and the register tree, as run r08
+found), puts each macro clock buffer beyond the cut rows and at least
 4 um from every other clock driver, and the router ECO stage now stops as soon
 as a round of three passes does not lower the marker count. The grid did not
 change.

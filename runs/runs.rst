@@ -88,3 +88,13 @@ table.
      - 0 router, 0 deck
      - 7,411.0 um2
      - r07_pin_edges.rst
+   * - r08
+     - a9d496c
+     - GDS, electrical and slack only
+     - +27.0 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0 router
+     -
+     - r08_slew.rst
