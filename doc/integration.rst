@@ -2,77 +2,512 @@
 Skardu-SBD Integration Notes
 =============================
 
-Skardu-SBD is delivered as a hard block for the SoC spine, one copy per receive
-line. This note tells you what the hand-off views contain and what the block
-expects from the level above it. Ports, handshakes and registers are specified in
-Skardu-SBD Interface.
+Skardu-SBD is one receive slice of the SoC. You place eight copies of the hard
+block ``skardu_sbd`` along the clock spine, one per parallel receive line. Each
+copy is one flat level in ASAP7 with a 1.0 GHz core clock ``clk``, a 250 MHz
+register-port clock ``cfg_clk`` and 11 SRAM macros inside. The ports, handshakes
+and registers are specified in Skardu-SBD Interface. These notes give what you
+need to place, clock, constrain, test and supply the block.
+
+Every figure names the run it comes from. Run r09 is release 1.0 of the block:
+a build from a clean checkout that ended in SIGNOFF PASS, with the project's own
+checks passing. Figures that rest on the typical-only SRAM views are marked as
+estimates (section Estimates).
+
+Outline and pins
+================
+
+.. list-table:: Outline, fixed at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 207.36 x 103.68 um, origin at the south-west corner
+   * - Core
+     - 203.04 x 101.52 um from (2.16, 1.08), 376 rows of 0.27 um
+   * - Macros
+     - 6 ``fakeram7_128x64``, 3 ``fakeregfile_64x64``, 2 ``fakeram7_256x32``, along
+       the north and south edges
+
+Place the block unrotated (R0), with its south-west corner 25 um west and 25 um
+south of a VDD bump of the SoC's 50 um checkerboard. The block's feed points
+and its IR figures assume exactly that position (section Power). Placed
+elsewhere, or shifted by 50 um in one axis only, the bumps land on other
+straps, so the feed points in the sign-off configuration must be computed
+again (``scripts/power_sources.tcl``) and the IR analysis run again.
+
+The signal pins are on the west, east and south edges, and none is on the north
+edge. Each pin is 0.192 by 0.024 um, touches the die edge and sits on every
+fourth routing track (0.192 um pitch). The table gives pin centres from the die's
+south-west corner, as y on the west and east edges and as x on the south edge. In
+a bus, bit 0 comes first (southmost or westmost) and the bits follow at 0.192 um.
+The positions were read from the routed layout of run r05 and are unchanged in run r09. The floorplan script
+places the pins from the core outline, so they stay where they are while the
+outline is held.
+
+.. list-table:: Pin map, runs r05 and r09
+   :header-rows: 1
+
+   * - Ports, in order along the edge
+     - Edge
+     - Layer
+     - Centres (um)
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - x = 5.052, 5.244
+   * - ``rf_valid``, ``rf_ready``, ``rf_first``, ``rf_last``
+     - west
+     - M4
+     - y = 49.836, 50.028, 50.220, 50.412
+   * - ``rf_code[1:0]``
+     - west
+     - M4
+     - y = 50.604 to 50.796
+   * - ``rf_data[15:0]``
+     - west
+     - M4
+     - y = 50.988 to 53.868
+   * - ``res_valid``, ``res_ready``, ``res_first``, ``res_last``
+     - east
+     - M4
+     - y = 48.108, 48.300, 48.492, 48.684
+   * - ``res_keep[3:0]``
+     - east
+     - M4
+     - y = 48.876 to 49.452
+   * - ``res_data[31:0]``
+     - east
+     - M4
+     - y = 49.644 to 55.596
+   * - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_ack``,
+       ``cfg_error``
+     - south
+     - M5
+     - x = 71.388 to 72.348
+   * - ``cfg_addr[15:0]``
+     - south
+     - M5
+     - x = 72.540 to 75.420
+   * - ``cfg_wdata[31:0]``
+     - south
+     - M5
+     - x = 75.612 to 81.564
+   * - ``cfg_rdata[31:0]``
+     - south
+     - M5
+     - x = 81.756 to 87.708
+   * - ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - x = 124.620, 124.812
+   * - ``scan_in[7:0]``
+     - south
+     - M5
+     - x = 125.004 to 126.348
+   * - ``scan_out[7:0]``
+     - south
+     - M5
+     - x = 126.540 to 127.884
+   * - ``VDD``, ``VSS``
+     - top
+     - M9, M8
+     - straps over the whole block (section Power)
+
+Clocks
+======
+
+``clk`` enters at the south-west corner, where the spine lands. Inside, a trunk of
+placed buffers on M6 and M7 runs from the pin to the middle of the sinks, and one
+tree reaches every ``clk`` flip-flop and the clock pins of the 11 SRAMs. ``cfg_clk`` enters
+with the register port on the south edge and has its own small tree. The two
+clocks are asynchronous. The insertion delays below count from the clock pin.
+
+.. list-table:: Clock insertion delay, run r09, mode func (mode shift is the same)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival at the registers
+     - Earliest and latest clock pin
+     - Skew
+   * - ``clk``
+     - SS
+     - 294.7 ps
+     - 260.7 and 316.2 ps
+     - 55.5 ps
+   * - ``clk``
+     - TT
+     - 232.5 ps
+     - 205.1 and 254.9 ps
+     - 49.8 ps
+   * - ``clk``
+     - FF
+     - 200.8 ps
+     - 176.8 and 224.7 ps
+     - 47.9 ps
+   * - ``cfg_clk``
+     - SS
+     - 62.9 ps
+     - 61.9 and 64.1 ps
+     - 2.2 ps
+   * - ``cfg_clk``
+     - TT
+     - 47.2 ps
+     - 46.2 and 48.4 ps
+     - 2.2 ps
+   * - ``cfg_clk``
+     - FF
+     - 38.9 ps
+     - 37.8 and 40.2 ps
+     - 2.4 ps
+
+The mean arrival is sign-off's. The earliest and latest pins and the skew come
+from the project's clock tree check over 6,068 ``clk`` and 84 ``cfg_clk`` pins,
+every flip-flop and SRAM clock pin. The limits are 350 ps of insertion and 80 ps
+of skew at every corner. The worst clock slew at a register was 35.6 ps
+(sign-off), and 45.8 ps at an SRAM clock pin. The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
+0.70 V and 25 C, FF at 0.77 V and 0 C.
+
+When you balance the spine, count each slice as one sink with the mean arrival as
+its insertion delay (294.7 ps at SS, 232.5 ps at TT, 200.8 ps at FF in run r09).
+The port budgets below count from that same arrival, so a slice balanced this way
+gives the logic on both sides of its ports the full budget. The earliest and latest
+pins differ from the mean by at most 34.0 ps at SS.
+
+Port timing
+===========
+
+The budgets give the delay allowed outside the block. They count from the mean
+clock arrival at the block's registers, not from the clock pin. The minimum
+outside delay is 0 on every port, so your inputs may change at that arrival but
+not earlier. Every input is driven by ``BUFx2_ASAP7_75t_R`` in the constraints,
+and every output carries 4 fF, the ``res_*`` outputs 10 fF. If your drivers or
+loads are larger, the block was not timed for them.
+
+.. list-table:: Outside budgets by mode, inputs and outputs alike
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func (clk 1.0 ns, cfg_clk 4.0 ns)
+     - shift (both 10 ns)
+   * - ``rf_*``
+     - ``clk``
+     - 450 ps
+     - 4,500 ps
+   * - ``res_*``
+     - ``clk``
+     - 500 ps
+     - 5,000 ps
+   * - ``cfg_*``
+     - ``cfg_clk``
+     - 1,800 ps
+     - 4,500 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 400 ps
+     - 4,000 ps
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 1,600 ps
+     - 4,000 ps
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - at most 1,000 ps from the pin to the synchronizer, inside the block
+     - the same
+
+The clock uncertainty is 30 ps for setup and 8 ps for hold on ``clk``, and 120 ps
+and 8 ps on ``cfg_clk``. In run r09 every port path met its budget in both modes
+at SS, TT and FF, and the port registers of ``clk`` lay within 16.2 ps of the
+mean arrival at SS (limit 50 ps).
+
+Resets
+======
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active low
+and asynchronous at the pins. Each pin reaches only the first stage of its own
+three-flip-flop synchronizer, and the logic behind it resets synchronously, so
+you can assert and release the two resets at any time and in any order. Keep both
+clocks running at their function frequencies while a reset is low, because the
+minimum lengths count their edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Handshake outputs low
+     - First transfer after release
+   * - ``rst_n``
+     - 16 ``clk`` cycles (16 ns)
+     - ``rf_ready`` and ``res_valid`` from edge k+2
+     - a sample at edge j+4
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (32 ns)
+     - ``cfg_ack`` from edge k+2
+     - a new request once the port runs, from edge j+3
+
+Edge k is the first rising edge of the domain's clock that samples the pin low,
+and edge j the first that samples it high. After a core reset you must write
+``CTRL``, ``WEIGHT``, ``GAIN`` and ``OFFSET`` again. The kernel memory keeps its
+contents. The outcome of every transfer that a reset meets is given in Skardu-SBD
+Interface, section Resets.
+
+Scan
+====
+
+The block has eight scan chains, which hold all 6,141 flip-flops. A chain never
+mixes the two clocks.
+
+.. list-table:: Scan chains, run r09
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - At ``scan_out``
+   * - 0 to 5
+     - ``clk``
+     - 866 each
+     - as shifted in
+   * - 6
+     - ``clk``
+     - 861
+     - inverted
+   * - 7
+     - ``cfg_clk``
+     - 84
+     - as shifted in
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The ASAP7 scan flip-flops
+have only an inverting output, so a chain with an odd number of stages inverts.
+The chains are stitched in placement order, so their lengths and order come from
+the scan report of the run that you take the views from
+(``build/skardu_sbd/reports/scan_chains.txt``).
+
+To shift, follow these steps:
+
+#. Set ``test_mode`` high. The SRAMs' chip and write enables are then held low, so
+   no SRAM is read or written.
+#. Set ``scan_en`` high. Every clock gate then passes its clock, and every
+   flip-flop takes its scan input.
+#. Run ``clk`` and ``cfg_clk`` at up to 100 MHz. Chains 0 to 6 need 866 ``clk``
+   cycles to load and chain 7 needs 84 ``cfg_clk`` cycles.
+
+In function you must hold ``scan_en`` and ``test_mode`` low. Only the shift is
+constrained (mode shift). Capture, with ``scan_en`` low and ``test_mode`` high,
+has no mode in the constraints and was not timed. The project's shift check
+passed a 96-bit pattern through every chain of the routed netlist of run r09 with
+no error, with both resets held low.
+
+Power
+=====
+
+The block is supplied from the bumps above it, on a 50 um checkerboard. Bump
+``(i, j)`` sits at x = 25 + 50i, y = 25 + 50j um from the die's south-west
+corner, and is VDD where i + j is even. Each bump lands on the M9 straps of its own
+rail inside a 20 um square around it, and sign-off takes the straps in that square
+as the bump's feed points.
+
+.. list-table:: Bump map, run r09
+   :header-rows: 1
+
+   * - Bump
+     - Centre (um)
+     - Rail
+     - Feed points on M9
+   * - (0, 0)
+     - (25, 25)
+     - VDD
+     - 12
+   * - (1, 0)
+     - (75, 25)
+     - VSS
+     - 12
+   * - (2, 0)
+     - (125, 25)
+     - VDD
+     - 12
+   * - (3, 0)
+     - (175, 25)
+     - VSS
+     - 16
+   * - (0, 1)
+     - (25, 75)
+     - VSS
+     - 16
+   * - (1, 1)
+     - (75, 75)
+     - VDD
+     - 16
+   * - (2, 1)
+     - (125, 75)
+     - VSS
+     - 12
+   * - (3, 1)
+     - (175, 75)
+     - VDD
+     - 12
+
+The VDD and VSS pins of the abstract are the top straps, each 1.9 um wide in run
+r09. On M9 they run north to south over the full height, VDD at x = 6.66 + 6n um
+(34 straps, to 204.66) and VSS at x = 3.66 + 6n um (34 straps, to 201.66). On M8
+they run east to west, VDD at y = 5.58 + 6n um (17 straps) and VSS at
+y = 2.58 + 6n um (17 straps). Below them the grid has straps on M5 to M7 and rails
+on M1 and M2.
+
+.. list-table:: Power on the power-virus window, run r09, TT (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Total
+     - 61.2 mW (87 mA at 0.7 V)
+   * - SRAM macros
+     - 33.4 mW
+   * - Clock tree
+     - 7.3 mW
+   * - Flip-flops and other logic
+     - 20.5 mW
+   * - Total at 1.25 times
+     - 76.5 mW
+
+The window runs from 14,314.5 to 19,980.5 ns of the power-virus testbench run
+(5,666 cycles), in which every lane takes full-scale alternating data and
+coefficients and every slot SRAM is read in every cycle. The power of a normal workload was not analysed.
+
+.. list-table:: Static IR drop of the block, run r09, 0.7 V supply (estimate)
+   :header-rows: 1
+
+   * - Rail
+     - At the virus power
+     - At 1.25 times
+     - Block's share at 1.25 times
+     - Share left unused
+   * - VDD
+     - 11.7 mV (1.67%)
+     - 14.6 mV (2.08%)
+     - 21.0 mV (3%)
+     - 6.4 mV
+   * - VSS
+     - 9.9 mV (1.42%)
+     - 12.4 mV (1.78%)
+     - 21.0 mV (3%)
+     - 8.6 mV
+
+The worst VDD node lies in the west strip at (17.1, 77.5) um, and the worst VSS
+node at the clock buffer of slot 1's window bank on the north edge. These drops were computed with ideal supplies at the feed points. The bumps, the package
+and the board add their own drop in series, because static drops add. The block's
+share of the drop is 3% per rail at 1.25 times the virus power (2.4% at the
+measured power), so the levels above get the SoC's total drop budget less that
+share. If you count the block at its measured drop instead, it takes 2.08% on VDD
+and 1.78% on VSS at 1.25 times the virus power in run r09. Only static drop was analysed.
+
+Routing layers
+==============
+
+Signals are routed on M2 to M7 (270.0 mm in run r09, of which 2.4 mm on M7). M8
+and M9 carry only the VDD and VSS straps, and sign-off found no signal wire above
+M7 in run r09. The abstract blocks every layer from M1 to M9 over the whole
+outline, so you cannot route over the block. You reach the signal pins from
+outside the outline, on M4 at the west and east edges and on M5 at the south edge.
+
+Estimates
+=========
+
+The kit's SRAM views are typical only, so these figures are estimates:
+
+* The power of the SRAMs, which is the specification's fixed 32.5 mW for the 11
+  macros plus 0.9 mW of pin power from the typical views. The total power and both
+  IR drops rest on it.
+* The slack at SS and FF of every path that starts or ends at an SRAM pin, which
+  is timed on the typical view with a 10% derate. This covers the coefficient read
+  path into the lanes and the clock period check of the SRAMs.
+
+Every output is driven directly by a flip-flop, so no output arc of the timing
+models passes through an SRAM.
 
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/skardu_sbd/views`` from the final
-database.
+The views were written by ``make views`` from the final database of run r09,
+into ``build/skardu_sbd/views``. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Notes
+     - Contents
    * - Layout
      - ``skardu_sbd.gds``
-     - streamed with the platform's layer map; the SRAMs are empty cells
+     - the final layout, with the SRAMs as empty cells
    * - Abstract
      - ``skardu_sbd.lef``
-     - pins and obstructions up to M9
+     - signal pins on M5 (south edge) and M4 (east and west edges), VDD and VSS
+       on M8 and M9, obstructions over the whole outline on M1 to M9
    * - Timing models
      - ``skardu_sbd_ss.lib``, ``skardu_sbd_tt.lib``, ``skardu_sbd_ff.lib``
-     - one session per corner, written without the port driver
+     - function mode, one session per corner, no port driver and no output load
    * - Netlist
      - ``skardu_sbd.v``
-     - routed, with scan chains and fill
+     - routed, with the scan chains, taps and fill cells
    * - Parasitics
-     - ``skardu_sbd.spef``
-     - extracted from the final layout
+     - ``skardu_sbd_ss.spef``, ``skardu_sbd_tt.spef``, ``skardu_sbd_ff.spef``
+     - extracted from the final layout; the kit's extraction rules hold one RC
+       corner, so the three files are equal
    * - Constraints
-     - ``skardu_sbd.sdc``
-     - function mode, written after the clock tree
+     - ``skardu_sbd_func.sdc``, ``skardu_sbd_shift.sdc``
+     - both modes as sign-off reads them, with the port driver and loads; the
+       port budgets name a register near the mean clock arrival
 
-Each timing model is written in a session that loads only its own corner,
-because with several corners loaded the fast model takes the slow
-clock-to-output and hides hold misses at the top. The models are written from
-the constraints without ``set_driving_cell``, because the model would otherwise
-count the driver's delay into every arc. Paths through the SRAMs rest on their
-typical-only views, so the models are estimates on those paths.
+Each timing model is written with only its own corner loaded, from the
+constraints without ``set_driving_cell`` and with every output load at zero.
+The level above adds its own load, so any load already in the model would be
+counted twice. The models carry no on-chip variation, and their
+clock-to-output is the latest path only, so you must add your own derates,
+and hold margin on the outputs. Paths through the SRAMs rest on their
+typical-only views, so the models are estimates on those paths. The SDC files
+are for timing the block with its netlist and SPEF, not for pasting into the
+top-level constraints. The kit has no layout for the SRAMs, so DRC and LVS
+took them as their LEF pins, and you must merge the SRAM layout at the top.
 
-Clocks and resets
-=================
+``make check-views`` checks every view against the final database. The
+abstract's 170 pins and its outline must equal the placed pins and the die.
+The GDS and the netlist must place the same cells (316,256 instances in run
+r09), the SPEF must equal a fresh extraction, and both SDC files must read back
+without a message. The model's setup, hold and latest clock-to-output are
+compared with the block's own paths at SS and FF, on representative ports of
+the rf, res, cfg and scan interfaces, with outputs at 4 fF and 20 fF. Run r09
+gave these differences:
 
-``clk`` enters on the south edge within 10 um of the south-west corner, where
-the spine lands. The block's insertion delay from that pin is about 300 ps at SS
-(316 ps at the latest register, 350 ps at most), and the spine must balance the
-slices to it. ``cfg_clk`` is asynchronous to ``clk`` and has its own small tree.
+.. list-table::
+   :header-rows: 1
 
-Both resets are asynchronous at the pins and synchronized inside. They must be
-held for at least 16 ``clk`` cycles (``rst_n``) and 8 ``cfg_clk`` cycles
-(``cfg_rst_n``). Every handshake output comes from a register of its own clock,
-so you can sample it synchronously at any time.
+   * - Figure
+     - Tolerance
+     - SS
+     - FF
+   * - Setup requirement
+     - 1 ps
+     - 0.00 ps
+     - 0.00 ps
+   * - Hold requirement
+     - 1 ps
+     - 0.00 ps
+     - 0.00 ps
+   * - Latest clock-to-output
+     - 2 ps
+     - 1.52 ps
+     - 1.51 ps
+   * - Earliest clock-to-output, model later by
+     - not judged
+     - 20.6 ps
+     - 13.6 ps
 
-Scan
-====
-
-The block has eight chains. Chains 0 to 6 shift on ``clk`` and chain 7 on
-``cfg_clk``. Hold ``test_mode`` and ``scan_en`` high to shift at up to 100 MHz.
-The scan flip-flops have only an inverting output, so the polarity at
-``scan_out`` depends on the chain. ``build/skardu_sbd/reports/scan_chains.txt``
-gives each chain's length and end points.
-
-Power
-=====
-
-The block is fed from bumps on a 50 um checkerboard: bump (i, j) sits at
-x = 25 + 50i, y = 25 + 50j um from the die's south-west corner and is VDD where
-i + j is even. Each bump lands on the M9 straps of its own rail inside a 20 um
-square. The block's static drop at the power-virus power was 2.18% on VDD and
-1.74% on VSS in run r05, against its 2.4% share. If the bump or package network
-adds drop of its own, the two must be added, because static drops in series add.
+With sign-off's 5% derates applied to the block, the model was optimistic by
+up to 31 ps in setup and 26 ps in hold at SS (19 ps and 16 ps at FF) on run
+r05's database. That figure comes from a single comparison outside the check
+and was not repeated on run r09.
