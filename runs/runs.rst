@@ -98,3 +98,13 @@ table.
      - 0 router
      -
      - r08_slew.rst
+   * - r09
+     - a9d496c
+     - GDS from a clean checkout, full sign-off, views
+     - +24.2 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 router, 0 deck
+     - 7,401.2 um2
+     - r09_release.rst
