@@ -184,6 +184,22 @@ by its own width. No via or strap was added, because no square of the r09
 maps reaches 75% of the limit. The maps are ``r09_ir_vdd.png`` and
 ``r09_ir_vss.png`` on the scale of the first report (blue 0 mV, red 21.4 mV).
 
+Release
+-------
+
+With ``runs/signoff.csv`` committed (5c40d62, tag ``v1.0``), the release bars
+were applied to the same build:
+
+::
+
+   $ signoff run signoff/skardu_sbd.toml -j 8 --release --out build/signoff/release
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The deck check samples the layout: it ran on 47 of the die's 231 windows
+(``note: the deck ran on 47 of the die's 231 windows; --seed draws others``).
+DRC_SEEDS
+
 Hand-off views
 --------------
 
