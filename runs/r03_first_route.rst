@@ -96,6 +96,18 @@ Figures resting on the typical-only SRAM views are estimates.
      - 20 to 40, 80 to 100
      - 17.8 mV
      - slot 0 window bank
+   * - VDD
+     - 40 to 60, 80 to 100
+     - 16.9 mV
+     - a placement buffer
+   * - VDD
+     - 0 to 20, 60 to 80
+     - 16.9 mV
+     - a hold buffer
+   * - VDD
+     - 120 to 140, 100 to 104
+     - 16.8 mV
+     - clkbuf_macro_2
    * - VSS
      - 40 to 60, 100 to 104
      - 18.0 mV
@@ -104,10 +116,14 @@ Figures resting on the typical-only SRAM views are estimates.
      - 80 to 100, 100 to 104
      - 17.6 mV
      - clkbuf_macro_7
+   * - VSS
+     - 20 to 40, 100 to 104
+     - 17.6 mV
+     - clkbuf_macro_8
 
-Every hot spot lies along the north edge west of slot 1. That corner is the
-farthest point of the die from its own rail's bumps (the nearest VDD bumps
-are at (25, 25) and (75, 75), 55 to 80 um away), and it holds the slot 0 window
+All but one hot spot lie in the north-west quarter and along the north edge
+west of slot 1. That region lies far from its own rail's bumps (the worst
+node is 51 um from the nearest VDD bump, at (75, 75)), and it holds the slot 0 window
 bank and bank A, the slot 0 lanes of bands 0 and 1, and the buffers that drive
 the macros' clock pins. Near the bumps the drop is still 6 to 8 mV, which is
 the share of the M1 and M2 rails and the via stacks. The maps are
