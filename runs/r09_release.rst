@@ -181,7 +181,11 @@ current ran 4 um along the M1 and M2 rails to the next M2-to-M5 stack. With
 rows cut 5 um from the pin edges, every macro clock buffer now stands beyond
 the row ends, 4 um from other clock drivers, and every clock driver is padded
 by its own width. No via or strap was added, because no square of the r09
-maps reaches 75% of the limit. The maps are ``r09_ir_vdd.png`` and
+maps reaches 75% of the limit. The spacing rule did not hold everywhere: the
+macro clock buffers of slot 1's and slot 2's bank B and of output bank 1 found
+no site 4 um clear of other clock drivers within 15 rows and stayed level with
+their clock pins, and in each legalization the padding of one clock driver was
+not met (``DPL-0011 Padding check failed (1)``). The maps are ``r09_ir_vdd.png`` and
 ``r09_ir_vss.png`` on the scale of the first report (blue 0 mV, red 21.4 mV).
 
 Release
@@ -198,7 +202,10 @@ were applied to the same build:
 
 The deck check samples the layout: it ran on 47 of the die's 231 windows
 (``note: the deck ran on 47 of the die's 231 windows; --seed draws others``).
-DRC_SEEDS
+Three more draws of 47 windows each (``signoff run ... --only drc --seed 1``,
+``2`` and ``3``) passed as well. The windows of different draws may overlap,
+so at most 188 of the 231 windows were checked; the rest of the die went
+through no deck.
 
 Hand-off views
 --------------

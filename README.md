@@ -65,6 +65,11 @@ Open, and not a sign-off item:
   clock-to-output (`doc/integration.rst`, Hand-off views).
 - The SRAM views are typical only, so power, IR drop and the SRAM paths are
   estimates, and the kit has no SRAM layout for DRC and LVS.
+- The deck check samples the die: four draws of 47 of its 231 windows passed
+  (`runs/r09_release.rst`), so part of the layout went through no deck.
+- The read counts of the nine slot macros in the power-virus window come from
+  the project's own check (`make check-virus-reads`), because sign-off rejects a
+  testbench that reaches inside the design.
 
 ## Using the repository
 
