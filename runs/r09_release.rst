@@ -191,7 +191,7 @@ not met (``DPL-0011 Padding check failed (1)``). The maps are ``r09_ir_vdd.png``
 Release
 -------
 
-With ``runs/signoff.csv`` committed (5c40d62, tag ``v1.0``), the release bars
+With ``runs/signoff.csv`` committed (5c40d62), the release bars
 were applied to the same build:
 
 ::

@@ -10,7 +10,7 @@ instances.
 
 ![Routed layout, run r09](runs/r09_routed_small.png)
 
-This is release 1.0, from commit 5c40d62 (tag `v1.0`); later commits add only
+This is release 1.0, from commit 5c40d62; later commits add only
 run records and documents. Run r09, a `make signoff` on a clean checkout with
 an empty `build/`, ended in **SIGNOFF PASS** at the one level, `skardu_sbd`,
 with the project's own checks passing, and
