@@ -6,7 +6,9 @@ The architecture was reviewed before design work, from the requirements and the
 architecture alone, by working concrete cases through it. Each finding below was
 shown with a failing case. All were fixed except R10. R12 and R13 are later
 changes to the reset and handshake rules, recorded with their failing cases in
-the same way. Testbench runs are selected with ``+test=NAME``, and each is also
+the same way. R14 to R18 cover release 1.1, in which the four bands share one
+detection path behind the carry-save capture and the settings are latched once
+per sample. Testbench runs are selected with ``+test=NAME``, and each is also
 run on the synthesized and final netlists in gatesim.
 
 .. list-table::
@@ -160,3 +162,68 @@ run on the synthesized and final netlists in gatesim.
        edge before the logic enters reset.
      - ``reset_core``, ``reset_port``, ``reset_both``, and timing sign-off in
        both modes with every output timed from a register of its own clock.
+   * - R14
+     - A core reset arrives while a sample's bands are spread between the band
+       sum's adder and compounding, for example band 0 in compounding, bands 1
+       and 2 in detection and band 3 in the adder. If any stage kept its valid
+       bit, a partial sample would reach compounding after the reset and give a
+       result from fewer than four bands, or add its bands to the next sample's
+       sum.
+     - high
+     - Every valid bit of the adder steps, detection and compounding is reset, and
+       every gate enable includes the reset, so no band survives. Band 0 of each
+       sample loads the weighted sum and the minimum, so a sample after the
+       reset never sees an earlier partial sum.
+     - Detection path testbench, reset in each cycle from the capture to the
+       result, and ``reset_core`` in mid-line.
+   * - R15
+     - ``test_mode`` holds the macro enables low while the logic runs on. The
+       band-serial path adds registers but no macro, so nothing of it is held,
+       and with ``scan_en`` high every gate is open and the capture, the settings
+       latch and the band counter shift chain data like every other register.
+     - low
+     - None needed. Results computed while ``test_mode`` is 1 are already
+       undefined (Skardu-SBD Interface, section Test mode), and a capture after
+       the test reloads the latch. The new registers are ordinary scan
+       flip-flops of the ``clk`` chains.
+     - ``registers``, which raises ``test_mode`` while words leave, and the scan
+       shift check through every chain. No run computes results while
+       ``test_mode`` is 1, because they are undefined.
+   * - R16
+     - A line closes on a sample whose bands are still in flight, and the next
+       line's first sample follows 32 cycles later. If the tag were read from a
+       register that the next capture overwrites before compounding has used
+       it, the closing result would carry the next sample's first tag, and the
+       output stage would close the line one result late.
+     - medium
+     - The tag is latched with the sums at the capture and read by compounding
+       in D19 (Skardu-SBD Specification, section Detection path). The next
+       capture comes no earlier than D32, or D24 with four slots.
+     - Detection path testbench, samples 32 and 33 cycles apart with random
+       tags, and ``vectors`` and ``backpressure`` with one-sample lines.
+   * - R17
+     - A ``GAIN_2`` write is performed after band 1 of a sample has passed the
+       gain stage but before band 2 reaches it. With the registers read live, as
+       in release 1.0, bands 0 and 1 use the old gain and bands 2 and 3 the new
+       one, and the result matches neither setting. A ``MODE`` write in the same
+       window can turn the weighted sum of the first bands into a minimum.
+     - high
+     - The band sum latches ``MODE``, the weights, gains and offsets once per
+       sample at the capture, and detection and compounding read only the
+       latched copies.
+     - Detection path testbench, every register rewritten in each cycle of a
+       sample's flight. ``make check-detect-fault`` shows the bench failing
+       when the latch is bypassed.
+   * - R18
+     - ``res_ready`` is held low while samples stream. The band-serial path has
+       no stall input, so a result that leaves compounding 20 cycles after its
+       capture must find room in the output FIFO, eight cycles later than in
+       release 1.0.
+     - medium
+     - None needed. The sequencer starts an output only with a word credit and,
+       for a line's first output, a record credit, so a place is reserved when
+       the output starts, more than 50 cycles before its result arrives. The
+       longer latency only holds each credit longer, and the numbers of samples
+       taken while results are held are unchanged.
+     - ``backpressure`` and ``reset_core``, which require exactly 2,060 samples
+       of one line and 22 one-sample lines while ``res_ready`` is low.

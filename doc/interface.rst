@@ -519,10 +519,14 @@ resource, or states that their order is free.
      - Accesses are performed one at a time, and the second read-modify-write
        reads the word after the first has written it. Both values are kept.
    * - ``CTRL``, ``WEIGHT``, ``GAIN`` or ``OFFSET`` write while samples stream
-     - The new value takes effect within 8 ``clk`` cycles after the write is
-       performed. Every result uses one value of each register. A sample accepted
-       after ``cfg_ack`` gives a result with the new value. Results of samples
-       accepted earlier may use either.
+     - The detection path latches all four registers once per sample, together
+       with the sample's band sums. A write takes effect 1 ``clk`` cycle after it
+       is performed, and every sample latched from then on uses the new value. A
+       sample already latched keeps the old values, even when the write lands
+       between two of its bands, so every result uses one value of each
+       register. Its result reaches the output stage at most 20 ``clk`` cycles
+       after the write. A sample accepted after ``cfg_ack`` gives a result with
+       the new value. Results of samples accepted earlier may use either.
    * - Coefficient bank wanted by the sequencer and a kernel access
      - Bank operations of kernel accesses take place only in bubbles. The
        sequencer inserts at most one bubble per output while an access waits, so

@@ -1,25 +1,27 @@
 // Envelope and log compression
 
-module sbd_envelope_log (
-  input  logic        clk,
-  input  logic        reset,
-  input  logic        scan_en,
-  input  logic        in_valid,
-  input  logic [1:0]  in_tag,
-  input  logic [31:0] i,
-  input  logic [31:0] q,
-  input  logic [7:0]  gain,
-  input  logic [11:0] offset,
-  output logic        out_valid,
-  output logic [1:0]  out_tag,
-  output logic [7:0]  d
+module sbd_envelope_log
+  import sbd_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
+  input  logic                in_valid,
+  input  logic [1:0]          in_band,
+  input  logic [31:0]         i,
+  input  logic [31:0]         q,
+  input  logic [BANDS*8-1:0]  gain,
+  input  logic [BANDS*12-1:0] offset,
+  output logic                out_valid,
+  output logic [1:0]          out_band,
+  output logic [7:0]          d
 );
 
   localparam int STAGES = 7;
 
-  // valid and tag pipeline
+  // valid and band pipeline
   logic [STAGES:1] stage_valid;
-  logic [1:0]      stage_tag [1:STAGES];
+  logic [1:0]      stage_band [1:STAGES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -30,7 +32,7 @@ module sbd_envelope_log (
   end
 
   assign out_valid = stage_valid[STAGES];
-  assign out_tag = stage_tag[STAGES];
+  assign out_band = stage_band[STAGES];
 
   // gate data clock
   logic data_enable;
@@ -46,9 +48,9 @@ module sbd_envelope_log (
   );
 
   always_ff @(posedge data_clk) begin
-    stage_tag[1] <= in_tag;
+    stage_band[1] <= in_band;
     for (int stage = 2; stage <= STAGES; stage++) begin
-      stage_tag[stage] <= stage_tag[stage-1];
+      stage_band[stage] <= stage_band[stage-1];
     end
   end
 
@@ -211,6 +213,12 @@ module sbd_envelope_log (
   localparam int GAIN_ROWS = 8;
   localparam int GAIN_LEVELS = 5;
 
+  logic [BANDS-1:0][7:0] gains;
+  logic [7:0]            band_gain;
+
+  assign gains = gain;
+  assign band_gain = gains[stage_band[5]];
+
   function automatic int gain_rows_at(input int level);
     int count;
     count = GAIN_ROWS;
@@ -227,7 +235,7 @@ module sbd_envelope_log (
 
     if (level == 0) begin : g_rows
       for (genvar row = 0; row < GAIN_ROWS; row++) begin : g_row
-        assign rows[row] = 18'(log_value & {9{gain[row]}}) << row;
+        assign rows[row] = 18'(log_value & {9{band_gain[row]}}) << row;
       end
     end else begin : g_reduce
       localparam int GROUPS = gain_rows_at(level - 1) / 3;
@@ -280,9 +288,13 @@ module sbd_envelope_log (
   end
 
   // stage 7: offset and clamp
-  logic signed [12:0] shifted;
+  logic [BANDS-1:0][11:0] offsets;
+  logic [11:0]            band_offset;
+  logic signed [12:0]     shifted;
 
-  assign shifted = $signed({1'b0, scaled}) - $signed({1'b0, offset});
+  assign offsets = offset;
+  assign band_offset = offsets[stage_band[6]];
+  assign shifted = $signed({1'b0, scaled}) - $signed({1'b0, band_offset});
 
   always_ff @(posedge data_clk) begin
     if (shifted < 0) begin

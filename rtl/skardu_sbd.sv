@@ -200,55 +200,65 @@ module skardu_sbd
     );
   end
 
-  // band sums
-  logic                   bs_valid;
-  logic [1:0]             bs_tag;
-  logic [BANDS-1:0][31:0] bs_i;
-  logic [BANDS-1:0][31:0] bs_q;
+  // settings from the register block
+  logic                mode;
+  logic [BANDS*8-1:0]  weight;
+  logic [BANDS*8-1:0]  gain;
+  logic [BANDS*12-1:0] offset;
+
+  // band sums, one band every other cycle
+  logic                bs_valid;
+  logic [1:0]          bs_band;
+  logic [31:0]         bs_i;
+  logic [31:0]         bs_q;
+  logic [1:0]          held_tag;
+  logic                held_mode;
+  logic [BANDS*8-1:0]  held_weight;
+  logic [BANDS*8-1:0]  held_gain;
+  logic [BANDS*12-1:0] held_offset;
 
   sbd_band_sum u_band_sum (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .in_valid  (sum_valid[0]),
-    .in_tag    (sum_tag[0]),
-    .slot_i    (slot_i),
-    .slot_q    (slot_q),
-    .out_valid (bs_valid),
-    .out_tag   (bs_tag),
-    .sum_i     (bs_i),
-    .sum_q     (bs_q)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .in_valid    (sum_valid[0]),
+    .in_tag      (sum_tag[0]),
+    .slot_i      (slot_i),
+    .slot_q      (slot_q),
+    .mode        (mode),
+    .weight      (weight),
+    .gain        (gain),
+    .offset      (offset),
+    .out_valid   (bs_valid),
+    .out_band    (bs_band),
+    .sum_i       (bs_i),
+    .sum_q       (bs_q),
+    .held_tag    (held_tag),
+    .held_mode   (held_mode),
+    .held_weight (held_weight),
+    .held_gain   (held_gain),
+    .held_offset (held_offset)
   );
 
   // detection
-  logic                    mode;
-  logic [BANDS*8-1:0]      weight;
-  logic [BANDS*8-1:0]      gain;
-  logic [BANDS*12-1:0]     offset;
-  logic [BANDS-1:0][7:0]   detect_d;
+  logic       detect_valid;
+  logic [1:0] detect_band;
+  logic [7:0] detect_d;
 
-  // The bands run in lockstep, so band 0 marks the results.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [BANDS-1:0]        detect_valid;
-  logic [BANDS-1:0][1:0]   detect_tag;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  for (genvar b = 0; b < BANDS; b++) begin : g_detect
-    sbd_envelope_log u_envelope (
-      .clk       (clk),
-      .reset     (reset),
-      .scan_en   (scan_en),
-      .in_valid  (bs_valid),
-      .in_tag    (bs_tag),
-      .i         (bs_i[b]),
-      .q         (bs_q[b]),
-      .gain      (gain[8*b +: 8]),
-      .offset    (offset[12*b +: 12]),
-      .out_valid (detect_valid[b]),
-      .out_tag   (detect_tag[b]),
-      .d         (detect_d[b])
-    );
-  end
+  sbd_envelope_log u_envelope (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .in_valid  (bs_valid),
+    .in_band   (bs_band),
+    .i         (bs_i),
+    .q         (bs_q),
+    .gain      (held_gain),
+    .offset    (held_offset),
+    .out_valid (detect_valid),
+    .out_band  (detect_band),
+    .d         (detect_d)
+  );
 
   // compounding
   logic                    result_valid;
@@ -259,11 +269,12 @@ module skardu_sbd
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .in_valid  (detect_valid[0]),
-    .in_tag    (detect_tag[0]),
+    .in_valid  (detect_valid),
+    .in_band   (detect_band),
     .d         (detect_d),
-    .mode      (mode),
-    .weight    (weight),
+    .tag       (held_tag),
+    .mode      (held_mode),
+    .weight    (held_weight),
     .out_valid (result_valid),
     .out_tag   (result_tag),
     .result    (result_data)

@@ -1,0 +1,41 @@
+# Detection path unit testbench
+
+DETECT_WORK ?= build/checks/detect
+DETECT_SEED ?= 1
+DETECT_RTL := sbd_pkg.sv sbd_clock_gate.sv sbd_band_sum.sv sbd_envelope_log.sv sbd_compound.sv
+DETECT_BENCH := tb/sbd_tb_cells.sv tb/sbd_tb_model.sv tb/sbd_detect_tb.sv
+DETECT_FAULT := tests/faults/detect_settings_live.patch
+DETECT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-TIMESCALEMOD --top-module sbd_detect_tb -o detect
+
+.PHONY: check-detect check-detect-fault
+
+# band sum, detection and compounding against the reference model
+check-detect:
+	@rm -rf $(DETECT_WORK)/design && mkdir -p $(DETECT_WORK)/design
+	@echo "check-detect: building sbd_detect_tb with Verilator"
+	@$(DETECT_VERILATOR) --Mdir $(DETECT_WORK)/design/obj $(addprefix rtl/,$(DETECT_RTL)) $(DETECT_BENCH) \
+	  > $(DETECT_WORK)/design/build.log 2>&1 || { tail -n 20 $(DETECT_WORK)/design/build.log; echo "DETECT FAIL: build"; exit 1; }
+	@$(DETECT_WORK)/design/obj/detect +seed=$(DETECT_SEED) > $(DETECT_WORK)/design/run.log 2>&1; \
+	  status=$$?; \
+	  grep -v "^- \|^\[" $(DETECT_WORK)/design/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^DETECT PASS" $(DETECT_WORK)/design/run.log; then \
+	    echo "check-detect: failed (exit $$status)"; exit 1; fi
+
+# the same bench on a copy of the RTL with the settings latch removed
+# This target passes only when the bench builds, runs and reports a mismatch.
+check-detect-fault:
+	@rm -rf $(DETECT_WORK)/fault && mkdir -p $(DETECT_WORK)/fault/rtl
+	@cp $(addprefix rtl/,$(DETECT_RTL)) $(DETECT_WORK)/fault/rtl/
+	patch -s -p1 -d $(DETECT_WORK)/fault < $(DETECT_FAULT)
+	@echo "check-detect-fault: building sbd_detect_tb on the planted copy"
+	@$(DETECT_VERILATOR) --Mdir $(DETECT_WORK)/fault/obj $(addprefix $(DETECT_WORK)/fault/rtl/,$(DETECT_RTL)) \
+	  $(DETECT_BENCH) > $(DETECT_WORK)/fault/build.log 2>&1 \
+	  || { tail -n 20 $(DETECT_WORK)/fault/build.log; echo "check-detect-fault: the bench did not build"; exit 1; }
+	@$(DETECT_WORK)/fault/obj/detect +seed=$(DETECT_SEED) > $(DETECT_WORK)/fault/run.log 2>&1; \
+	  status=$$?; \
+	  grep "^ERROR" $(DETECT_WORK)/fault/run.log | head -n 5; \
+	  grep "^DETECT" $(DETECT_WORK)/fault/run.log; \
+	  if [ $$status -ne 0 ] && grep -q "^DETECT FAIL: [1-9]" $(DETECT_WORK)/fault/run.log; then \
+	    echo "check-detect-fault: rejected as expected"; \
+	  else echo "check-detect-fault: the bench passed a bad input"; exit 1; fi
