@@ -26,10 +26,24 @@ setattr -unset init
 hierarchy -check -top $top
 
 # build generic logic per module
-# Adders take Kogge-Stone carries. With the default ripple carries the
-# three-input band sums and the accumulators missed by about 60 ps more.
-puts "synth: coarse synthesis with Booth multipliers and Kogge-Stone adders"
-synth -top $top -booth -noabc -extra-map +/choices/kogge-stone.v
+puts "synth: coarse synthesis with Booth multipliers"
+synth -top $top -booth -noabc -run begin:fine
+
+# map adders by need
+# The lanes' accumulate loop and multiply stages hold the block's slowest
+# paths at SS and take Kogge-Stone carries. Every other adder keeps the
+# default Brent-Kung form, which is about half the size and meets its cycle
+# with room to spare.
+set prefix_modules {sbd_mac_lane}
+foreach base $prefix_modules {
+  set modules [tee -q -s result.string select -list-mod =${base}*]
+  puts "synth: Kogge-Stone adders in [llength $modules] instances of $base"
+  foreach module $modules {
+    techmap -map +/techmap.v -map +/choices/kogge-stone.v =$module
+  }
+}
+puts "synth: fine synthesis, Brent-Kung adders elsewhere"
+synth -top $top -booth -noabc -run fine:
 opt_clean -purge
 
 # name flops after their registers
