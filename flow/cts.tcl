@@ -398,6 +398,10 @@ foreach buffer $chain {
   puts [format "cts: removed a delay buffer, latest register now %.1f ps" $register_latest]
 }
 
+# restitch the scan chains leaf by leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+restitch_chains $build/reports/scan_chains_cts.txt
+
 # read the constraints again with the tree built
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -436,16 +440,24 @@ repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 set_false_path -from [get_ports {scan_en test_mode}]
 
-# repair hold at FF and SS
-# The margin is above the 8 ps hold uncertainty. Run r05 repaired with 10 ps
-# here and 5 ps after global routing, and its extracted routed database kept
-# only +0.4 ps at FF: routing took about 5 ps from the worst paths.
-puts "cts: repairing hold"
-repair_timing -hold -hold_margin 18
-global_connect
-
-# hold the scan controls again, as the functional constraints do
+# repair hold at FF and SS, scan links first
+# Every path is first repaired to the scan links' margin. The functional
+# paths then get their own, larger margin, while a hold exception hides the
+# scan inputs, whose checks OpenSTA keeps even with scan_en held at 0. Each
+# margin comes on top of the 8 ps hold uncertainty and allows for what the
+# class lost between this stage and the routed database of release 1.0
+# (Skardu-SBD Specification, Clock tree and hold).
+set leaf_hold_margin 9
+set wide_hold_margin 18
+puts "cts: repairing hold, $leaf_hold_margin ps on every path"
+repair_timing -hold -hold_margin $leaf_hold_margin
+set leaf_links [same_leaf_scan_inputs]
+puts "cts: repairing hold, $wide_hold_margin ps except on [llength $leaf_links] scan links within a leaf"
+set_false_path -hold -to $leaf_links
+repair_timing -hold -hold_margin $wide_hold_margin
+unset_path_exceptions -hold -to $leaf_links
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_connect
 
 # legalize the repair
 pad_clock_cells

@@ -15,6 +15,10 @@ set_thread_count $::env(THREADS)
 # silence the kit Liberty's timing groups on outputs
 suppress_message STA 1212
 
+# silence global_connect on each spare cell, which is dont_touch and already
+# connected
+suppress_message ODB 383
+
 # read the technology and the cell and macro views
 set macro_masters {fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -157,4 +161,31 @@ proc pad_clock_cells {{apply 1}} {
     puts "load: $count clock cells padded by their own width on each side"
   }
   return $count
+}
+
+# scan inputs fed from a flop on the same clock leaf
+# The path may pass through buffers. Release 1.0's routed database lost at
+# most 3.8 ps of hold slack on such links after global routing, against up
+# to 17 ps on paths between branches, so hold repair gives them a margin of
+# their own.
+proc same_leaf_scan_inputs {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      if {[string match SDFH* [[$source getMaster] getName]]} {
+        if {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+          lappend pins [get_pins "[$inst getName]/SI"]
+        }
+        break
+      }
+      if {![regexp {^BUF} [[$source getMaster] getName]]} break
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return $pins
 }

@@ -1,7 +1,7 @@
 # Clock tree, routing and final views
 
 # stages
-$(BUILD)/6_1_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/load.tcl $(FUNC_SDC)
+$(BUILD)/6_1_cts.odb: $(BUILD)/5_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/load.tcl $(FUNC_SDC)
 	$(OPENROAD) -log $(LOG_DIR)/6_1_cts.log flow/cts.tcl
 
 $(BUILD)/6_2_grt.odb: $(BUILD)/6_1_cts.odb flow/route_global.tcl

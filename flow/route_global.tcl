@@ -73,10 +73,10 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # repair what the routes moved
-# Hold is repaired with the scan controls free, as after the tree, so that
-# the shift paths into the scan inputs keep their margin. The margin of 14 ps
-# allows for the 5 ps that detailed routing took from the worst hold paths of
-# run r05, and leaves the sign-off about 9 ps.
+# Hold is repaired as after the tree, first every path with the scan links'
+# margin and then the functional paths with theirs. The margins allow for the
+# slack that each class lost between global and detailed routing in release
+# 1.0 (doc/specification.rst, Clock tree and hold).
 global_route -start_incremental
 puts "grt: repairing slew and capacitance on the global routes"
 repair_design -slew_margin 20 -cap_margin 20
@@ -84,8 +84,15 @@ puts "grt: repairing setup"
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
-puts "grt: repairing hold"
-repair_timing -hold -hold_margin 14
+set leaf_hold_margin 9
+set wide_hold_margin 14
+puts "grt: repairing hold, $leaf_hold_margin ps on every path"
+repair_timing -hold -hold_margin $leaf_hold_margin
+set leaf_links [same_leaf_scan_inputs]
+puts "grt: repairing hold, $wide_hold_margin ps except on [llength $leaf_links] scan links within a leaf"
+set_false_path -hold -to $leaf_links
+repair_timing -hold -hold_margin $wide_hold_margin
+unset_path_exceptions -hold -to $leaf_links
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 pad_clock_cells
 detailed_placement

@@ -1,0 +1,36 @@
+# Hold buffer report
+
+# databases of one build, and the report folder
+HOLD_BUILD ?= $(BUILD)
+HOLD_DIR ?= build/checks/hold
+HOLD_SCRIPT := scripts/hold_buffer_report.tcl
+HOLD_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: hold-report hold-report-fault
+
+# classify the hold buffers and compare each repair stage with the routed database
+# Each stage is timed at FF as the flow timed it after its hold repair:
+# placement wires after the tree, global routes after global routing. The
+# shift mode run gives its worst slack to the report.
+hold-report:
+	@mkdir -p $(HOLD_DIR)
+	DATABASE=$(HOLD_BUILD)/6_1_cts.odb ESTIMATE=placement SLACKS=$(HOLD_DIR)/cts_slacks.txt \
+	  $(HOLD_OPENROAD) -log $(HOLD_DIR)/cts.log $(HOLD_SCRIPT)
+	DATABASE=$(HOLD_BUILD)/6_2_grt.odb ESTIMATE=global_routing SLACKS=$(HOLD_DIR)/grt_slacks.txt \
+	  $(HOLD_OPENROAD) -log $(HOLD_DIR)/grt.log $(HOLD_SCRIPT)
+	DATABASE=$(HOLD_BUILD)/6_final.odb SPEF=$(HOLD_BUILD)/6_final.spef MODE=shift \
+	  SLACKS=$(HOLD_DIR)/shift_slacks.txt \
+	  $(HOLD_OPENROAD) -log $(HOLD_DIR)/shift.log $(HOLD_SCRIPT)
+	DATABASE=$(HOLD_BUILD)/6_final.odb SPEF=$(HOLD_BUILD)/6_final.spef MODE=func \
+	  SLACKS=$(HOLD_DIR)/func_slacks.txt SHIFT=$(HOLD_DIR)/shift_slacks.txt \
+	  STAGES="cts $(HOLD_DIR)/cts_slacks.txt grt $(HOLD_DIR)/grt_slacks.txt" \
+	  REPORT=$(HOLD_DIR)/hold_buffers.rst \
+	  $(HOLD_OPENROAD) -log $(HOLD_DIR)/func.log $(HOLD_SCRIPT)
+
+# a placed database has no hold buffers, so the report must stop on it
+hold-report-fault:
+	@mkdir -p $(HOLD_DIR)/fault
+	@if DATABASE=$(HOLD_BUILD)/5_place.odb REPORT=$(HOLD_DIR)/fault/hold_buffers.rst \
+	    $(HOLD_OPENROAD) -log $(HOLD_DIR)/fault/no_buffers.log $(HOLD_SCRIPT); then \
+	  echo "hold-report-fault: the report passed a database without hold buffers"; exit 1; \
+	else echo "hold-report-fault: no hold buffers rejected as expected"; fi
