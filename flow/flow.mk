@@ -86,7 +86,7 @@ $(BUILD)/4_stitch.odb: $(BUILD)/4_gpl.odb flow/scan_stitch.tcl
 $(BUILD)/4_repair.odb: $(BUILD)/4_stitch.odb flow/repair.tcl $(FUNC_SDC)
 	$(OPENROAD) -log $(LOG_DIR)/4_repair.log flow/repair.tcl
 
-$(BUILD)/5_place.odb: $(BUILD)/4_repair.odb flow/place_detail.tcl flow/placed_image.py
+$(BUILD)/5_place.odb: $(BUILD)/4_spares.odb flow/place_detail.tcl flow/placed_image.py
 	$(OPENROAD) -log $(LOG_DIR)/5_place.log flow/place_detail.tcl
 	$(PYTHON_EXE) flow/placed_image.py $(BUILD)/5_place.def $(BUILD)/reports/placed.png
 

@@ -3,7 +3,7 @@
 set corners {ss ff}
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build/4_repair.odb
+read_db $build/4_spares.odb
 set_up_timing func
 
 # legalize
@@ -20,6 +20,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells 0
 set slvt 0
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
@@ -49,7 +53,8 @@ set summary [open $reports/place_summary.txt w]
 foreach channel [list stdout $summary] {
   puts $channel [format "core %.1f um2, utilization %.1f%% (cells, taps and macros)" \
     $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-  puts $channel [format "instances %d, cell area %.1f um2" $cells $cell_area]
+  puts $channel [format "instances %d, cell area %.1f um2, %.1f um2 without the spares (%.1f um2)" \
+    $cells $cell_area [expr {$cell_area - $spare_area}] $spare_area]
   puts $channel [format "SLVT %d of %d instances (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
   puts $channel [format "setup at SS: WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
   puts $channel [format "hold at FF before the clock tree: WNS %.1f ps" $hold_wns]

@@ -132,7 +132,8 @@ proc rise_arrivals {pin} {
 
 sta::worst_slack_cmd max
 set sinks [sink_pins]
-puts "check_clock_tree: [llength $sinks] register and macro clock pins"
+set spare_sinks [llength [lsearch -all [lmap pin $sinks {get_full_name $pin}] spare_*]]
+puts "check_clock_tree: [llength $sinks] register and macro clock pins, $spare_sinks of them spare flip-flops"
 
 # judge insertion delay and skew at each corner
 set arrivals {}

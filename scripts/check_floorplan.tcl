@@ -418,6 +418,26 @@ if {$scan_flops == 0} {
     }
 }
 
+# flip-flops outside the chains
+# Spare flip-flops, whose names begin with spare_, are added after stitching
+# and are left off the chains. Every other flip-flop must be a scan flop.
+set spare_flops 0
+set stray_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF|DHL|DLL)} $master] || [string match SDFH* $master]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
+        lappend stray_flops "[$inst getName] ($master)"
+    }
+}
+if {[llength $stray_flops]} {
+    fail "[llength $stray_flops] flip-flops without scan, first [lindex $stray_flops 0]"
+} else {
+    pass "every flip-flop has scan, $spare_flops spare flip-flops apart"
+}
+
 # result
 if {[llength $failures]} {
     puts "check_floorplan: [llength $failures] failed, $checked passed in $database"

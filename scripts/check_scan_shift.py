@@ -15,6 +15,7 @@ work = os.environ.get("WORK", "build/checks/scan_shift")
 threads = os.environ.get("THREADS", "3")
 netlist = os.path.join(work, "skardu_sbd_scan.v")
 trace = os.path.join(work, "chains.tsv")
+outside = os.path.join(work, "outside.tsv")
 
 
 def fail(message):
@@ -49,14 +50,14 @@ print(f"check_scan_shift: {report} gives " + ", ".join(
 
 # write the netlist and trace the chains
 print(f"check_scan_shift: writing the netlist of {database}")
-environment = dict(os.environ, DATABASE=database, NETLIST=netlist, TRACE=trace)
-for path in (netlist, trace):
+environment = dict(os.environ, DATABASE=database, NETLIST=netlist, TRACE=trace, OUTSIDE=outside)
+for path in (netlist, trace, outside):
     if os.path.exists(path):
         os.remove(path)
 code = subprocess.run(
     ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, "scripts/check_scan_shift.tcl"],
     env=environment).returncode
-if code != 0 or not os.path.isfile(trace):
+if code != 0 or not os.path.isfile(trace) or not os.path.isfile(outside):
     fail("openroad failed to write the netlist or the trace")
 
 # compare the trace with the report
@@ -73,6 +74,17 @@ with open(trace) as lines:
             mismatches += 1
             print(f"check_scan_shift: ERROR chain {chain} traces {flops} flops to {end}, "
                   f"the report gives {entry['length']} flops")
+
+# flip-flops without scan
+# Spare flip-flops, whose names begin with spare_, stay off the chains. Any
+# other flip-flop without scan fails the check.
+with open(outside) as lines:
+    names = [line.split("\t")[0] for line in lines if line.strip()]
+strays = [name for name in names if not name.startswith("spare_")]
+print(f"check_scan_shift: {len(names) - len(strays)} spare flip-flops outside the chains")
+if strays:
+    mismatches += 1
+    print(f"check_scan_shift: ERROR {len(strays)} flip-flops without scan, first {strays[0]}")
 
 # compile
 models = sorted(glob.glob("sim/macros/*.sv"))

@@ -3,6 +3,7 @@
 set database $::env(DATABASE)
 set netlist $::env(NETLIST)
 set trace_file $::env(TRACE)
+set outside_file $::env(OUTSIDE)
 
 read_db $database
 set block [ord::get_db_block]
@@ -67,5 +68,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
   }
   puts $channel "$chain\t$flops\t$inversions\t$end"
   puts "check_scan_shift: scan_in\[$chain\] passes $flops flops and $inversions inversions to $end"
+}
+close $channel
+
+# list the flip-flops without scan
+set channel [open $outside_file w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match SDFH* $master]} {
+    puts $channel "[$inst getName]\t$master"
+  }
 }
 close $channel
