@@ -17,3 +17,8 @@ ci: ci-signoff ci-flow ci-early ci-floorplan
 include flow/route.mk
 include flow/views.mk
 include scripts/checks.mk
+include tb/detect.mk
+include flow/spares.mk
+include scripts/hold.mk
+include scripts/power.mk
+include scripts/pins.mk

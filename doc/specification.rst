@@ -178,17 +178,20 @@ output FIFO on the east edge.
      - ``sbd_mac_lane``
      - about 2,500 each
      - beside its bank
-   * - Band sum (three-input adds of the slot sums)
+   * - Band sum (carry-save capture of the slot sums, settings latch, one
+       adder taking I and Q of each band in turn)
      - ``sbd_band_sum``
-     - part of 13,200
+     - 2,496
      - middle of slot 1
-   * - Detection per band (magnitude, log, gain and offset)
+   * - Detection, one path for the four bands in turn (magnitude, log, gain and
+       offset)
      - ``sbd_envelope_log``
-     - part of 13,200
+     - 1,753
      - east strip
-   * - Compounding (band minimum or weighted average)
+   * - Compounding (band minimum or weighted average, accumulated over the
+       bands)
      - ``sbd_compound``
-     - part of 13,200
+     - 684
      - east strip
    * - Output stage (packing, output FIFO, line-record FIFO, output register with
        skid)
@@ -206,19 +209,25 @@ output FIFO on the east edge.
      -
 
 The planned size is about 50,000 synthesized instances. The counts in the table
-are measured. Band sum through compounding (13,242) is from run r02, and the other
-units are from the first synthesis (run r01), which used the default adder map.
-Run r02 mapped every adder to the Kogge-Stone form, which raised the band sum's
-slack before placement from +48.6 ps to +110.9 ps, and this added about 1,800
-instances to the other units together. The synthesized total is 50,122 in run r02
-and 50,111 at the last sign-off (run r05), and sign-off's size check counts 47,371
-of these, without buffers and ties. With scan flip-flops, taps and repair buffers,
-52,397 instances are placed.
+are measured. Band sum through compounding is release 1.1's, described below, and
+the other units are from the first synthesis (run r01), which used the default
+adder map. Run r02 mapped every adder to the Kogge-Stone form, which raised the
+band sum's slack before placement from +48.6 ps to +110.9 ps, and this added about
+1,800 instances to the other units together. The synthesized total is 50,122 in
+run r02 and 50,111 at the last sign-off (run r05), and sign-off's size check
+counts 47,371 of these, without buffers and ties. With scan flip-flops, taps and
+repair buffers, 52,397 instances are placed. These totals are release 1.0's.
 
-The first estimate was 47,500, with 9,500 for band sum through compounding. That
-part came out 39% larger, because every adder and comparator in it is a
-parallel-prefix structure. The lanes, staging, sequencer and register port came
-out close to or below their estimates. The locked cells figure of 95,000 is a
+In release 1.0 each band had its own detection path, and band sum through
+compounding came to 13,242 instances in run r02. Release 1.1 takes the four bands
+through one path in turn (section Detection path). The same synthesis script, with
+every adder still in the Kogge-Stone form, maps it to 4,933 instances including
+its four clock gates, which the table splits by module.
+
+The first estimate was 47,500, with 9,500 for band sum through compounding. In
+release 1.0 that part came out 39% larger, because every adder and comparator in
+it was a parallel-prefix structure. The lanes, staging, sequencer and register port
+came out close to or below their estimates. The locked cells figure of 95,000 is a
 ceiling, not the planned size.
 
 The size is set by ``SLOTS`` in the package ``sbd_pkg`` (3, with ``TAPS`` = 96 and
@@ -273,8 +282,8 @@ next output's first product reaches the accumulator one cycle later at the
 earliest, so the sums are always held for at least one cycle. The band sum
 captures all slots' accumulators in that cycle and adds the three slot sums per
 band and part modulo 2\ :sup:`32`. Detection, compounding and packing follow with
-fixed latencies. No stall can occur once an output has started, so every pipeline
-drains on its own when the input pauses.
+fixed latencies (section Detection path). No stall can occur once an output has
+started, so every pipeline drains on its own when the input pauses.
 
 A kernel read returns the selected bank's word registered, 3 cycles after the
 sequencer's kernel-operation cycle.
@@ -284,6 +293,125 @@ product is loaded rather than added to a cleared register. The coefficient read
 data is registered at the lane after the macro's access, the wire and at most one
 bank-select mux. Both paths are fixed at one cycle and are budgeted in section
 Budgets.
+
+Detection path
+--------------
+
+The four bands share one detection path. In the ``sum_valid`` cycle the band sum
+reduces the three slot sums of every band and part to carry-save form and captures
+them, four bands wide, because the next output's first products reach the
+accumulators one cycle later. Behind the capture one 32-bit adder turns the
+carry-save pairs into sums, band ``b``'s I in one cycle and its Q in the next.
+Each band then passes through ``sbd_envelope_log`` and into ``sbd_compound``,
+which accumulates the weighted sum and the band minimum and gives one result per
+sample. Each row of the table is the work of one cycle, registered at its end,
+counted from the capture cycle D0 (cycle ``t+37`` of the output). Band ``b`` (0
+to 3) follows band 0 by ``2b`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Cycle
+     - Unit
+     - Work
+   * - D0
+     - ``sbd_band_sum``
+     - ``sum_valid``. Slot sums reduced to carry-save form and captured for all
+       four bands, with the sample's tag and the settings.
+   * - D1 + 2b
+     - ``sbd_band_sum``
+     - Band ``b``'s I save and carry words selected and added.
+   * - D2 + 2b
+     - ``sbd_band_sum``
+     - Band ``b``'s Q words selected and added. The I sum moves on beside it.
+   * - D3 + 2b
+     - ``sbd_envelope_log``
+     - Stage 1, magnitudes of I and Q.
+   * - D4 + 2b
+     - ``sbd_envelope_log``
+     - Stage 2, larger and smaller magnitude.
+   * - D5 + 2b
+     - ``sbd_envelope_log``
+     - Stage 3, envelope.
+   * - D6 + 2b
+     - ``sbd_envelope_log``
+     - Stage 4, leading one.
+   * - D7 + 2b
+     - ``sbd_envelope_log``
+     - Stage 5, log.
+   * - D8 + 2b
+     - ``sbd_envelope_log``
+     - Stage 6, product with ``GAIN_b``.
+   * - D9 + 2b
+     - ``sbd_envelope_log``
+     - Stage 7, ``OFFSET_b`` subtracted and the result clamped to ``D_b``.
+   * - D10 + 2b
+     - ``sbd_compound``
+     - ``WEIGHT_b`` selected.
+   * - D11 + 2b
+     - ``sbd_compound``
+     - Product ``WEIGHT_b * D_b``.
+   * - D12 + 2b
+     - ``sbd_compound``
+     - Weighted sum and band minimum. Band 0 loads both, and bands 1 to 3 add to
+       the sum and lower the minimum.
+   * - D19
+     - ``sbd_compound``
+     - ``MODE`` selects the band minimum or the clamped average of the four
+       bands, and the tag is registered with it.
+   * - D20
+     - ``sbd_output_stage``
+     - ``result_valid``. The output stage places the result.
+
+From the capture to ``result_valid`` takes 20 cycles, against 12 in release 1.0,
+where each band had a detection path of its own and compounding took three
+stages. In an RTL simulation a line's last word reaches ``res_valid`` 65 cycles
+after a closing sample that finds the block idle, and 190 cycles after one that
+waits behind a full input FIFO (57 and 182 in release 1.0). Kernel bubbles add at
+most one cycle to each of the five outputs involved, which gives at most 195
+cycles against the 300 of Skardu-SBD Interface, section Results.
+
+Settings latch
+--------------
+
+The band sum latches ``CTRL.MODE``, the four ``WEIGHT``, ``GAIN`` and ``OFFSET``
+registers and the sample's tag in the capture cycle, on the clock gate of the
+capture. Detection reads band ``b``'s gain and offset, and compounding its weight,
+the mode and the tag, from these copies, selected by the band number that travels
+with each band. Every result therefore uses one value of each register, the value
+that the register held in its capture cycle, even when a write lands between two
+bands. The copies are held until the next capture. Outputs are at least
+``STEPS`` cycles apart (32, or 24 with four slots), and the last read, of the
+mode and the tag in D19, comes before the next capture. When a register write
+takes effect is given in Skardu-SBD Interface, section Requests that meet.
+
+Adders and clock gates
+----------------------
+
+The adder takes eight cycles a sample, I before Q for each band, and a 32-bit
+register holds the I sum until the Q sum is ready. An I adder and a Q adder side
+by side would take four cycles and need no holding register, but in a trial
+synthesis they came to more instances than the shared adder (5,020 against
+4,933), so one adder is used. Both forms meet the latency bound. The words of a
+step are selected by one valid bit per step, an AND-OR select, and the adder
+works in 8-bit carry-select blocks like the envelope's, so that the select and
+the add fit one cycle whatever form synthesis gives the block adders.
+
+The capture and the settings latch are clocked only in the ``sum_valid`` cycle, so
+they need no hold mux. The adder registers are clocked while a step is in
+progress, and detection and compounding by the valid bits of their own stages.
+Bands reach compounding every other cycle, so its sum and minimum change only with
+a valid band. Every enable also includes the synchronized reset.
+
+The envelope keeps release 1.0's stage split. The gain and offset of a band are
+selected from the latch by the band number in the stage that uses them, and the
+weight is registered on its own before the multiply, so that the select stays off
+the multiplier path. Before placement, OpenSTA at SS on the synthesized netlist,
+with ideal clocks and no wires, gives +111 ps of setup slack for the adder,
++162 ps for the gain stage and +282 ps for compounding. The same measure gives
++165 ps for release 1.0's detection paths and +111 ps for the lane accumulators,
+which set the clock.
 
 Memories and word layouts
 =========================
@@ -517,8 +645,12 @@ asserted.
      - Function part of the enable
    * - Lanes of a slot
      - any stage of the lane pipeline holds a valid step
-   * - Band sum, detection and compounding
-     - the valid bit that travels with each output
+   * - Band sum capture and settings latch
+     - ``sum_valid``
+   * - Band sum adder
+     - a step of the adder in progress
+   * - Detection and compounding
+     - any stage holds a valid band
    * - Register block
      - an access in progress
    * - Output FIFO read side and output register
@@ -649,6 +781,12 @@ Scan
 The flow inserts full scan with eight chains. In the RTL ``scan_in`` is unread and
 ``scan_out`` is tied to 0. Flip-flops are swapped to SDFH cells after the
 floorplan, and the chains are stitched in placement order after global placement.
+Once the clock tree is built they are stitched again, leaf by leaf. The leaves are
+visited by nearest neighbour from the west edge, with a change of gated branch
+counted as 20 um more, and the flip-flops of each leaf by nearest neighbour. The
+order is then cut into seven ``clk`` chains within one flip-flop of each other in
+length. A link between two flip-flops of one leaf sees only that leaf's skew, so
+only the few hundred links between leaves can need a hold buffer.
 
 * A chain never mixes the two clocks. The ``cfg_clk`` flip-flops form one chain
   and the ``clk`` flip-flops the other seven.
@@ -702,9 +840,9 @@ Data flows from west to east:
   slot's retiming registers.
 * ``sbd_band_sum`` in the middle of slot 1, with the sequencer below it and the
   register-port front end on the south edge behind the ``cfg`` pins.
-* East strip. The four detection paths, compounding and packing, with the two
-  output banks on the north and south edges and the result pins at mid-height on
-  the east edge, fed from the output registers.
+* East strip. Detection, compounding and packing, with the two output banks on
+  the north and south edges and the result pins at mid-height on the east edge,
+  fed from the output registers.
 
 Each slot column needs about 4,600 um\ :sup:`2` at 52% (four lanes of about 2,500
 instances and 957 um\ :sup:`2` of macros), about 45 um of the 203 um width. The
@@ -744,6 +882,70 @@ Channels between macros get soft placement blockages.
 
 Pins are placed by script from this table. Signals are routed up to M7, and M8
 and M9 carry power only.
+
+Spare cells
+-----------
+
+Spare cells are placed so that a late logic fix can be made in the metal layers
+alone. They are added after timing repair, ahead of detailed placement, in groups
+of ten cells.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - two-input logic
+   * - ``INVx1``
+     - 2
+     - inversion, or the select complement of the mux
+   * - ``BUFx2``
+     - 1
+     - buffering
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux with one inverter on the select, because the kit has no mux cell
+   * - ``XOR2x1``
+     - 1
+     - parity and comparison
+   * - ``DFFHQNx1``
+     - 1
+     - one register bit
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - ties for the group's inputs
+
+The logic and tie cells are RVT, which leaks least while idle and leaves the SLVT
+share unchanged. The flip-flop is LVT like the other registers.
+
+The population is sized at 1% of the standard-cell area at that stage, which is
+enough for a few fixes of some tens of gates and costs about a third of a point of
+utilization, well inside the floorplan's margin. At release 1.0's cell area of
+6,907 um\ :sup:`2` that is 68 groups and 69.4 um\ :sup:`2`, and at about 6,500
+um\ :sup:`2` it is about 64 groups. Three quarters of the groups stand on an even
+grid of about the core's 2:1 aspect (10 by 5 in release 1.0), and a grid point over
+a macro moves to the nearest free row. The other quarter is shared between the
+sequencer and the output stage, one group in each of the 10 um squares that hold
+most of the unit's cells, because a fix to flow control or packing is the most
+likely. No group lies in a channel blockage or within 2 um of a macro.
+
+Every input of a spare is tied to its group's tie cells, the ``NAND2x1`` inputs
+high and all others low, and every output is left open. All spares except the
+flip-flops are dont_touch, so repair never resizes or removes them. Instance names
+begin with ``spare_`` and the group (``spare_g07_nand2``). The scan and floorplan
+checks accept a flip-flop without scan only under such a name.
+
+The spare flip-flop has its D input tied low and its clock pin on ``clk`` before
+the tree is built, so the tree builder hangs it on a nearby leaf and the clock
+tree limits count it as a sink. It is added after stitching and is on no scan
+chain. It stays free of dont_touch because the tree builder must move its clock
+pin, and since it has no fanout no timed path starts at it, so repair passes it
+over. ``make spare-report`` lists every spare with its place and the spare area
+apart from the function's.
 
 Clock tree
 ==========
@@ -1020,6 +1222,48 @@ spacing. ``virus_bank_idle`` stops slot 2's bank B in step 0 of every output, an
 the macro read check fails with ``slot2_bank_b read in 5489 of 5666 window
 cycles``. ``tb/check_virus_reads.sh fault`` shows the second failure on its own.
 
+Detection path testbench
+------------------------
+
+``tb/sbd_detect_tb.sv`` checks the band sum, detection and compounding on their
+own, wired as in ``skardu_sbd``, against the reference model's ``detect`` and
+``compound`` functions. It drives the slot accumulators and the register outputs
+directly, so it reaches band sums that no filter gives, and ``make check-detect``
+builds it with Verilator and runs it. The bench splits every band sum over the
+three slots at random and drives random values in every cycle but the capture. It
+requires each result exactly 20 cycles after its capture, with its sample's tag,
+and no result that it does not expect. It runs these parts in turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Checks
+   * - corners
+     - every pair of I and Q sums from 0, 1, -1, 2\ :sup:`31` - 1,
+       -2\ :sup:`31`, -2\ :sup:`31` + 1, 2\ :sup:`29`, -2\ :sup:`29`, 15 and -16
+       in all bands, with random settings and then the reset values
+   * - random
+     - 3,000 samples of random sums and settings, 32, 33 or up to 72 cycles apart
+   * - paced
+     - 200 samples 32 cycles apart and 200 samples 33 cycles apart, with new
+       settings for each
+   * - settings write
+     - every register rewritten in each cycle from D1 to D21 of a sample, which
+       must keep the values of its capture, while the next sample uses the new
+       ones
+   * - reset in flight
+     - a reset of 1 to 20 cycles starting in each cycle from D0 to D21, after
+       which no result may come from the sample and the next two samples must be
+       right
+
+The run ends with ``DETECT PASS`` or ``DETECT FAIL`` and a nonzero exit on
+failure. ``make check-detect-fault`` plants ``detect_settings_live`` in a copy of
+the RTL, which feeds the registers' live values past the latch as release 1.0 did,
+and passes only when the bench rejects it. The bench then fails in its settings
+write part.
+
 Mutants
 -------
 
@@ -1050,7 +1294,12 @@ here with the reason.
      - An accumulator also loads in cycles without a product. The band sum has
        taken the sums by then, and the next output's first product replaces the
        accumulator.
-   * - ``sbd_envelope_log``, the reset of band 0's valid pipeline lost
+   * - ``sbd_envelope_log``, the reset of the valid pipeline lost
      - The seven-stage pipeline shifts in zeros while the core reset is held, and
        a reset of the minimum length holds it for 16 edges, so the pipeline is
        empty when the reset ends.
+   * - ``sbd_envelope_log``, ``|lower_blocks`` inverted in bit 31 of the negated
+       Q sum
+     - The bit changes only for Q sums from -2\ :sup:`31` to -2\ :sup:`31` +
+       2\ :sup:`24` - 1, far beyond the largest filter sum (section Filter). The
+       detection path testbench drives -2\ :sup:`31` and fails on it.

@@ -82,3 +82,8 @@ own-checks:
 	$(MAKE) check-reset-x
 	$(MAKE) check-scan-shift
 	$(MAKE) check-virus-reads
+	$(MAKE) check-detect
+	$(MAKE) check-pins
+	$(MAKE) power-parts
+	$(MAKE) spare-report
+	$(MAKE) hold-report
