@@ -197,7 +197,7 @@ run on the synthesized and final netlists in gatesim.
        output stage would close the line one result late.
      - medium
      - The tag is latched with the sums at the capture and read by compounding
-       in D19 (Skardu-SBD Specification, section Detection path). The next
+       in D20 (Skardu-SBD Specification, section Detection path). The next
        capture comes no earlier than D32, or D24 with four slots.
      - Detection path testbench, samples 32 and 33 cycles apart with random
        tags, and ``vectors`` and ``backpressure`` with one-sample lines.
@@ -216,8 +216,8 @@ run on the synthesized and final netlists in gatesim.
        when the latch is bypassed.
    * - R18
      - ``res_ready`` is held low while samples stream. The band-serial path has
-       no stall input, so a result that leaves compounding 20 cycles after its
-       capture must find room in the output FIFO, eight cycles later than in
+       no stall input, so a result that leaves compounding 21 cycles after its
+       capture must find room in the output FIFO, nine cycles later than in
        release 1.0.
      - medium
      - None needed. The sequencer starts an output only with a word credit and,

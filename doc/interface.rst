@@ -524,7 +524,7 @@ resource, or states that their order is free.
        is performed, and every sample latched from then on uses the new value. A
        sample already latched keeps the old values, even when the write lands
        between two of its bands, so every result uses one value of each
-       register. Its result reaches the output stage at most 20 ``clk`` cycles
+       register. Its result reaches the output stage at most 21 ``clk`` cycles
        after the write. A sample accepted after ``cfg_ack`` gives a result with
        the new value. Results of samples accepted earlier may use either.
    * - Coefficient bank wanted by the sequencer and a kernel access

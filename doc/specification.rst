@@ -321,56 +321,63 @@ to 3) follows band 0 by ``2b`` cycles.
        four bands, with the sample's tag and the settings.
    * - D1 + 2b
      - ``sbd_band_sum``
-     - Band ``b``'s I save and carry words selected and added.
+     - Band ``b``'s I save and carry words selected and registered.
    * - D2 + 2b
      - ``sbd_band_sum``
-     - Band ``b``'s Q words selected and added. The I sum moves on beside it.
+     - Band ``b``'s I words added. Its Q words selected and registered.
    * - D3 + 2b
-     - ``sbd_envelope_log``
-     - Stage 1, magnitudes of I and Q.
+     - ``sbd_band_sum``
+     - Band ``b``'s Q words added. The I sum moves on beside it.
    * - D4 + 2b
      - ``sbd_envelope_log``
-     - Stage 2, larger and smaller magnitude.
+     - Stage 1, magnitudes of I and Q.
    * - D5 + 2b
      - ``sbd_envelope_log``
-     - Stage 3, envelope.
+     - Stage 2, larger and smaller magnitude.
    * - D6 + 2b
      - ``sbd_envelope_log``
-     - Stage 4, leading one.
+     - Stage 3, envelope.
    * - D7 + 2b
      - ``sbd_envelope_log``
-     - Stage 5, log.
+     - Stage 4, leading one.
    * - D8 + 2b
      - ``sbd_envelope_log``
-     - Stage 6, product with ``GAIN_b``.
+     - Stage 5, log.
    * - D9 + 2b
      - ``sbd_envelope_log``
-     - Stage 7, ``OFFSET_b`` subtracted and the result clamped to ``D_b``.
+     - Stage 6, product with ``GAIN_b``.
    * - D10 + 2b
-     - ``sbd_compound``
-     - ``WEIGHT_b`` selected.
+     - ``sbd_envelope_log``
+     - Stage 7, ``OFFSET_b`` subtracted and the result clamped to ``D_b``.
    * - D11 + 2b
      - ``sbd_compound``
-     - Product ``WEIGHT_b * D_b``.
+     - ``WEIGHT_b`` selected.
    * - D12 + 2b
+     - ``sbd_compound``
+     - Product ``WEIGHT_b * D_b``.
+   * - D13 + 2b
      - ``sbd_compound``
      - Weighted sum and band minimum. Band 0 loads both, and bands 1 to 3 add to
        the sum and lower the minimum.
-   * - D19
+   * - D20
      - ``sbd_compound``
      - ``MODE`` selects the band minimum or the clamped average of the four
        bands, and the tag is registered with it.
-   * - D20
+   * - D21
      - ``sbd_output_stage``
      - ``result_valid``. The output stage places the result.
 
-From the capture to ``result_valid`` takes 20 cycles, against 12 in release 1.0,
+The selected words are registered ahead of the adder, because the band select
+fans out to 128 bits of mux, and with the add behind it in one cycle the path
+kept only 7 ps of setup slack at SS in a routed trial (run r11).
+
+From the capture to ``result_valid`` takes 21 cycles, against 12 in release 1.0,
 where each band had a detection path of its own and compounding took three
-stages. In an RTL simulation a line's last word reaches ``res_valid`` 65 cycles
-after a closing sample that finds the block idle, and 190 cycles after one that
-waits behind a full input FIFO (57 and 182 in release 1.0). Kernel bubbles add at
-most one cycle to each of the five outputs involved, which gives at most 195
-cycles against the 300 of Skardu-SBD Interface, section Results.
+stages. In an RTL simulation with a 20-cycle path a line's last word reached
+``res_valid`` 65 cycles after a closing sample that found the block idle, and 190
+cycles after one that waited behind a full input FIFO (57 and 182 in release
+1.0). The added cycle makes these 66 and 191. Kernel bubbles add at most one
+cycle to each of the five outputs involved, which gives at most 196 cycles against the 300 of Skardu-SBD Interface, section Results.
 
 Settings latch
 --------------
@@ -383,7 +390,7 @@ with each band. Every result therefore uses one value of each register, the valu
 that the register held in its capture cycle, even when a write lands between two
 bands. The copies are held until the next capture. Outputs are at least
 ``STEPS`` cycles apart (32, or 24 with four slots), and the last read, of the
-mode and the tag in D19, comes before the next capture. When a register write
+mode and the tag in D20, comes before the next capture. When a register write
 takes effect is given in Skardu-SBD Interface, section Requests that meet.
 
 Adders and clock gates
@@ -394,9 +401,9 @@ register holds the I sum until the Q sum is ready. An I adder and a Q adder side
 by side would take four cycles and need no holding register, but in a trial
 synthesis they came to more instances than the shared adder (5,020 against
 4,933), so one adder is used. Both forms meet the latency bound. The words of a
-step are selected by one valid bit per step, an AND-OR select, and the adder
-works in 8-bit carry-select blocks like the envelope's, so that the select and
-the add fit one cycle whatever form synthesis gives the block adders.
+step are selected by one valid bit per step, an AND-OR select, and registered,
+and the adder works in 8-bit carry-select blocks like the envelope's, so that it
+fits its cycle whatever form synthesis gives the block adders.
 
 The capture and the settings latch are clocked only in the ``sum_valid`` cycle, so
 they need no hold mux. The adder registers are clocked while a step is in
@@ -411,7 +418,9 @@ the multiplier path. Before placement, OpenSTA at SS on the synthesized netlist,
 with ideal clocks and no wires, gives +111 ps of setup slack for the adder,
 +162 ps for the gain stage and +282 ps for compounding. The same measure gives
 +165 ps for release 1.0's detection paths and +111 ps for the lane accumulators,
-which set the clock.
+which set the clock. Placed and routed, without the operand register, the adder
+path was the worst of the block at +6.9 ps, against +21.4 ps for the lane
+accumulators (run r11), which is why the operands are now registered.
 
 Memories and word layouts
 =========================
@@ -829,6 +838,13 @@ macro area, over 0.52, and is held at 376 rows from then on.
 After freeze an RTL change needs a reason from a report, a review or a failing
 test.
 
+Release 1.1 keeps the outline and every pin of release 1.0, so that it can
+replace it in the SoC. Its band-serial detection path and fewer hold buffers leave
+less cell area in the same core, about 45% utilization after scan stitching and
+about 48% after routing, so the floorplan check accepts 47% with 3 points either
+side. ``make check-pins`` compares every pin and the die outline of the final
+database with the table generated from release 1.0's final database.
+
 Data flows from west to east:
 
 * West strip. The input stage sits behind the RF pins at mid-height on the west
@@ -964,6 +980,39 @@ density is highest. Insertion delay must be at most 350 ps and skew at most 80 p
 at every corner, counted to every flip-flop and macro clock pin, so that the slice
 balances with its neighbours on the spine. The project's own script measures both
 on the final layout.
+
+Hold repair
+-----------
+
+Hold is repaired after the tree and again after global routing, at SS and FF, with
+the scan controls free so that the shift paths into the scan inputs are repaired
+with the rest. Every path is first repaired to a margin of 9 ps on top of the 8 ps
+hold uncertainty. Then the scan links within one leaf are hidden by a hold
+exception, and every other path is repaired to 18 ps after the tree and 14 ps after
+global routing. OpenSTA keeps the hold checks of the SDFH scan input even with
+``scan_en`` held at 0, so the exception is the only way to give the scan links a
+margin of their own.
+
+The margins come from the hold slack that release 1.0 lost between each repair
+stage and its routed, extracted database, measured on the endpoints that had hold
+buffers (``make hold-report``).
+
+.. list-table:: Hold slack lost after global routing, release 1.0
+   :header-rows: 1
+
+   * - Launch and capture
+     - Largest loss
+   * - Same leaf
+     - 3.8 ps
+   * - Same gated branch
+     - 5.1 ps
+   * - Different branches
+     - 17.2 ps, 95% of endpoints under 8.5 ps
+
+Release 1.0 repaired every path to 18 ps and 14 ps. Its chains, stitched before
+the tree, joined flip-flops of different branches on 1,227 links, and 4,229 of its
+4,933 hold buffers sat on scan links. With the chains restitched by leaf and the
+margins above, the release 1.0 RTL needed 1,310 hold buffers.
 
 Power grid and IR
 =================
@@ -1231,7 +1280,7 @@ own, wired as in ``skardu_sbd``, against the reference model's ``detect`` and
 directly, so it reaches band sums that no filter gives, and ``make check-detect``
 builds it with Verilator and runs it. The bench splits every band sum over the
 three slots at random and drives random values in every cycle but the capture. It
-requires each result exactly 20 cycles after its capture, with its sample's tag,
+requires each result exactly 21 cycles after its capture, with its sample's tag,
 and no result that it does not expect. It runs these parts in turn:
 
 .. list-table::
@@ -1250,11 +1299,11 @@ and no result that it does not expect. It runs these parts in turn:
      - 200 samples 32 cycles apart and 200 samples 33 cycles apart, with new
        settings for each
    * - settings write
-     - every register rewritten in each cycle from D1 to D21 of a sample, which
+     - every register rewritten in each cycle from D1 to D22 of a sample, which
        must keep the values of its capture, while the next sample uses the new
        ones
    * - reset in flight
-     - a reset of 1 to 20 cycles starting in each cycle from D0 to D21, after
+     - a reset of 1 to 20 cycles starting in each cycle from D0 to D22, after
        which no result may come from the sample and the next two samples must be
        right
 

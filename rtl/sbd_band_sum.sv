@@ -105,19 +105,26 @@ module sbd_band_sum
     assign select_q[band] = add_select[2*band+1];
   end
 
+  logic operand_valid;
+  logic operand_last;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       add_select <= '0;
+      operand_valid <= 1'b0;
+      operand_last <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       add_select <= {add_select[ADD_STEPS-2:0], in_valid};
-      out_valid <= |select_q;
+      operand_valid <= |add_select;
+      operand_last <= |select_q;
+      out_valid <= operand_last;
     end
   end
 
   sbd_clock_gate u_add_gate (
     .clk         (clk),
-    .enable      ((|add_select) | reset),
+    .enable      ((|add_select) | operand_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (add_clk)
   );
@@ -158,14 +165,27 @@ module sbd_band_sum
     return sum;
   endfunction
 
+  // register the step's words
+  // The band select fans out to 128 bits of mux, and with the add behind it
+  // in one cycle the path missed the 20 ps setup reserve at SS.
+  logic [31:0]      operand_save;
+  logic [31:0]      operand_carry;
+  logic [BANDS-1:0] operand_q;
+
+  always_ff @(posedge add_clk) begin
+    operand_save <= part_save;
+    operand_carry <= part_carry;
+    operand_q <= select_q;
+  end
+
   // The I sum moves on when the Q sum of its band is added, so that the two
   // leave together.
   logic [31:0] part_sum;
 
   always_ff @(posedge add_clk) begin
-    part_sum <= add_blocks(part_save, part_carry);
+    part_sum <= add_blocks(operand_save, operand_carry);
     sum_i <= part_sum;
-    out_band <= {select_q[3] | select_q[2], select_q[3] | select_q[1]};
+    out_band <= {operand_q[3] | operand_q[2], operand_q[3] | operand_q[1]};
   end
 
   assign sum_q = part_sum;

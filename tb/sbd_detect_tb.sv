@@ -6,7 +6,7 @@ module sbd_detect_tb;
 
   import sbd_pkg::*;
 
-  localparam int LATENCY = 20;
+  localparam int LATENCY = 21;
   localparam int RANDOM_SAMPLES = 3000;
   localparam int PACED_SAMPLES = 200;
   localparam int WATCHDOG_CYCLES = 400000;
