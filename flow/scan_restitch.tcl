@@ -68,7 +68,9 @@ proc restitch_scan_loads {net} {
 
 # find the pin that a scan output's path starts at
 # The path from the last flop to scan_out passes only through buffers. The
-# pin returned is the first buffer input on the flop's QN net, or the port.
+# pin returned is the input of the first buffer that feeds this path alone,
+# or the port. A repair buffer that also drives the flop's functional loads
+# stays with the flop, so that moving the tail never moves those loads.
 proc restitch_chain_tail {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set net [$bterm getNet]
@@ -84,6 +86,15 @@ proc restitch_chain_tail {port} {
     }
     if {![restitch_is_buffer $inst]} {
       error "scan_restitch: $port is driven by [$inst getName], neither buffer nor scan flop"
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      return [list $sink $inst]
     }
     set sink [$inst findITerm A]
     set net [$sink getNet]
@@ -118,6 +129,37 @@ proc restitch_remove_dangling {} {
     }
   }
   return $removed
+}
+
+# driver of every functional input, through buffers
+# Restitching may change only scan inputs and the scan output paths. Each
+# input pin other than SI is traced back through buffers to the pin that
+# drives it, before and after, and any change stops the flow.
+proc restitch_functional_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[restitch_is_buffer $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set source ""
+      for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          set source "port [$net getName]"
+          break
+        }
+        if {![restitch_is_buffer [$driver getInst]]} {
+          set source "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      dict set drivers "[$inst getName]/[[$iterm getMTerm] getName]" $source
+    }
+  }
+  return $drivers
 }
 
 # order flops leaf by leaf
@@ -200,6 +242,7 @@ proc restitch_fix_end {order} {
 
 proc restitch_chains {report_file} {
   set block [ord::get_db_block]
+  set functional_before [restitch_functional_drivers]
 
   # collect the scan flops with leaf and branch
   set flops {clk {} cfg_clk {}}
@@ -292,5 +335,20 @@ proc restitch_chains {report_file} {
 
   # The old scan-only branches lose their loads only once every link is made.
   set removed [restitch_remove_dangling]
+
+  # check that no functional input changed its driver
+  set changed {}
+  dict for {pin source} [restitch_functional_drivers] {
+    if {![dict exists $functional_before $pin] || [dict get $functional_before $pin] ne $source} {
+      lappend changed "$pin now from $source"
+    }
+  }
+  if {[llength $changed]} {
+    foreach line [lrange $changed 0 9] {
+      puts "scan_restitch: ERROR $line"
+    }
+    error "scan_restitch: [llength $changed] functional inputs changed their driver"
+  }
+  puts "scan_restitch: [dict size $functional_before] functional inputs keep their drivers"
   puts "scan_restitch: $all_cross_leaf links across leaves, $all_cross_gate across gated branches, $removed scan buffers removed"
 }

@@ -52,7 +52,8 @@ check-slvt:
 # faults that each check must reject
 # Each target passes only when its check fails on the bad input.
 checks-faults: check-reset-x-fault check-scan-shift-fault check-slvt-fault check-ir-report-fault check-virus-reads-fault \
-  check-detect-fault check-pins-fault check-spare-flops-fault hold-report-fault power-parts-fault
+  check-detect-fault check-pins-fault check-spare-flops-fault hold-report-fault power-parts-fault \
+  check-restitch-fault
 
 check-reset-x-fault: $(CHECK_CELLS)
 	@rm -rf $(CHECKS_DIR)/fault_reset/rtl && mkdir -p $(CHECKS_DIR)/fault_reset
@@ -98,3 +99,23 @@ check-virus-reads:
 
 check-virus-reads-fault:
 	THREADS=$(THREADS) tb/check_virus_reads.sh fault
+
+# restitching that moves functional loads
+# The clock tree stage runs up to the restitching on a copy of the placed
+# database, with the scan output path allowed through buffers that also drive
+# functional loads. The check of functional drivers must stop it.
+RESTITCH_FAULT_DIR := $(CHECKS_DIR)/fault_restitch
+
+check-restitch-fault: $(BUILD)/5_place.odb
+	@rm -rf $(RESTITCH_FAULT_DIR) && mkdir -p $(RESTITCH_FAULT_DIR)/flow $(RESTITCH_FAULT_DIR)/reports $(RESTITCH_FAULT_DIR)/logs
+	@cp flow/load.tcl $(BUILD)/5_place.odb $(RESTITCH_FAULT_DIR)/
+	@mv $(RESTITCH_FAULT_DIR)/load.tcl $(RESTITCH_FAULT_DIR)/flow/
+	@awk '/^restitch_chains/ {print; exit} {print}' flow/cts.tcl > $(RESTITCH_FAULT_DIR)/flow/cts.tcl
+	@sed -f tests/faults/restitch_shared_tail.sed flow/scan_restitch.tcl > $(RESTITCH_FAULT_DIR)/flow/scan_restitch.tcl
+	@if BUILD=$(RESTITCH_FAULT_DIR) $(OPENROAD) -log $(RESTITCH_FAULT_DIR)/logs/cts.log \
+	    $(RESTITCH_FAULT_DIR)/flow/cts.tcl > /dev/null 2>&1; then \
+	  echo "check-restitch-fault: restitching passed a moved functional load"; exit 1; fi
+	@grep -m 3 "ERROR" $(RESTITCH_FAULT_DIR)/logs/cts.log
+	@grep -q "scan_restitch: ERROR .* now from" $(RESTITCH_FAULT_DIR)/logs/cts.log \
+	  || { echo "check-restitch-fault: stopped, but not by the driver check"; exit 1; }
+	@echo "check-restitch-fault: moved functional loads rejected as expected"
