@@ -125,8 +125,11 @@ set unit_of {
   sbd_sequencer sequencer
   sbd_cfg_port register_port sbd_cfg_regs register_port
 }
+# planned instances per unit
+# Release 1.1 plans band sum through compounding at half of release 1.0's
+# 13,242.
 set estimate {
-  lanes 31000 detection_compounding 9500 memory_staging 3000 sequencer 2000
+  lanes 31000 detection_compounding 6600 memory_staging 3000 sequencer 2000
   register_port 2000 top_level 0
 }
 set count [dict map {unit value} $estimate {set value 0}]
@@ -155,7 +158,7 @@ dict for {unit value} $count {
   puts [format "synth: %-24s %7d instances (estimate %d)" $unit $value [dict get $estimate $unit]]
   incr total $value
 }
-puts $channel [format "%-24s %10d %10d" total $total 47500]
+puts $channel [format "%-24s %10d %10d" total $total [tcl::mathop::+ {*}[dict values $estimate]]]
 close $channel
 puts "synth: $total instances in all"
 

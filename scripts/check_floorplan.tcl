@@ -62,9 +62,10 @@ foreach {name width height} [list die $die_width $die_height core $core_width $c
 }
 
 # utilization
-# Cells, taps and macros over the core, as sign-off counts it. The flow aims
-# at 52% and sizes the core ahead of scan, taps and repair, so the placed
-# design may lie 3 points either side.
+# Cells, taps and macros over the core, as sign-off counts it. The outline was
+# sized at 52% for release 1.0 and is kept for release 1.1, whose smaller
+# detection path and fewer hold buffers fill it to 45% after stitching and
+# about 48% after routing. The band is therefore 47% with 3 points either side.
 if {abs($target_utilization - 0.52) > 1e-6} {
     fail "flow/floorplan.tcl aims at utilization $target_utilization, not 0.52"
 }
@@ -79,10 +80,10 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-if {abs($utilization - 52.0) > 3.0} {
-    fail [format "utilization %.1f%%, outside 52%% +- 3" $utilization]
+if {abs($utilization - 47.0) > 3.0} {
+    fail [format "utilization %.1f%%, outside 47%% +- 3" $utilization]
 } else {
-    pass [format "utilization %.1f%% (52%% +- 3)" $utilization]
+    pass [format "utilization %.1f%% (47%% +- 3)" $utilization]
 }
 
 # macro roles from instance names
