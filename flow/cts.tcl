@@ -205,12 +205,20 @@ foreach inst [$block getInsts] {
 # build the tree below the tap
 # The builder starts at the clk port, passes the one-load trunk nets and
 # builds its tree from the tap net, with each gated branch as a child tree
-# whose latency it balances against the tap's registers.
+# whose latency it balances against the tap's registers. Leaf buffers are
+# BUFx6f and no dummy loads are added. In release 1.0 every one of the 462
+# tree buffers was a BUFx16f, driving about a dozen flops, and the tree drew
+# 7.3 mW of the 27.8 mW on the power-virus window without the macros. At the
+# tree stage of run r11 the smaller leaves and no dummy loads took the clock
+# network's power from 9.1 to 6.6 mW and the skew at SS from 60.0 to 49.8 ps.
 estimate_parasitics -placement
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_$clock_vt \
-  -buf_list [list BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt] \
+  -buf_list [list BUFx4f_ASAP7_75t_$clock_vt BUFx6f_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt \
+    BUFx12f_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt] \
   -sink_clustering_enable \
+  -sink_clustering_buffer BUFx6f_ASAP7_75t_$clock_vt \
+  -dont_use_dummy_load \
   -apply_ndr none
 
 # hang each macro on the register tree
@@ -424,8 +432,12 @@ foreach inst [$block getInsts] {
 }
 
 # repair setup at SS
+# Paths are repaired to 10 ps. Release 1.1 keeps at least 20 ps of setup at SS
+# on the routed database, which has come out 21 to 24 ps above the global-route
+# estimate (runs r09 and r10), and the lane accumulators reached the routed
+# database of run r11 with only +21.4 ps.
 puts "cts: repairing setup"
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Lift the scan controls for the rest of the repair. Their nets then get a
 # buffer tree, and the hold checks on each scan input, which apply only while

@@ -80,8 +80,8 @@ report_tns -min -digits 1
 global_route -start_incremental
 puts "grt: repairing slew and capacitance on the global routes"
 repair_design -slew_margin 20 -cap_margin 20
-puts "grt: repairing setup"
-repair_timing -setup -repair_tns 100
+puts "grt: repairing setup, to 10 ps as after the tree"
+repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 set leaf_hold_margin 9
