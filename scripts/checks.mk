@@ -119,3 +119,8 @@ check-restitch-fault: $(BUILD)/5_place.odb
 	@grep -q "scan_restitch: ERROR .* now from" $(RESTITCH_FAULT_DIR)/logs/cts.log \
 	  || { echo "check-restitch-fault: stopped, but not by the driver check"; exit 1; }
 	@echo "check-restitch-fault: moved functional loads rejected as expected"
+
+# cell area and setup slack per unit on the final database
+unit-report: $(BUILD)/6_final.odb
+	DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CLOCK_TREE_BUILT=1 \
+	  UNIT_REPORT=$(BUILD)/reports/units_final.txt $(CHECK_OPENROAD) scripts/unit_slack.tcl

@@ -19,8 +19,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 # units by instance path
 # Cells keep the instance path of the module that they were synthesized in.
-# Cells that later stages added (repair, clock tree, hold and port buffers)
-# carry no path and are counted apart.
+# Cells that later stages added (repair, clock tree, hold and port buffers,
+# spares) are known by their name prefixes and counted apart.
 set unit_prefixes {
   lanes                 {g_slot[}
   detection_compounding {u_band_sum. g_detect[ u_envelope. u_compound.}
@@ -36,10 +36,10 @@ proc unit_of {name} {
       }
     }
   }
-  if {[string first . $name] >= 0 || [string match {cell_*} $name]} {
-    return top_level
+  if {[regexp {^(clk|hold|place|rebuffer|split|input|output|delaybuf|wire|fanout|clone|load|max|spare_)} $name]} {
+    return added
   }
-  return added
+  return top_level
 }
 
 # area and instances per unit
