@@ -26,7 +26,7 @@ set touchable {}
 set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [$master isFiller] || [string match *TAP* [$master getType]] || [string match ENDCAP* [$master getType]]} continue
   if {[string match spare_* [$inst getName]]} {
     lappend spares [list [$inst getName] $inst]
   } else {
