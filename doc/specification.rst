@@ -181,17 +181,17 @@ output FIFO on the east edge.
    * - Band sum (carry-save capture of the slot sums, settings latch, one
        adder taking I and Q of each band in turn)
      - ``sbd_band_sum``
-     - 2,496
+     - 2,599
      - middle of slot 1
    * - Detection, one path for the four bands in turn (magnitude, log, gain and
        offset)
      - ``sbd_envelope_log``
-     - 1,753
+     - 1,783
      - east strip
    * - Compounding (band minimum or weighted average, accumulated over the
        bands)
      - ``sbd_compound``
-     - 684
+     - 630
      - east strip
    * - Output stage (packing, output FIFO, line-record FIFO, output register with
        skid)
@@ -220,9 +220,12 @@ repair buffers, 52,397 instances are placed. These totals are release 1.0's.
 
 In release 1.0 each band had its own detection path, and band sum through
 compounding came to 13,242 instances in run r02. Release 1.1 takes the four bands
-through one path in turn (section Detection path). The same synthesis script, with
-every adder still in the Kogge-Stone form, maps it to 4,933 instances including
-its four clock gates, which the table splits by module.
+through one path in turn (section Detection path). With every adder still in the
+Kogge-Stone form it came to 4,933 instances. Release 1.1's synthesis keeps the
+Kogge-Stone form only in the lanes (section Adders by need) and registers the
+band sum's selected words, and maps band sum through compounding to 5,016
+instances including its four clock gates, which the table splits by module. The
+whole block synthesizes to 42,021 instances and 5,365.1 um2.
 
 The first estimate was 47,500, with 9,500 for band sum through compounding. In
 release 1.0 that part came out 39% larger, because every adder and comparator in
@@ -234,6 +237,57 @@ The size is set by ``SLOTS`` in the package ``sbd_pkg`` (3, with ``TAPS`` = 96 a
 ``STEPS`` = ``TAPS`` / ``SLOTS``). Three or four slots are acceptable. The first
 synthesis came to 45,390 instances with three slots, and four slots would add
 about 10,000, so ``SLOTS`` stays at 3.
+
+Adders by need
+--------------
+
+Synthesis maps each adder by the slack of the unit that holds it. The lanes'
+accumulate loop and multiply stages set the clock at SS and keep the
+Kogge-Stone form. Every other unit takes Yosys's default Brent-Kung form, which
+is about half the size. The band sum's adder and the envelope's adders are
+written as 8-bit carry-select blocks, so their form depends little on the map.
+The table gives each unit's cell area and worst setup slack at SS on the routed,
+extracted database (``make unit-report``). Cells added after synthesis (clock
+tree, repair, hold and port buffers, spares) are counted apart.
+
+.. list-table:: Cell area and setup slack per unit, releases 1.0 (r09) and 1.1 (r12)
+   :header-rows: 1
+
+   * - Unit
+     - Area 1.0
+     - WNS 1.0
+     - Area 1.1
+     - WNS 1.1
+   * - Lanes
+     - 4,091.9 um2
+     - +27.0 ps
+     - 4,107.1 um2
+     - +34.4 ps
+   * - Band sum through compounding
+     - 1,839.7 um2
+     - +24.2 ps
+     - 792.0 um2
+     - +52.2 ps
+   * - Input and output stage
+     - 337.4 um2
+     - +53.8 ps
+     - 337.0 um2
+     - +38.8 ps
+   * - Sequencer
+     - 100.9 um2
+     - +71.8 ps
+     - 98.8 um2
+     - +59.6 ps
+   * - Register port
+     - 260.1 um2
+     - +141.5 ps
+     - 260.1 um2
+     - +194.8 ps
+   * - Added cells
+     - 754.8 um2
+     -
+     - 439.4 um2
+     -
 
 Pipeline
 ========
@@ -981,6 +1035,16 @@ at every corner, counted to every flip-flop and macro clock pin, so that the sli
 balances with its neighbours on the spine. The project's own script measures both
 on the final layout.
 
+The tree's leaf buffers are BUFx6f and the builder adds no dummy loads. Release
+1.0 used BUFx16f for every tree buffer, most of them driving about a dozen
+flip-flops, and its tree drew 7.3 mW on the power-virus window. Release 1.1's
+draws 5.1 mW, and its skew at SS fell from 55.5 to 47.3 ps. The macro clock
+buffers are fed one level above the nearest leaf, so that the macros are clocked
+ahead of the flip-flops that drive their inputs, whose hold requirement is 50 ps.
+This early clock sets the four earliest arrivals at SS (231.7 to 234.1 ps in run
+r12, against 243.3 ps for the earliest flip-flop), and without the macro pins the
+skew at SS is 35.7 ps.
+
 Hold repair
 -----------
 
@@ -1087,6 +1151,13 @@ views charge 1.345 pJ per clock edge, about 2.7 mW per clock pin at 1 GHz. To
 avoid counting a macro twice, the sign-off configuration names run-time copies of
 the three macro Liberty files with their power groups removed. Make creates them
 under ``build/``, and they are never committed.
+
+Release 1.1 holds the power on the virus window at TT without the macros to at
+most 25.0 mW, against 27.8 mW in release 1.0. ``make power-parts`` splits a
+sign-off run's power into macros, clock tree, flip-flops, hold buffers, spares
+and other logic. The band-serial detection path, the 3,600 fewer hold buffers and
+a clock tree of BUFx6f leaves without dummy loads (section Clock tree) make up
+the difference.
 
 A uniform-sheet estimate puts the grid needed at these loads at about 1.8 ohm per
 square per rail, against about 0.9 for the densest legal M8 and M9 straps, so the

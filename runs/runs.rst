@@ -108,3 +108,33 @@ table.
      - 0 router, 0 deck
      - 7,401.2 um2
      - r09_release.rst
+   * - r10
+     - a9d496c
+     - GDS, full sign-off (restitched chains, two-pass hold, spares)
+     - +21.8 ps
+     - 0
+     - +6.4 ps
+     - 0
+     - 0 router, 0 deck
+     - 7,184.8 um2
+     - r10_hold_restitch.rst
+   * - r11
+     - 22f6611
+     - GDS, full sign-off, failed equiv, gatesim and rtl
+     - +6.9 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0 router, 0 deck
+     - 6,074.2 um2
+     - r11_release_1_1_trial.rst
+   * - r12
+     - 5c3f903
+     - GDS from a clean checkout, full sign-off, views
+     - +34.4 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 router, 0 deck
+     - 6,055.8 um2
+     - r12_release_1_1.rst
