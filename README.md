@@ -5,71 +5,125 @@ It takes one beamformed RF line as 16-bit samples, compresses the chirp echo
 with four subband mismatched filters of 96 complex taps, detects and
 log-compresses each band, and compounds the four bands into one 8-bit result
 per input sample. The block is one flat level, `skardu_sbd`, built in ASAP7
-for a 1.0 GHz core clock, with 11 SRAM macros and about 55,000 placed
+for a 1.0 GHz core clock, with 11 SRAM macros and about 44,000 placed
 instances.
 
-![Routed layout, run r09](runs/r09_routed_small.png)
+![Routed layout, run r12](runs/r12_routed_small.png)
 
-This is release 1.0, from commit 5c40d62; later commits add only
-run records and documents. Run r09, a `make signoff` on a clean checkout with
-an empty `build/`, ended in **SIGNOFF PASS** at the one level, `skardu_sbd`,
-with the project's own checks passing, and
+This is release 1.1, from commit RELEASE_COMMIT. It has the function, outline,
+pins, clocks and modes of release 1.0 (commit 5c40d62), which stays buildable
+from its commit, and replaces it in the SoC with less area and power. The four
+bands now share one detection path behind the carry-save capture, the scan
+chains are restitched by clock leaf, hold is repaired with a margin per class,
+and a spare-cell population is placed for metal-only fixes. Run r12, a
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty
+`build/`, ended in **SIGNOFF PASS** at the one level, `skardu_sbd`, with the
+project's own checks passing, and
 `signoff run signoff/skardu_sbd.toml --release` on the same build ended in
 `SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt,
 levels`. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from run r09 (flow from commit 96e9551, sign-off and own checks at
-commit ecb9d3c, RTL frozen at a9d496c), in both modes at every corner, unless
-another source is named. Figures that touch the SRAMs rest on their
-typical-only views and are estimates.
+Figures are from run r12 in both modes at every corner, unless another source
+is named. Figures that touch the SRAMs rest on their typical-only views and are
+estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns, 30 ps uncertainty, 5% OCV | +24.2 ps WNS, TNS 0 | r09 |
-| Hold at FF and SS, both modes | 8 ps uncertainty | +7.1 ps WNS (FF) | r09 |
-| Scan shift at 100 MHz, setup | 10 ns | +761.9 ps | r09 |
-| Register-port clock, 250 MHz, asynchronous | 4.0 ns, 120 ps uncertainty | met (slack check, 36 items) | r09 |
-| Port budgets (RF 450 ps, results 500 ps, register port 1.8 ns) | from the mean clock arrival | met (sdc and clocks checks), port skew 16.2 ps | r09 |
-| Core clock insertion delay | at most 350 ps | 316.2 ps at SS to the latest pin (own check); 294.7 ps mean (sign-off) | r09 |
-| Core clock skew | at most 80 ps | 55.5 ps at SS (own check, flip-flops and macro pins); 40.4 ps (sign-off) | r09 |
-| Static IR drop at the power-virus power | at most 2.4% (3% at 1.25 times) | VDD 1.67%, VSS 1.42%; 2.08% and 1.78% at 1.25 times (estimate) | r09 |
-| Power on the virus window at TT | | 61.2 mW, of which macros 33.4 mW (estimate) | r09 |
-| SLVT share of instances | at most 32% | 1.3% | r09 |
-| Outline | 2:1 at 52%, die at most 21,500 um2 | 207.36 x 103.68 um die (21,499.1 um2), 53.7% after routing | r09 |
-| Signal layers | M7 and below | no signal wire on M8 or M9 | r09 |
-| Router and deck DRC | none | 0 router markers, 0 deck markers | r09 |
-| LVS, equivalence, RTL match, crossings | pass | pass | r09 |
-| Instances | about 50,000 placed | 55,219 placed, 50,111 synthesized | r09 |
-| Throughput | at least 30 MS/s | 31.25 MS/s; 30.27 MS/s with continuous kernel writes | r09 bench |
-| Power-virus run | at most 20,000 cycles | 19,982 cycles, window 5,666 cycles | r09 bench |
-| Coverage | 90% lines and branches | 99.3% lines, 98.6% branches | r09 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 17 of 20 | r09 |
+| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns, 30 ps uncertainty, 5% OCV; release 1.1 keeps +20 ps | +34.4 ps WNS, TNS 0 | r12 |
+| Hold at FF and SS, both modes | 8 ps uncertainty; release 1.1 keeps +5 ps at FF | +9.6 ps WNS (FF) | r12 |
+| Scan shift at 100 MHz, setup | 10 ns | +756.1 ps | r12 |
+| Register-port clock, 250 MHz, asynchronous | 4.0 ns, 120 ps uncertainty | met (slack check, 36 items) | r12 |
+| Port budgets (RF 450 ps, results 500 ps, register port 1.8 ns) | from the mean clock arrival | met (sdc and clocks checks), port skew 13.3 ps | r12 |
+| Core clock insertion delay | at most 350 ps | 279.0 ps at SS to the latest pin (own check); 258.3 ps mean (sign-off) | r12 |
+| Core clock skew | at most 80 ps | 47.3 ps at SS, 36.5 ps at TT, 30.7 ps at FF (own check, flip-flops and macro pins); 35.7 ps (sign-off) | r12 |
+| Static IR drop at the power-virus power | at most 2.4% (3% at 1.25 times) | VDD 1.42%, VSS 1.31%; 1.78% and 1.63% at 1.25 times (estimate) | r12 |
+| Power on the virus window at TT without the macros | at most 25.0 mW | 24.9 mW; 58.3 mW with the macros (estimate) | r12 |
+| Cell area without the spare cells | at most 6,500 um2 | 5,997.6 um2 (6,055.8 um2 with 58.2 um2 of spares) | r12 |
+| Band sum through compounding | at most 6,600 synthesized instances | 5,016 | r12 |
+| Hold buffers | at most 1,500 | 1,324 | r12 |
+| SLVT share of instances | at most 32% | 1.6% | r12 |
+| Outline and pins | release 1.0's: 207.36 x 103.68 um, 376 rows, every pin in place | unchanged (`make check-pins`: 170 pins and the die match); 47.1% utilization after routing, against 53.7% in release 1.0 | r12 |
+| Signal layers | M7 and below | no signal wire on M8 or M9 | r12 |
+| Router and deck DRC | none | 0 router markers, 0 deck markers | r12 |
+| LVS, equivalence, RTL match, crossings | pass | pass | r12 |
+| Throughput | at least 30 MS/s | 31.25 MS/s; 30.27 MS/s with continuous kernel writes | r12 bench |
+| Power-virus run | at most 20,000 cycles | 19,982 cycles, window 5,666 cycles | r12 bench |
+| Coverage | 90% lines and branches | 99.4% lines, 98.6% branches | r12 |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r12 |
+
+The outline was sized at 52% utilization for release 1.0 and is kept, so the
+smaller release 1.1 fills it to 47%. The floorplan check's band is restated to
+47% +- 3 for that reason (Skardu-SBD Specification, section Floorplan).
+
+## Release 1.0 against release 1.1
+
+| Figure | Release 1.0 (r09) | Release 1.1 (r12) |
+| --- | --- | --- |
+| Cell area | 7,401.2 um2 | 6,055.8 um2, of which spares 58.2 um2 |
+| Placed instances | 55,219 | 44,139 |
+| Synthesized instances, lanes | 31,649 | 31,790 |
+| Synthesized instances, band sum through compounding | 13,242 | 5,016 |
+| Synthesized instances, input and output stage | 2,397 | 2,400 |
+| Synthesized instances, sequencer | 748 | 729 |
+| Synthesized instances, register port | 2,065 | 2,065 |
+| Hold buffers | 4,933 | 1,324 |
+| Spare cells | none | 570 in 57 groups |
+| Power, macros | 33.38 mW | 33.41 mW |
+| Power, clock tree | 7.32 mW | 5.09 mW |
+| Power, flip-flops | 7.80 mW | 7.81 mW |
+| Power, hold buffers | 0.53 mW | 0.09 mW |
+| Power, spare cells | none | 0.07 mW |
+| Power, other logic | 12.17 mW | 11.84 mW |
+| Power without the macros, virus window | 27.83 mW | 24.91 mW |
+| Power, ordinary line stream | 56.08 mW | 53.52 mW |
+| IR drop VDD / VSS at the measured power | 1.67% / 1.42% | 1.42% / 1.31% |
+| IR drop VDD / VSS at 1.25 times | 2.08% / 1.78% | 1.78% / 1.63% |
+| Setup at SS | +24.2 ps | +34.4 ps |
+| Hold at FF | +7.1 ps | +9.6 ps |
+| Insertion at SS, own check | 316.2 ps | 279.0 ps |
+| Skew at SS / TT / FF, own check | 55.5 / 49.8 / 47.9 ps | 47.3 / 36.5 / 30.7 ps |
+
+Power is at TT on the power-virus window from `make power-parts`, and the line
+stream from `make gate-power`, both estimates. The records are
+`runs/r10_hold_restitch.rst` (hold buffers of release 1.0 by class, and the
+restitched chains), `runs/r11_release_1_1_trial.rst` (the first build, its
+equivalence failure and the clock tree's power) and
+`runs/r12_release_1_1.rst` (the release).
 
 ## Status
 
-Closed in this release: the routing markers at the macro pin edges (rows now
-stop 5 um short of every pin edge, `runs/r07_pin_edges.rst`), the hold margin
-(+0.4 ps in run r05, +7.1 ps now), the slew of the register-port nets
-(`runs/r08_slew.rst`), the power virus's own activity check, and the
-hand-off views with their checks. The IR reports are `runs/r03_first_route.rst`
-(first), `runs/r05_grid_and_ports.rst` (second) and `runs/r09_release.rst`
-(final).
-
 Open, and not a sign-off item:
 
+- The skew aim of 40 ps or less at SS is not met: 47.3 ps on the own check,
+  after three tree settings were tried (`runs/r10_hold_restitch.rst`,
+  `runs/r11_release_1_1_trial.rst`). Four macro clock pins, fed a stage early
+  on purpose to spare hold buffers on the macro inputs, set the earliest
+  arrivals; over the flip-flops alone the skew at SS is 35.7 ps. TT and FF are
+  within 40 ps, and the limit of 80 ps holds at every corner.
 - Five mutants survive because they change nothing at the ports; the
   specification's Verification section gives each reason.
+- The backpressure test's case of 600 one-sample lines checks that at least 17
+  lines are taken while results are held, not an exact count.
+- Words read from the output FIFO while `test_mode` is 1 lose their results.
+  The interface documents this as the RTL's behaviour (Skardu-SBD Interface,
+  section Test mode).
+- The clock buffers of coefficient bank B in slots 0, 1 and 2 (near y =
+  22.5 um) find no site 4 um clear of other clock drivers and stay at their
+  first site. In release 1.0 one clock driver's padding was also not met by
+  legalization; in release 1.1 every padding is met.
 - The timing models carry no on-chip variation and only the latest
   clock-to-output (`doc/integration.rst`, Hand-off views).
 - The SRAM views are typical only, so power, IR drop and the SRAM paths are
   estimates, and the kit has no SRAM layout for DRC and LVS.
-- The deck check samples the die: four draws of 47 of its 231 windows passed
-  (`runs/r09_release.rst`), so part of the layout went through no deck.
+- The deck check samples the die: the release run's draw covers 47 of 231
+  windows, so part of the layout went through no deck.
 - The read counts of the nine slot macros in the power-virus window come from
   the project's own check (`make check-virus-reads`), because sign-off rejects a
   testbench that reaches inside the design.
+- The detection path's unit testbench (`make check-detect`) runs in the own
+  checks, not in sign-off, whose bench has one top.
 
 ## Using the repository
 
@@ -85,11 +139,14 @@ hand-off views and what the level above must provide, and
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its setup checks, the early sign-off and the floorplan check |
 | `make place` | RTL to detailed placement (`build/skardu_sbd/5_place.odb`) |
 | `make gds` | clock tree, routing, router ECO, fill, final database, SPEF, netlist and GDS |
-| `make signoff` | rebuilds everything to GDS, runs the full sign-off and then the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` passes that flag to the command |
+| `make signoff` | rebuilds everything to GDS, runs the full sign-off and then the project's own checks and reports; `SIGNOFF_FLAGS=--record` or `--release` passes that flag to the command |
 | `make views` | the hand-off views from the final database, in `build/skardu_sbd/views`: GDS, LEF abstract, timing models at SS, TT and FF (function mode), netlist, SPEF per corner, and the SDC of the func and shift modes |
 | `make check-views` | each view against the final database (pins and outline, cell counts, SPEF, SDC read-back, model setup, hold and clock-to-output at SS and FF); figures in `build/skardu_sbd/views_check/` |
 | `make ir-report IR_RUN=build/signoff/skardu_sbd` | the IR tables and maps of a sign-off folder, in `build/checks/ir/` (`IR_BEFORE=` adds a before-and-after table) |
-| `make check-reset-x check-scan-shift check-slvt check-clock-tree check-floorplan check-virus-reads` | the project's own checks of targets that sign-off does not measure |
+| `make check-reset-x check-scan-shift check-slvt check-clock-tree check-floorplan check-virus-reads check-detect check-pins` | the project's own checks of targets that sign-off does not measure, among them the detection path's unit testbench and the pins and outline against release 1.0 (`constraints/pins_release_1_0.csv`) |
+| `make power-parts` | the power of a sign-off run by part (macros, clock tree, flip-flops, hold buffers, spares, other logic), in `build/power_parts/` |
+| `make gate-power` | the same split for the virus window and the ordinary line stream, from a gate-level run of the final netlist; fails if the virus window differs from sign-off's total by more than 0.5% |
+| `make hold-report spare-report unit-report` | hold buffers by path class and tree position, the spare cells with their locations, and area and setup slack per unit |
 | `make checks-faults check-clock-tree-fault check-views-fault` | shows each own check failing on a bad input |
 
 `build/` holds every generated file. It can be a link to a cache folder.
