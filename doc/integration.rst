@@ -9,10 +9,32 @@ register-port clock ``cfg_clk`` and 11 SRAM macros inside. The ports, handshakes
 and registers are specified in Skardu-SBD Interface. These notes give what you
 need to place, clock, constrain, test and supply the block.
 
-Every figure names the run it comes from. Run r09 is release 1.0 of the block:
-a build from a clean checkout that ended in SIGNOFF PASS, with the project's own
-checks passing. Figures that rest on the typical-only SRAM views are marked as
-estimates (section Estimates).
+Every figure names the run it comes from. Run r12 is release 1.1 of the block,
+a build from a clean checkout that ended in SIGNOFF PASS with the project's own
+checks passing. Release 1.0 (commit 5c40d62) came from run r09, built the same
+way. Figures that rest on the typical-only SRAM views are marked as estimates
+(section Estimates).
+
+Release 1.1 replaces release 1.0 with the same outline, pins, clocks, modes, bump
+map and power grid, and ``make check-pins`` compares the placed pins and the die
+with release 1.0's pin table on every build. These changes reach the level above:
+
+* A result now takes 21 ``clk`` cycles from its capture to the output stage
+  instead of 12, because the four bands share one detection path (Skardu-SBD
+  Specification, section Detection path). A line's last word still reaches
+  ``res_valid`` within the bound of Skardu-SBD Interface, section Results.
+* A write to ``CTRL``, ``WEIGHT``, ``GAIN`` or ``OFFSET`` takes effect 1 ``clk``
+  cycle after it is performed, where release 1.0 allowed up to 8 (Skardu-SBD
+  Interface, section Requests that meet).
+* The block contains 570 spare cells in 57 groups (58.2 um\ :sup:`2`) for
+  metal-only fixes. Their 57 flip-flops are clocked from ``clk`` and are on no
+  scan chain.
+* The clock tree has BUFx6f leaves and no dummy loads. The mean ``clk`` arrival
+  at SS falls from 294.7 to 258.3 ps, so the spine must be balanced to the new
+  figures (section Clocks). The skew at SS falls from 55.5 to 47.3 ps.
+* The seven ``clk`` scan chains are 764 flip-flops long instead of 866 and 861,
+  and the power on the virus window is 58.3 mW instead of 61.2 mW (sections Scan
+  and Power).
 
 Outline and pins
 ================
@@ -42,11 +64,12 @@ edge. Each pin is 0.192 by 0.024 um, touches the die edge and sits on every
 fourth routing track (0.192 um pitch). The table gives pin centres from the die's
 south-west corner, as y on the west and east edges and as x on the south edge. In
 a bus, bit 0 comes first (southmost or westmost) and the bits follow at 0.192 um.
-The positions were read from the routed layout of run r05 and are unchanged in run r09. The floorplan script
-places the pins from the core outline, so they stay where they are while the
-outline is held.
+The positions were read from the routed layout of run r05 and are unchanged in
+runs r09 and r12. In run r12 ``make check-pins`` found all 170 pins and the die
+outline equal to release 1.0's. The floorplan script places the pins from the core
+outline, so they stay where they are while the outline is held.
 
-.. list-table:: Pin map, runs r05 and r09
+.. list-table:: Pin map, runs r05, r09 and r12
    :header-rows: 1
 
    * - Ports, in order along the edge
@@ -124,7 +147,7 @@ tree reaches every ``clk`` flip-flop and the clock pins of the 11 SRAMs. ``cfg_c
 with the register port on the south edge and has its own small tree. The two
 clocks are asynchronous. The insertion delays below count from the clock pin.
 
-.. list-table:: Clock insertion delay, run r09, mode func (mode shift is the same)
+.. list-table:: Clock insertion delay, run r12, mode func (mode shift is the same)
    :header-rows: 1
 
    * - Clock
@@ -134,47 +157,52 @@ clocks are asynchronous. The insertion delays below count from the clock pin.
      - Skew
    * - ``clk``
      - SS
-     - 294.7 ps
-     - 260.7 and 316.2 ps
-     - 55.5 ps
+     - 258.3 ps
+     - 231.7 and 279.0 ps
+     - 47.3 ps
    * - ``clk``
      - TT
-     - 232.5 ps
-     - 205.1 and 254.9 ps
-     - 49.8 ps
+     - 202.9 ps
+     - 182.6 and 219.1 ps
+     - 36.5 ps
    * - ``clk``
      - FF
-     - 200.8 ps
-     - 176.8 and 224.7 ps
-     - 47.9 ps
+     - 174.3 ps
+     - 157.4 and 188.1 ps
+     - 30.7 ps
    * - ``cfg_clk``
      - SS
-     - 62.9 ps
-     - 61.9 and 64.1 ps
-     - 2.2 ps
+     - 60.7 ps
+     - 59.5 and 61.3 ps
+     - 1.8 ps
    * - ``cfg_clk``
      - TT
-     - 47.2 ps
-     - 46.2 and 48.4 ps
-     - 2.2 ps
+     - 45.6 ps
+     - 44.4 and 46.4 ps
+     - 2.0 ps
    * - ``cfg_clk``
      - FF
-     - 38.9 ps
-     - 37.8 and 40.2 ps
-     - 2.4 ps
+     - 37.6 ps
+     - 36.4 and 38.6 ps
+     - 2.2 ps
 
 The mean arrival is sign-off's. The earliest and latest pins and the skew come
-from the project's clock tree check over 6,068 ``clk`` and 84 ``cfg_clk`` pins,
-every flip-flop and SRAM clock pin. The limits are 350 ps of insertion and 80 ps
-of skew at every corner. The worst clock slew at a register was 35.6 ps
-(sign-off), and 45.8 ps at an SRAM clock pin. The corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at
-0.70 V and 25 C, FF at 0.77 V and 0 C.
+from the project's clock tree check over 5,416 ``clk`` and 84 ``cfg_clk`` pins,
+every flip-flop (the 57 spare flip-flops among them) and SRAM clock pin. Sign-off
+gives a ``clk`` skew of 35.7 ps at SS. The limits are 350 ps of insertion and
+80 ps of skew at every corner. The four earliest ``clk`` pins are SRAM clock
+pins, each driven by a buffer of its own from one level above the nearest leaf
+(Skardu-SBD Specification, section Clock tree). The worst clock slew at a
+register was 24.6 ps (sign-off, at TT), and 45.4 ps at an SRAM clock pin. The
+corners are those of the kit's libraries: SS at 0.63 V and 100 C, TT at 0.70 V
+and 25 C, FF at 0.77 V and 0 C.
 
 When you balance the spine, count each slice as one sink with the mean arrival as
-its insertion delay (294.7 ps at SS, 232.5 ps at TT, 200.8 ps at FF in run r09).
-The port budgets below count from that same arrival, so a slice balanced this way
-gives the logic on both sides of its ports the full budget. The earliest and latest
-pins differ from the mean by at most 34.0 ps at SS.
+its insertion delay (258.3 ps at SS, 202.9 ps at TT, 174.3 ps at FF in run r12,
+against 294.7, 232.5 and 200.8 ps in release 1.0). The port budgets below count
+from that same arrival, so a slice balanced this way gives the logic on both sides
+of its ports the full budget. The earliest and latest pins differ from the mean by
+at most 26.6 ps at SS.
 
 Port timing
 ===========
@@ -219,8 +247,8 @@ loads are larger, the block was not timed for them.
      - the same
 
 The clock uncertainty is 30 ps for setup and 8 ps for hold on ``clk``, and 120 ps
-and 8 ps on ``cfg_clk``. In run r09 every port path met its budget in both modes
-at SS, TT and FF, and the port registers of ``clk`` lay within 16.2 ps of the
+and 8 ps on ``cfg_clk``. In run r12 every port path met its budget in both modes
+at SS, TT and FF, and the port registers of ``clk`` lay within 13.3 ps of the
 mean arrival at SS (limit 50 ps).
 
 Resets
@@ -258,24 +286,21 @@ Interface, section Resets.
 Scan
 ====
 
-The block has eight scan chains, which hold all 6,141 flip-flops. A chain never
-mixes the two clocks.
+The block has eight scan chains, which hold all 5,432 flip-flops of the
+function. A chain never mixes the two clocks. The 57 spare flip-flops are on no
+chain, and their D inputs are tied low.
 
-.. list-table:: Scan chains, run r09
+.. list-table:: Scan chains, run r12
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flip-flops
      - At ``scan_out``
-   * - 0 to 5
+   * - 0 to 6
      - ``clk``
-     - 866 each
+     - 764 each
      - as shifted in
-   * - 6
-     - ``clk``
-     - 861
-     - inverted
    * - 7
      - ``cfg_clk``
      - 84
@@ -283,23 +308,23 @@ mixes the two clocks.
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The ASAP7 scan flip-flops
 have only an inverting output, so a chain with an odd number of stages inverts.
-The chains are stitched in placement order, so their lengths and order come from
-the scan report of the run that you take the views from
-(``build/skardu_sbd/reports/scan_chains.txt``).
+The chains are stitched again leaf by leaf once the clock tree is built, so their
+lengths and order come from the scan report of the run that you take the views
+from (``build/skardu_sbd/reports/scan_chains_cts.txt``).
 
 To shift, follow these steps:
 
 #. Set ``test_mode`` high. The SRAMs' chip and write enables are then held low, so
    no SRAM is read or written.
 #. Set ``scan_en`` high. Every clock gate then passes its clock, and every
-   flip-flop takes its scan input.
-#. Run ``clk`` and ``cfg_clk`` at up to 100 MHz. Chains 0 to 6 need 866 ``clk``
+   flip-flop on a chain takes its scan input.
+#. Run ``clk`` and ``cfg_clk`` at up to 100 MHz. Chains 0 to 6 need 764 ``clk``
    cycles to load and chain 7 needs 84 ``cfg_clk`` cycles.
 
 In function you must hold ``scan_en`` and ``test_mode`` low. Only the shift is
 constrained (mode shift). Capture, with ``scan_en`` low and ``test_mode`` high,
 has no mode in the constraints and was not timed. The project's shift check
-passed a 96-bit pattern through every chain of the routed netlist of run r09 with
+passed a 96-bit pattern through every chain of the routed netlist of run r12 with
 no error, with both resets held low.
 
 Power
@@ -311,7 +336,7 @@ corner, and is VDD where i + j is even. Each bump lands on the M9 straps of its 
 rail inside a 20 um square around it, and sign-off takes the straps in that square
 as the bump's feed points.
 
-.. list-table:: Bump map, run r09
+.. list-table:: Bump map, runs r09 and r12
    :header-rows: 1
 
    * - Bump
@@ -351,34 +376,37 @@ as the bump's feed points.
      - VDD
      - 12
 
-The VDD and VSS pins of the abstract are the top straps, each 1.9 um wide in run
-r09. On M9 they run north to south over the full height, VDD at x = 6.66 + 6n um
-(34 straps, to 204.66) and VSS at x = 3.66 + 6n um (34 straps, to 201.66). On M8
-they run east to west, VDD at y = 5.58 + 6n um (17 straps) and VSS at
-y = 2.58 + 6n um (17 straps). Below them the grid has straps on M5 to M7 and rails
-on M1 and M2.
+The VDD and VSS pins of the abstract are the top straps, each 1.9 um wide in
+runs r09 and r12. On M9 they run north to south over the full height, VDD at
+x = 6.66 + 6n um (34 straps, to 204.66) and VSS at x = 3.66 + 6n um (34 straps,
+to 201.66). On M8 they run east to west, VDD at y = 5.58 + 6n um (17 straps) and
+VSS at y = 2.58 + 6n um (17 straps). Below them the grid has straps on M5 to M7
+and rails on M1 and M2.
 
-.. list-table:: Power on the power-virus window, run r09, TT (estimate)
+.. list-table:: Power on the power-virus window, run r12, TT (estimate)
    :header-rows: 1
 
    * - Part
      - Power
    * - Total
-     - 61.2 mW (87 mA at 0.7 V)
+     - 58.3 mW (83 mA at 0.7 V)
    * - SRAM macros
      - 33.4 mW
    * - Clock tree
-     - 7.3 mW
+     - 5.1 mW
    * - Flip-flops and other logic
-     - 20.5 mW
+     - 19.8 mW
    * - Total at 1.25 times
-     - 76.5 mW
+     - 72.9 mW
 
 The window runs from 14,314.5 to 19,980.5 ns of the power-virus testbench run
 (5,666 cycles), in which every lane takes full-scale alternating data and
-coefficients and every slot SRAM is read in every cycle. The power of a normal workload was not analysed.
+coefficients and every slot SRAM is read in every cycle. Release 1.0 drew 61.2 mW
+on the same window in run r09. On the line stream of the workload testbench run
+(13,997.4 to 29,456.5 ns), a gate-level run of the final netlist of run r12
+(``make gate-power``) gives 53.5 mW at TT, also an estimate.
 
-.. list-table:: Static IR drop of the block, run r09, 0.7 V supply (estimate)
+.. list-table:: Static IR drop of the block, run r12, 0.7 V supply (estimate)
    :header-rows: 1
 
    * - Rail
@@ -387,30 +415,33 @@ coefficients and every slot SRAM is read in every cycle. The power of a normal w
      - Block's share at 1.25 times
      - Share left unused
    * - VDD
-     - 11.7 mV (1.67%)
-     - 14.6 mV (2.08%)
-     - 21.0 mV (3%)
-     - 6.4 mV
-   * - VSS
      - 9.9 mV (1.42%)
      - 12.4 mV (1.78%)
      - 21.0 mV (3%)
      - 8.6 mV
+   * - VSS
+     - 9.2 mV (1.31%)
+     - 11.4 mV (1.63%)
+     - 21.0 mV (3%)
+     - 9.6 mV
 
-The worst VDD node lies in the west strip at (17.1, 77.5) um, and the worst VSS
-node at the clock buffer of slot 1's window bank on the north edge. These drops were computed with ideal supplies at the feed points. The bumps, the package
-and the board add their own drop in series, because static drops add. The block's
+The worst VDD node lies in the west strip at (17.1, 80.7) um, and the worst VSS
+node at the clock buffer of slot 1's window bank on the north edge. No 20 um
+square has a node above 12.6 mV, 75% of the limit, on either rail. These drops
+were computed with ideal supplies at the feed points. The bumps, the package and
+the board add their own drop in series, because static drops add. The block's
 share of the drop is 3% per rail at 1.25 times the virus power (2.4% at the
 measured power), so the levels above get the SoC's total drop budget less that
-share. If you count the block at its measured drop instead, it takes 2.08% on VDD
-and 1.78% on VSS at 1.25 times the virus power in run r09. Only static drop was analysed.
+share. If you count the block at its measured drop instead, it takes 1.78% on VDD
+and 1.63% on VSS at 1.25 times the virus power in run r12, against 2.08% and
+1.78% in release 1.0. Only static drop was analysed.
 
 Routing layers
 ==============
 
-Signals are routed on M2 to M7 (270.0 mm in run r09, of which 2.4 mm on M7). M8
+Signals are routed on M2 to M7 (244.8 mm in run r12, of which 2.9 mm on M7). M8
 and M9 carry only the VDD and VSS straps, and sign-off found no signal wire above
-M7 in run r09. The abstract blocks every layer from M1 to M9 over the whole
+M7 in run r12. The abstract blocks every layer from M1 to M9 over the whole
 outline, so you cannot route over the block. You reach the signal pins from
 outside the outline, on M4 at the west and east edges and on M5 at the south edge.
 
@@ -432,7 +463,7 @@ models passes through an SRAM.
 Hand-off views
 ==============
 
-The views were written by ``make views`` from the final database of run r09,
+The views were written by ``make views`` from the final database of run r12,
 into ``build/skardu_sbd/views``. None of them is kept in the repository.
 
 .. list-table::
@@ -476,12 +507,13 @@ took them as their LEF pins, and you must merge the SRAM layout at the top.
 
 ``make check-views`` checks every view against the final database. The
 abstract's 170 pins and its outline must equal the placed pins and the die.
-The GDS and the netlist must place the same cells (316,256 instances in run
-r09), the SPEF must equal a fresh extraction, and both SDC files must read back
-without a message. The model's setup, hold and latest clock-to-output are
-compared with the block's own paths at SS and FF, on representative ports of
-the rf, res, cfg and scan interfaces, with outputs at 4 fF and 20 fF. Run r09
-gave these differences:
+The GDS and the netlist must place the same cells (349,739 instances in run
+r12, taps and fill cells among them), the SPEF must equal a fresh extraction,
+and both SDC files must read back without a message. The model's setup, hold
+and latest clock-to-output are compared with the block's own paths at SS and
+FF, on representative ports of the rf, res, cfg and scan interfaces, with
+outputs at 4 fF and 20 fF. All 34 checks passed in run r12, with these
+differences:
 
 .. list-table::
    :header-rows: 1
@@ -500,14 +532,14 @@ gave these differences:
      - 0.00 ps
    * - Latest clock-to-output
      - 2 ps
-     - 1.52 ps
-     - 1.51 ps
+     - 1.61 ps
+     - 1.58 ps
    * - Earliest clock-to-output, model later by
      - not judged
-     - 20.6 ps
-     - 13.6 ps
+     - 18.38 ps
+     - 10.05 ps
 
 With sign-off's 5% derates applied to the block, the model was optimistic by
 up to 31 ps in setup and 26 ps in hold at SS (19 ps and 16 ps at FF) on run
 r05's database. That figure comes from a single comparison outside the check
-and was not repeated on run r09.
+and was repeated on neither run r09 nor run r12.

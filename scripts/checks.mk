@@ -42,8 +42,12 @@ check-reset-x-rtl: $(CHECK_CELLS)
 	scripts/check_reset_x.sh rtl
 
 # scan shift through every chain
+# The chains are stitched again after the clock tree, so a database from the
+# tree stage on is held to the report of the restitched chains.
+SCAN_CHAINS = $(if $(filter $(BUILD)/6_%,$(SCAN_DATABASE)),$(BUILD)/reports/scan_chains_cts.txt,$(BUILD)/reports/scan_chains.txt)
+
 check-scan-shift: $(CHECK_CELLS)
-	DATABASE=$(SCAN_DATABASE) python3 scripts/check_scan_shift.py
+	DATABASE=$(SCAN_DATABASE) CHAINS=$(SCAN_CHAINS) python3 scripts/check_scan_shift.py
 
 # SLVT share
 check-slvt:
