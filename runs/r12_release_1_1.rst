@@ -21,7 +21,10 @@ Sign-off
 
 The first line is the recording run, which wrote the 25 figures of
 ``runs/signoff.csv``, and the second the release run on the same build. The
-project's own checks and reports passed on the same database:
+release run was repeated once the clone was brought to a12e24c, whose changes
+since d6ccee1 touch no flow input (documents, run records, the spare and unit
+reports, and the scan check's choice of chain report). The project's own checks
+and reports passed on the same database:
 
 ::
 
@@ -39,7 +42,14 @@ project's own checks and reports passed on the same database:
    CHECK_PINS PASS
    power_parts: parts add up to 58.3206 mW, the run's total is 58.3206 mW
 
-Shift mode gives the same clock figures. Scan shift passed through all eight
+``make checks-faults`` on the same build saw every own check fail on its bad
+input, the new ones included (detection latch removed, a moved pin, a stray
+non-scan flip-flop, a database without hold buffers, a wrong macro power
+figure, a functional load moved by restitching). In the recording run the scan
+shift check compared the traced chains with the report written before
+restitching, whose lengths happen to be the same. It was run again at a12e24c
+against the restitched chains' report and passed. Shift mode gives the same
+clock figures. Scan shift passed through all eight
 chains, seven ``clk`` chains of 764 flops and chain 7 of 84 ``cfg_clk``
 flops, with the 57 spare flip-flops outside them. The clock tree check counts
 the spare flip-flops among its 5,416 sinks.

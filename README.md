@@ -10,16 +10,17 @@ instances.
 
 ![Routed layout, run r12](runs/r12_routed_small.png)
 
-This is release 1.1, from commit RELEASE_COMMIT. It has the function, outline,
-pins, clocks and modes of release 1.0 (commit 5c40d62), which stays buildable
-from its commit, and replaces it in the SoC with less area and power. The four
-bands now share one detection path behind the carry-save capture, the scan
-chains are restitched by clock leaf, hold is repaired with a margin per class,
-and a spare-cell population is placed for metal-only fixes. Run r12, a
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty
-`build/`, ended in **SIGNOFF PASS** at the one level, `skardu_sbd`, with the
-project's own checks passing, and
-`signoff run signoff/skardu_sbd.toml --release` on the same build ended in
+This is release 1.1, from commit a12e24c; later commits add only run records and
+documents. It has the function, outline, pins, clocks and modes of release 1.0
+(commit 5c40d62), which stays buildable from its commit, and replaces it in the
+SoC with less area and power. The four bands now share one detection path behind
+the carry-save capture, the scan chains are restitched by clock leaf, hold is
+repaired with a margin per class, and a spare-cell population is placed for
+metal-only fixes. Run r12, a `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout with an empty `build/`, ended in **SIGNOFF PASS** at the one level,
+`skardu_sbd`, with the project's own checks passing. The flow ran from commit
+d6ccee1, whose later commits up to a12e24c change no flow input, and `signoff
+run signoff/skardu_sbd.toml --release` on the same build at a12e24c ended in
 `SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt,
 levels`. `signoff/pending` is empty.
 
