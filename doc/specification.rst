@@ -994,10 +994,11 @@ share unchanged. The flip-flop is LVT like the other registers.
 
 The population is sized at 1% of the standard-cell area at that stage, which is
 enough for a few fixes of some tens of gates and costs about a third of a point of
-utilization, well inside the floorplan's margin. At release 1.0's cell area of
-6,907 um\ :sup:`2` that is 68 groups and 69.4 um\ :sup:`2`, and at about 6,500
-um\ :sup:`2` it is about 64 groups. Three quarters of the groups stand on an even
-grid of about the core's 2:1 aspect (10 by 5 in release 1.0), and a grid point over
+utilization, well inside the floorplan's margin. In run r12 the cells at that
+stage covered 5,857.5 um\ :sup:`2`, which gave 57 groups and 58.2 um\ :sup:`2`,
+0.97% of the routed function's 5,997.6 um\ :sup:`2`. About three quarters of the
+groups stand on an even grid of about the core's 2:1 aspect (45 groups on 9 by 5
+in run r12), and a grid point over
 a macro moves to the nearest free row. The other quarter is shared between the
 sequencer and the output stage, one group in each of the 10 um squares that hold
 most of the unit's cells, because a fix to flow control or packing is the most

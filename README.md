@@ -103,6 +103,10 @@ Open, and not a sign-off item:
   on purpose to spare hold buffers on the macro inputs, set the earliest
   arrivals; over the flip-flops alone the skew at SS is 35.7 ps. TT and FF are
   within 40 ps, and the limit of 80 ps holds at every corner.
+- The power target is met by 0.09 mW (24.91 mW on the virus window without the
+  macros, an estimate on the typical-only SRAM views). The flip-flops draw as
+  much as in release 1.0, because the lanes are clocked in every cycle of the
+  window.
 - Five mutants survive because they change nothing at the ports; the
   specification's Verification section gives each reason.
 - The backpressure test's case of 600 one-sample lines checks that at least 17
