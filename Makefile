@@ -9,10 +9,11 @@ export TMPDIR := /tmp
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/eco.mk
 include signoff/signoff.mk
 
 .PHONY: ci
-ci: ci-signoff ci-flow ci-early ci-floorplan
+ci: ci-signoff ci-flow ci-early ci-floorplan ci-eco
 
 include flow/route.mk
 include flow/views.mk
@@ -22,3 +23,4 @@ include flow/spares.mk
 include scripts/hold.mk
 include scripts/power.mk
 include scripts/pins.mk
+include scripts/eco_checks.mk

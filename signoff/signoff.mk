@@ -1,13 +1,14 @@
 # Sign-off and CI targets
 
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_OUT := build/signoff
 KIT_MACRO_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_MACROS := fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32
 KIT_LIBS := $(foreach macro,$(KIT_MACROS),build/kit/$(macro).lib)
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: kit-libs ci-signoff ci-flow ci-early ci-floorplan check-floorplan power-sources signoff
+.PHONY: kit-libs ci-signoff ci-eco ci-flow ci-early ci-floorplan check-floorplan power-sources signoff
 
 # macro Liberty without power
 # Sign-off adds the specification's macro power to the Liberty file's own, so
@@ -23,6 +24,12 @@ ci-signoff: kit-libs
 	@echo "ci-signoff: signoff run --only lock,design,bench,mutants,coverage"
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci --only lock,design,bench,mutants,coverage
 	@echo "ci step ci-signoff passed"
+
+# function checks of release 1.2 on the patched copy
+ci-eco: kit-libs $(ECO_STAMP)
+	@echo "ci-eco: signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench"
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco --only lock,design,bench
+	@echo "ci step ci-eco passed"
 
 # constraints and supplies on the globally placed design
 ci-flow: gpl
@@ -63,15 +70,32 @@ power-sources: $(BUILD)/6_final.odb
 	@echo "power-sources: $(SIGNOFF_CONFIG) matches the final grid"
 
 # full sign-off
-# The project's own checks run after the command, whatever its verdict, and
-# the target fails if either part fails.
+# Release 1.1 is signed off on its rebuilt database, then the ECO of release
+# 1.2 is applied to that database and signed off in its own configuration.
+# The project's own checks of each run after the command, whatever its
+# verdict, and the target fails if any part fails.
 # SIGNOFF_FLAGS passes --record or --release to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: kit-libs power-sources $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+.PHONY: signoff-base signoff-eco
+
+signoff:
+	@status=0; \
+	  $(MAKE) signoff-base || status=1; \
+	  $(MAKE) signoff-eco || status=1; \
+	  echo "signoff: release 1.1 and release 1.2 $$([ $$status -eq 0 ] && echo passed || echo 'did not both pass')"; \
+	  exit $$status
+
+signoff-base: kit-libs power-sources $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_FLAGS); \
 	  verdict=$$?; \
 	  $(MAKE) own-checks || exit 1; \
+	  exit $$verdict
+
+signoff-eco: kit-libs power-sources $(ECO_STAMP) $(ECO_BUILD)/1_synth.v $(ECO_DATABASE) $(ECO_BUILD)/6_final.gds
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)_eco $(SIGNOFF_FLAGS); \
+	  verdict=$$?; \
+	  $(MAKE) eco-own-checks || exit 1; \
 	  exit $$verdict
 
 .PHONY: own-checks

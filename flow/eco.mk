@@ -1,0 +1,94 @@
+# Release 1.2: functional ECO in metal on the release 1.1 database
+
+ECO_PATCH := eco/release_1_2.patch
+ECO_SRC := build/eco/src
+ECO_BUILD := build/$(TOP)_eco
+ECO_STAMP := $(ECO_SRC)/.patched
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+BENCH_FILES := $(wildcard tb/*.sv tb/*.sh tb/*.mk)
+
+.PHONY: eco-source eco-synth
+
+# patch a copy of the RTL and testbench
+# The frozen sources stay as they are, so that make still rebuilds release
+# 1.1's database from them. The copy's design.json names the patched files.
+eco-source: $(ECO_STAMP)
+
+$(ECO_STAMP): $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES) design.json
+	@echo "eco: patching a copy of rtl/ and tb/ in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH)
+	@python3 -c "import json, sys; \
+	  design = json.load(open('design.json')); \
+	  patched = lambda path: '$(ECO_SRC)/' + path if path.startswith(('rtl/', 'tb/')) else path; \
+	  design['files'] = [patched(path) for path in design['files']]; \
+	  design['bench']['files'] = [patched(path) for path in design['bench']['files']]; \
+	  json.dump(design, open('$(ECO_SRC)/design.json', 'w'), indent=2)"
+	@touch $@
+
+# synthesize the patched RTL
+# The netlist is the ECO's reference for equivalence. It is not placed: the
+# change is derived from the RTL and mapped onto spare cells by hand.
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/1_synth.v: $(ECO_STAMP) flow/synth.tcl $(LIB_STAMP)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+	  TMPDIR=/tmp yosys -q -c flow/synth.tcl -l $(ECO_BUILD)/logs/1_synth.log
+
+# apply the ECO to the release 1.1 database
+# The script rewires one spare cell on the final database, reroutes the
+# touched nets and writes the ECO's database, netlist and parasitics.
+ECO_DATABASE := $(ECO_BUILD)/6_final.odb
+
+.PHONY: eco-route eco-gds eco-nets eco-views
+
+eco-route: $(ECO_DATABASE)
+
+$(ECO_DATABASE): $(BUILD)/6_final.odb flow/eco_test_mode.tcl flow/load.tcl $(FUNC_SDC)
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_eco_test_mode.log flow/eco_test_mode.tcl
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_DATABASE)
+
+# stream the ECO's GDS and draw it
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/6_final.gds: $(ECO_DATABASE) flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $(ECO_BUILD)/6_final.def $@ $(ECO_BUILD)/reports/routed.png
+
+# nets whose wiring changed
+# The rewired nets are named by the ECO script's log. Any other net that the
+# router moved is listed, and a clock net or the supply wiring that changed
+# fails the target.
+ECO_NET_TABLE := $(ECO_BUILD)/reports/eco_nets.csv
+
+eco-nets: $(ECO_DATABASE)
+	python3 scripts/eco_net_diff.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(ECO_NET_TABLE) \
+	  --touched $$(sed -n 's/^eco: rerouting //p' $(ECO_BUILD)/logs/6_eco_test_mode.log)
+
+# own checks of release 1.2
+# Each check of release 1.1 that reads the final database runs on the ECO's.
+# The chains are not touched by the ECO, so the scan shift check holds the
+# ECO's database to release 1.1's restitched chains.
+.PHONY: eco-own-checks eco-spare-report
+
+eco-own-checks:
+	$(MAKE) check-base-instances
+	$(MAKE) eco-nets
+	$(MAKE) check-test-mode DATABASE=$(ECO_DATABASE)
+	$(MAKE) check-gds-layers
+	$(MAKE) check-floorplan DATABASE=$(ECO_DATABASE)
+	$(MAKE) check-slvt CHECK_DATABASE=$(ECO_DATABASE)
+	$(MAKE) check-clock-tree CLOCK_CHECK_DATABASE=$(ECO_DATABASE)
+	$(MAKE) check-reset-x NETLIST=$(ECO_BUILD)/1_synth.v
+	$(MAKE) check-scan-shift SCAN_DATABASE=$(ECO_DATABASE) SCAN_CHAINS=$(BUILD)/reports/scan_chains_cts.txt
+	$(MAKE) check-pins DATABASE=$(ECO_DATABASE)
+	$(MAKE) power-parts POWER_RUN=$(SIGNOFF_OUT)/$(TOP)_eco POWER_DATABASE=$(ECO_DATABASE)
+	$(MAKE) eco-spare-report
+
+# spares of the ECO's database, with those in use
+eco-spare-report:
+	DATABASE=$(ECO_DATABASE) REPORTS=$(ECO_BUILD)/reports \
+	  $(OPENROAD) -log $(ECO_BUILD)/logs/spare_report.log scripts/spare_report.tcl
