@@ -38,17 +38,23 @@ $(ECO_BUILD)/1_synth.v: $(ECO_STAMP) flow/synth.tcl $(LIB_STAMP)
 	  TMPDIR=/tmp yosys -q -c flow/synth.tcl -l $(ECO_BUILD)/logs/1_synth.log
 
 # apply the ECO to the release 1.1 database
-# The script rewires one spare cell on the final database, reroutes the
-# touched nets and writes the ECO's database, netlist and parasitics.
+# The first session makes the change on a scratch copy and routes the
+# rewired nets. The second makes the same change on the release 1.1 database
+# and takes only those nets' wires from the scratch copy, so every other wire
+# stays as release 1.1 has it.
 ECO_DATABASE := $(ECO_BUILD)/6_final.odb
+ECO_SCRIPTS := flow/eco_test_mode.tcl flow/load.tcl
 
-.PHONY: eco-route eco-gds eco-nets eco-views
+.PHONY: eco-route eco-gds eco-nets eco-nets-fault eco-views eco-check-views
 
 eco-route: $(ECO_DATABASE)
 
-$(ECO_DATABASE): $(BUILD)/6_final.odb flow/eco_test_mode.tcl flow/load.tcl $(FUNC_SDC)
+$(ECO_BUILD)/eco_routed.odb: $(BUILD)/6_final.odb flow/eco_test_mode_route.tcl $(ECO_SCRIPTS)
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_eco_test_mode.log flow/eco_test_mode.tcl
+	ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_eco_route.log flow/eco_test_mode_route.tcl
+
+$(ECO_DATABASE): $(ECO_BUILD)/eco_routed.odb flow/eco_test_mode_finish.tcl $(ECO_SCRIPTS) $(FUNC_SDC)
+	ECO_BUILD=$(ECO_BUILD) $(OPENROAD) -log $(ECO_BUILD)/logs/6_eco_finish.log flow/eco_test_mode_finish.tcl
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_DATABASE)
 
@@ -59,23 +65,24 @@ $(ECO_BUILD)/6_final.gds: $(ECO_DATABASE) flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $(ECO_BUILD)/6_final.def $@ $(ECO_BUILD)/reports/routed.png
 
 # nets whose wiring changed
-# The rewired nets are named by the ECO script's log. Any other net that the
-# router moved is listed, and a clock net or the supply wiring that changed
-# fails the target.
+# The rewired nets are named in the ECO's log. Any other net whose wires
+# changed is listed, and a clock net or the supply wiring that changed fails
+# the target.
 ECO_NET_TABLE := $(ECO_BUILD)/reports/eco_nets.csv
 
 eco-nets: $(ECO_DATABASE)
 	python3 scripts/eco_net_diff.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def $(ECO_NET_TABLE) \
-	  --touched $$(sed -n 's/^eco: rerouting //p' $(ECO_BUILD)/logs/6_eco_test_mode.log)
+	  --touched $$(sed -n 's/^eco: rewired net //p' $(ECO_BUILD)/logs/6_eco_finish.log)
 
 # own checks of release 1.2
 # Each check of release 1.1 that reads the final database runs on the ECO's.
 # The chains are not touched by the ECO, so the scan shift check holds the
 # ECO's database to release 1.1's restitched chains.
-.PHONY: eco-own-checks eco-spare-report
+.PHONY: eco-own-checks eco-spare-report eco-picture
 
 eco-own-checks:
 	$(MAKE) check-base-instances
+	$(MAKE) check-base-instances BASE_DATABASE=$(ECO_DATABASE)
 	$(MAKE) eco-nets
 	$(MAKE) check-test-mode DATABASE=$(ECO_DATABASE)
 	$(MAKE) check-gds-layers
@@ -87,8 +94,43 @@ eco-own-checks:
 	$(MAKE) check-pins DATABASE=$(ECO_DATABASE)
 	$(MAKE) power-parts POWER_RUN=$(SIGNOFF_OUT)/$(TOP)_eco POWER_DATABASE=$(ECO_DATABASE)
 	$(MAKE) eco-spare-report
+	$(MAKE) eco-picture
 
 # spares of the ECO's database, with those in use
 eco-spare-report:
 	DATABASE=$(ECO_DATABASE) REPORTS=$(ECO_BUILD)/reports \
 	  $(OPENROAD) -log $(ECO_BUILD)/logs/spare_report.log scripts/spare_report.tcl
+
+# hand-off views of release 1.2
+# The views of the ECO's database are written and checked by the same rules
+# as release 1.1's. The ECO changes no pin or obstruction, so the LEF abstract
+# must equal release 1.1's.
+ECO_MAKE_VIEWS = $(MAKE) BUILD=$(ECO_BUILD) LIB_DIR=$(LIB_DIR) -o $(ECO_DATABASE) -o $(ECO_BUILD)/6_final.gds
+
+eco-views: $(ECO_DATABASE) $(ECO_BUILD)/6_final.gds $(BUILD)/views/$(TOP).lef
+	$(ECO_MAKE_VIEWS) views
+	cmp $(ECO_BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef
+	@echo "eco-views: the LEF abstract equals release 1.1's"
+
+eco-check-views: eco-views
+	$(ECO_MAKE_VIEWS) check-views
+
+# layout picture with the spares in use marked
+eco-picture: eco-spare-report $(ECO_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/reports/spares.csv \
+	  $(ECO_BUILD)/reports/routed_spares.png
+
+# a clock net's wire moved in a copy of the base DEF
+# The target passes only when the net comparison fails on that clock net.
+ECO_NETS_FAULT_DIR := build/checks/eco_nets_fault
+
+eco-nets-fault: $(BUILD)/6_final.def
+	@rm -rf $(ECO_NETS_FAULT_DIR) && mkdir -p $(ECO_NETS_FAULT_DIR)
+	python3 tests/faults/def_clock_wire_moved.py $(BUILD)/6_final.def $(ECO_NETS_FAULT_DIR)/clock_wire_moved.def
+	@if python3 scripts/eco_net_diff.py $(BUILD)/6_final.def $(ECO_NETS_FAULT_DIR)/clock_wire_moved.def \
+	    $(ECO_NETS_FAULT_DIR)/eco_nets.csv > $(ECO_NETS_FAULT_DIR)/check.log 2>&1; then \
+	  cat $(ECO_NETS_FAULT_DIR)/check.log; echo "eco-nets-fault: the comparison passed a moved clock wire"; exit 1; fi
+	@grep FAIL $(ECO_NETS_FAULT_DIR)/check.log
+	@grep -q 'FAIL clock net .* changed (wires)' $(ECO_NETS_FAULT_DIR)/check.log \
+	  || { echo "eco-nets-fault: failed, but not on the clock net, see $(ECO_NETS_FAULT_DIR)/check.log"; exit 1; }
+	@echo "eco-nets-fault: moved clock wire rejected as expected"

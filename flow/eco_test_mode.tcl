@@ -1,13 +1,5 @@
 # Release 1.2 ECO: no bank read while test_mode is high
 
-set corners {ss ff}
-source [file join [file dirname [info script]] load.tcl]
-
-set eco_build $::env(ECO_BUILD)
-set reports $eco_build/reports
-file mkdir $reports
-
-read_db $build/6_final.odb
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -15,16 +7,29 @@ proc fail {message} {
   error "eco: $message"
 }
 
-proc net_of {inst_name pin} {
-  set inst [[ord::get_db_block] findInst $inst_name]
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    fail "no instance $inst_name"
+    fail "no instance $name"
   }
-  set iterm [$inst findITerm $pin]
+  return $inst
+}
+
+proc net_of {inst_name pin} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
   if {$iterm eq "NULL"} {
     fail "$inst_name has no pin $pin"
   }
   return [$iterm getNet]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  fail "[$inst getName] has no output"
 }
 
 proc driver_of {net} {
@@ -37,22 +42,37 @@ proc driver_of {net} {
 }
 
 proc master_of {inst_name} {
-  [[[ord::get_db_block] findInst $inst_name] getMaster] getName
+  [[find_inst $inst_name] getMaster] getName
+}
+
+proc rewire {inst_name pin net} {
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect $net
 }
 
 # the change
-# The patched RTL adds ~test_mode to room, the read decision's term that
-# comes straight from flip-flops. In release 1.1's netlist, AO221 cell_102 of
-# the output stage gives ~room | conflict and takes skid_valid on its input C.
-# C is moved to skid_valid | test_mode, which a spare NAND2 makes from the
-# skid_valid flip-flop's QN and the inverted test_mode that output bank 0
-# already makes for its chip and write enables.
+# The patched RTL registers test_mode once in the output stage
+# (test_mode_held), adds ~test_mode_held to room, the read decision's term
+# that comes straight from flip-flops, and gives the same copy to the two
+# output banks' enables. In release 1.1's netlist, AO221 cell_102 of the
+# output stage gives ~room | conflict and takes skid_valid on its input C. C
+# is moved to skid_valid | test_mode_held, which a spare NAND2 makes from the
+# QN outputs of the skid_valid flip-flop and of a spare flip-flop that takes
+# test_mode. That QN, through a spare buffer, also replaces the inverted
+# test_mode at the four AND2 gates of the banks' chip and write enables, whose
+# inverters are left without load.
 set read_gate u_output.cell_102
 set read_gate_pin C
 set skid_valid_flop {u_output.skid_valid$_SDFFE_PP0P_}
-set test_mode_inverter {u_output.g_bank\[0\].u_bank.cell_0}
-set spare spare_g53_nand2
+set bank_inverters {{u_output.g_bank\[0\].u_bank.cell_0} {u_output.g_bank\[1\].u_bank.cell_0}}
+set group spare_g53
+set gate_spare ${group}_nand2
+set flop_spare ${group}_dff
 set blocked_net_name u_output.skid_valid_or_test_mode
+set bank_buffer ${group}_buf
+set held_net_name u_output.test_mode_held_n
+set bank_held_net_name u_output.test_mode_held_banks_n
 
 # check the netlist against what the change assumes
 puts "eco: checking the release 1.1 netlist around $read_gate"
@@ -66,38 +86,64 @@ if {$skid_inverter eq "NULL" || ![string match INVx* [[[$skid_inverter getInst] 
     || [[[$skid_inverter getInst] findITerm A] getNet] ne $skid_valid_n} {
   fail "$read_gate/$read_gate_pin is not the inverted QN of $skid_valid_flop"
 }
-if {![string match INVx* [master_of $test_mode_inverter]]} {
-  fail "$test_mode_inverter is [master_of $test_mode_inverter], not an inverter"
-}
-set test_mode_n [net_of $test_mode_inverter Y]
+puts "eco: $read_gate/$read_gate_pin takes [$skid_valid_net getName] = ~[$skid_valid_n getName] (skid_valid QN)"
 
-# trace the inverter's input back through buffers to the port
-set net [net_of $test_mode_inverter A]
+# the banks' inverted test_mode and its loads
+set test_mode_buffered ""
+set bank_enable_pins {}
+set bank_test_mode_n {}
+foreach inverter $bank_inverters {
+  if {![string match INVx* [master_of $inverter]]} {
+    fail "$inverter is [master_of $inverter], not an inverter"
+  }
+  set input [net_of $inverter A]
+  if {$test_mode_buffered eq ""} {
+    set test_mode_buffered $input
+  } elseif {$input ne $test_mode_buffered} {
+    fail "the output banks' inverters take different nets"
+  }
+  set output [net_of $inverter Y]
+  lappend bank_test_mode_n $output
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
+      if {![string match AND2x* [[$load getMaster] getName]] || ![string match u_output.g_bank* [$load getName]]} {
+        fail "$inverter drives [$load getName], not a bank enable gate"
+      }
+      lappend bank_enable_pins [list [$load getName] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+if {[llength $bank_enable_pins] != 4} {
+  fail "the output banks' inverters drive [llength $bank_enable_pins] pins, 4 expected"
+}
+
+# trace the inverters' input back through buffers to the port
+set net $test_mode_buffered
 while {[llength [$net getBTerms]] == 0} {
   set driver [driver_of $net]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    fail "$test_mode_inverter is not fed from test_mode through buffers"
+    fail "the output banks' inverters are not fed from test_mode through buffers"
   }
   set net [[[$driver getInst] findITerm A] getNet]
 }
 if {[[lindex [$net getBTerms] 0] getName] ne "test_mode"} {
-  fail "$test_mode_inverter is fed from port [[lindex [$net getBTerms] 0] getName]"
+  fail "the output banks' inverters are fed from port [[lindex [$net getBTerms] 0] getName]"
 }
-puts "eco: $read_gate/$read_gate_pin takes [$skid_valid_net getName] = ~[$skid_valid_n getName] (skid_valid QN)"
-puts "eco: [$test_mode_n getName] from $test_mode_inverter is ~test_mode"
+puts "eco: [$test_mode_buffered getName] is test_mode, and the output banks' enables take its inverse on [join [lmap pin $bank_enable_pins {join $pin /}] {, }]"
 
-# pick the spare
+# pick the spares
 # The nearest free spare of the role is taken, and the script stops if that
 # is not the one named above, so the choice stays visible here.
 proc nearest_spare {role near_name} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set near [[$block findInst $near_name] getBBox]
+  set near [[find_inst $near_name] getBBox]
   set nearest ""
   set nearest_distance 1e9
   foreach inst [$block getInsts] {
     if {![string match spare_g*_$role [$inst getName]]} continue
-    if {[[$inst findITerm Y] getNet] ne "NULL"} continue
+    if {[[output_of $inst] getNet] ne "NULL"} continue
     set box [$inst getBBox]
     set distance [expr {(abs([$box xMin] - [$near xMin]) + abs([$box yMin] - [$near yMin])) / double($dbu)}]
     if {$distance < $nearest_distance} {
@@ -105,21 +151,38 @@ proc nearest_spare {role near_name} {
       set nearest_distance $distance
     }
   }
-  set box [[$block findInst $nearest] getBBox]
+  set box [[find_inst $nearest] getBBox]
   puts [format "eco: nearest free %s spare is %s at (%.3f, %.3f) um, %.2f um from %s" $role $nearest \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $nearest_distance $near_name]
   return $nearest
 }
 
-if {[nearest_spare nand2 $read_gate] ne $spare} {
-  fail "$spare is not the nearest free spare NAND2"
+if {[nearest_spare nand2 $read_gate] ne $gate_spare} {
+  fail "$gate_spare is not the nearest free spare NAND2"
 }
-set spare_inst [$block findInst $spare]
-set tie_net [net_of $spare A]
-if {[net_of $spare B] ne $tie_net || [driver_of $tie_net] eq "NULL"
-    || ![string match TIEHI* [[[[driver_of $tie_net] getInst] getMaster] getName]]} {
-  fail "$spare inputs are not tied high"
+if {[nearest_spare dff $read_gate] ne $flop_spare} {
+  fail "$flop_spare is not the nearest free spare flip-flop"
 }
+if {[nearest_spare buf [lindex $bank_enable_pins 0 0]] ne $bank_buffer} {
+  fail "$bank_buffer is not the nearest free spare buffer"
+}
+if {[net_of $bank_buffer A] ne [net_of $flop_spare D]} {
+  fail "$bank_buffer is not tied low like $flop_spare"
+}
+set high_net [net_of $gate_spare A]
+if {[net_of $gate_spare B] ne $high_net
+    || ![string match TIEHI* [[[[driver_of $high_net] getInst] getMaster] getName]]} {
+  fail "$gate_spare inputs are not tied high"
+}
+set low_net [net_of $flop_spare D]
+if {![string match TIELO* [[[[driver_of $low_net] getInst] getMaster] getName]]} {
+  fail "$flop_spare input D is not tied low"
+}
+set flop_clock [net_of $flop_spare CLK]
+if {$flop_clock eq "NULL" || [$flop_clock getSigType] ne "CLOCK"} {
+  fail "$flop_spare is not on a clock net"
+}
+puts "eco: $flop_spare is clocked by [$flop_clock getName]"
 
 # the hold fix on test_mode
 # test_mode has a 400 ps input budget and a minimum delay of 0 from the mean
@@ -141,111 +204,73 @@ if {[nearest_spare buf $delay_inverter] ne "${delay_group}_buf"} {
   fail "${delay_group}_buf is not the nearest free spare buffer"
 }
 set delay_cells [list ${delay_group}_buf ${delay_group}_inv0 ${delay_group}_inv1]
-set delay_tie_net [net_of ${delay_group}_buf A]
+set delay_low_net [net_of ${delay_group}_buf A]
 foreach name $delay_cells {
-  if {[net_of $name A] ne $delay_tie_net || [net_of $name Y] ne "NULL"} {
+  if {[net_of $name A] ne $delay_low_net || [net_of $name Y] ne "NULL"} {
     fail "$name is not a free spare"
   }
 }
 
-# open the global routes for incremental change
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-
-# rewire
+# release the spares
 # Spares and their tie nets are dont_touch so that repair leaves them alone.
-# The database refuses to rewire them, so both are released for the change
+# The database refuses to rewire them, so they are released for the change
 # and marked again afterwards.
-puts "eco: $spare/A <- [$skid_valid_n getName], $spare/B <- [$test_mode_n getName], $spare/Y -> $blocked_net_name -> $read_gate/$read_gate_pin"
-set blocked_net [odb::dbNet_create $block $blocked_net_name]
-$spare_inst setDoNotTouch 0
-$tie_net setDoNotTouch 0
-foreach pin {A B} {
-  [$spare_inst findITerm $pin] disconnect
+set spares [list $gate_spare $flop_spare $bank_buffer {*}$delay_cells]
+set tie_nets [list $high_net $low_net $delay_low_net]
+foreach name $spares {
+  [find_inst $name] setDoNotTouch 0
 }
-[$spare_inst findITerm A] connect $skid_valid_n
-[$spare_inst findITerm B] connect $test_mode_n
-[$spare_inst findITerm Y] connect $blocked_net
-set gate_iterm [[$block findInst $read_gate] findITerm $read_gate_pin]
-$gate_iterm disconnect
-$gate_iterm connect $blocked_net
-$spare_inst setDoNotTouch 1
-$tie_net setDoNotTouch 1
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
+
+# register test_mode
+# The banks' enables take the held copy through the group's buffer, because
+# straight from the flip-flop the macro pins of bank 0 kept only 3.0 ps of
+# hold at FF, under the 5 ps that the release keeps.
+set held_net [odb::dbNet_create $block $held_net_name]
+set bank_held_net [odb::dbNet_create $block $bank_held_net_name]
+rewire $flop_spare D $test_mode_buffered
+[[find_inst $flop_spare] findITerm QN] connect $held_net
+rewire $bank_buffer A $held_net
+[[find_inst $bank_buffer] findITerm Y] connect $bank_held_net
+foreach pin $bank_enable_pins {
+  rewire {*}$pin $bank_held_net
+}
+puts "eco: $flop_spare/D <- [$test_mode_buffered getName], $flop_spare/QN -> $held_net_name -> $bank_buffer -> $bank_held_net_name -> [join [lmap pin $bank_enable_pins {join $pin /}] {, }]"
+
+# gate room
+set blocked_net [odb::dbNet_create $block $blocked_net_name]
+rewire $gate_spare A $skid_valid_n
+rewire $gate_spare B $held_net
+[[find_inst $gate_spare] findITerm Y] connect $blocked_net
+rewire $read_gate $read_gate_pin $blocked_net
+puts "eco: $gate_spare/A <- [$skid_valid_n getName], $gate_spare/B <- $held_net_name, $gate_spare/Y -> $blocked_net_name -> $read_gate/$read_gate_pin"
 
 # chain the delay cells
 set delay_nets {}
 set previous $test_mode_branch
-$delay_tie_net setDoNotTouch 0
 foreach name $delay_cells {
-  set inst [$block findInst $name]
-  $inst setDoNotTouch 0
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $previous
+  rewire $name A $previous
   set previous [odb::dbNet_create $block ${name}_test_mode]
   lappend delay_nets $previous
-  [$inst findITerm Y] connect $previous
-  $inst setDoNotTouch 1
+  [[find_inst $name] findITerm Y] connect $previous
 }
-$delay_tie_net setDoNotTouch 1
-set inverter_iterm [[$block findInst $delay_inverter] findITerm A]
-$inverter_iterm disconnect
-$inverter_iterm connect $previous
+rewire $delay_inverter A $previous
 puts "eco: [$test_mode_branch getName] -> [join $delay_cells { -> }] -> $delay_inverter/A"
 
-# strip the touched nets
-set touched [list $skid_valid_net $skid_valid_n $test_mode_n $tie_net $blocked_net \
-  $test_mode_branch $delay_tie_net {*}$delay_nets]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: rerouting [$net getName]"
-}
-
-# route the touched nets
-global_route -end_incremental
-detailed_route \
-  -output_drc $reports/eco_drt_violations.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations router markers"
-foreach net $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    puts "eco: [$net getName] is left with one pin and no wire"
-  } elseif {[$net getWire] eq "NULL"} {
-    fail "[$net getName] has no wire after routing"
+foreach name $spares {
+  if {![[[find_inst $name] getMaster] isSequential]} {
+    [find_inst $name] setDoNotTouch 1
   }
 }
-
-# write the ECO's database and views
-write_db $eco_build/6_final.odb
-write_def $eco_build/6_final.def
-write_verilog $eco_build/6_final.v
-puts "eco: wrote $eco_build/6_final.odb, .def and .v"
-
-# extract and time the change at SS and FF
-set_up_timing func
-set ::clock_tree_built 1
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_build/6_final.spef
-foreach corner $corners {
-  read_spef -corner $corner $eco_build/6_final.spef
+foreach net $tie_nets {
+  $net setDoNotTouch 1
 }
-read_sdc $::env(FUNC_SDC)
-report_checks -path_delay max -through [get_pins $spare/Y] -corner ss -fields {slew cap} > $reports/eco_path_setup_ss.txt
-report_checks -path_delay max -through [get_pins $spare/Y] -corner ff -fields {slew cap} > $reports/eco_path_setup_ff.txt
-report_checks -path_delay min -through [get_pins $spare/Y] -corner ss -fields {slew cap} > $reports/eco_path_hold_ss.txt
-report_checks -path_delay min -through [get_pins $spare/Y] -corner ff -fields {slew cap} > $reports/eco_path_hold_ff.txt
-report_checks -path_delay max -group_path_count 20 -corner ss > $reports/final_setup.txt
-report_checks -path_delay min -group_path_count 20 -corner ff > $reports/final_hold.txt
-puts "eco: setup, worst of SS and FF"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-puts "eco: hold, worst of SS and FF"
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-puts "eco: done in [expr {[clock seconds] - $stage_start}] s"
+
+# the nets that the change touches
+set touched [list $skid_valid_net $skid_valid_n $test_mode_buffered {*}$bank_test_mode_n $held_net $bank_held_net $blocked_net \
+  {*}$tie_nets $test_mode_branch {*}$delay_nets]
+foreach net $touched {
+  puts "eco: rewired net [$net getName]"
+}

@@ -57,7 +57,7 @@ check-slvt:
 # Each target passes only when its check fails on the bad input.
 checks-faults: check-reset-x-fault check-scan-shift-fault check-slvt-fault check-ir-report-fault check-virus-reads-fault \
   check-detect-fault check-pins-fault check-spare-flops-fault hold-report-fault power-parts-fault \
-  check-restitch-fault
+  check-restitch-fault check-base-instances-fault check-gds-layers-fault check-test-mode-fault eco-nets-fault
 
 check-reset-x-fault: $(CHECK_CELLS)
 	@rm -rf $(CHECKS_DIR)/fault_reset/rtl && mkdir -p $(CHECKS_DIR)/fault_reset
