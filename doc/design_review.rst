@@ -8,7 +8,9 @@ shown with a failing case. All were fixed except R10. R12 and R13 are later
 changes to the reset and handshake rules, recorded with their failing cases in
 the same way. R14 to R18 cover release 1.1, in which the four bands share one
 detection path behind the carry-save capture and the settings are latched once
-per sample. Testbench runs are selected with ``+test=NAME``, and each is also
+per sample. R19 to R24 cover release 1.2, a metal-only ECO in which the output
+stage holds its bank reads while ``test_mode`` is 1. Each takes one cycle of a
+word's way out and gives release 1.1's outcome as the failing case. Testbench runs are selected with ``+test=NAME``, and each is also
 run on the synthesized and final netlists in gatesim.
 
 .. list-table::
@@ -227,3 +229,62 @@ run on the synthesized and final netlists in gatesim.
        taken while results are held are unchanged.
      - ``backpressure`` and ``reset_core``, which require exactly 2,060 samples
        of one line and 22 one-sample lines while ``res_ready`` is low.
+   * - R19
+     - ``test_mode`` rises in the cycle before a word's read. Release 1.1
+       issues the read with the bank's chip enable held low, so the word leaves
+       with the data that its bank last returned and its four results are lost.
+     - high
+     - Release 1.2 registers ``test_mode`` once in the output stage and adds it
+       to ``room``, so no read is issued while the held copy is 1. The word
+       waits in its bank and leaves after the fall with its own results.
+     - ``registers``, sweep of 60 windows (rise in every cycle from T - 3 to
+       T + 6). ``make eco-release-1-1-fails`` shows the bench failing on release
+       1.1's RTL and final netlist.
+   * - R20
+     - ``test_mode`` is 1 in the cycle before a word's bank write. The write is
+       held in both releases, so the word's data is undefined, but it must keep
+       its flags and its place.
+     - medium
+     - None needed in the function: the write pointer advances and the record
+       is pushed as usual. Release 1.2 holds the output banks' write enables
+       with the same registered copy as the reads, so a read never reaches a
+       bank that is held.
+     - ``registers``, windows with ``test_mode`` at 1 in T - 1, checked for
+       flags and order.
+   * - R21
+     - ``test_mode`` rises in the cycle of a word's read. With ``test_mode``
+       straight into the read decision the read would be dropped in that cycle,
+       but the path from ``test_mode`` to the credit counters misses its 400 ps
+       budget by 171.5 ps at SS.
+     - high
+     - The registered copy lets the read go in the first cycle at 1, with the
+       bank enabled by the same copy, so the word leaves with its own results.
+       The interface states the one-cycle delay.
+     - ``registers``, stream phases 1 and 2 of the held line (exactly two words
+       leave). ``make check-test-mode`` times every path from ``test_mode``.
+   * - R22
+     - ``test_mode`` rises in the cycle in which a word's data returns. The
+       read was issued before, and the word must reach ``res_data`` or the skid
+       register with its own data.
+     - medium
+     - None needed. The data is captured in the cycle after the read whatever
+       ``test_mode`` does.
+     - ``registers``, held line with ``res_data`` and the skid register full,
+       and stream phase 0.
+   * - R23
+     - ``test_mode`` rises or falls while a word waits in the skid register or
+       on ``res_data`` with ``res_ready`` low. Neither register reads a bank,
+       so the words must leave in order once taken.
+     - low
+     - None needed. The skid register and ``res_data`` do not depend on
+       ``test_mode``.
+     - ``registers``, windows with ``res_ready`` high in T + 1 only.
+   * - R24
+     - ``test_mode`` falls with words waiting in the banks and ``res_valid``
+       low. A read held back by ``test_mode`` must be issued once it falls,
+       with no word repeated or skipped.
+     - medium
+     - The read is issued in the cycle after the fall (the held copy falls one
+       cycle late), and ``res_valid`` rises three cycles after the fall.
+     - ``registers``, every fall with words waiting checks ``res_valid``
+       exactly three cycles later.

@@ -36,6 +36,25 @@ with release 1.0's pin table on every build. These changes reach the level above
   and the power on the virus window is 58.3 mW instead of 61.2 mW (sections Scan
   and Power).
 
+Release 1.2 is release 1.1 with one functional fix made in the metal and via
+layers alone (run r13). The output FIFO no longer issues bank reads while
+``test_mode`` is 1, so no result is lost when words are read in that time
+(Skardu-SBD Interface, section Test mode). For the level above:
+
+* No port, pin, outline, clock tree, supply or bump changes. The LEF abstract is
+  the same file as release 1.1's, and the timing models differ only on paths
+  through the rewired cells.
+* ``test_mode`` is synchronous to ``clk`` with its 400 ps budget, as the
+  constraints already gave it. The output FIFO acts on it one cycle late, so
+  raise it at least one cycle before ``scan_en``. Release 1.1 missed hold at FF
+  by 19.8 ps on one ``test_mode`` branch, which sign-off did not time because it
+  holds ``test_mode`` at 0; release 1.2 meets it (``make check-test-mode``).
+* Only masks of metal and via layers change: M1 to M5 and V1 to V4, on the
+  rewired nets. Every layer below M1, and M6 to M9 with V5 to V8, is the same as
+  in release 1.1 (``make check-gds-layers``).
+* Six of the 570 spare cells are in use, three in group g53 beside the output
+  stage and three in group g46 near slot 2's coefficient bank B.
+
 Outline and pins
 ================
 

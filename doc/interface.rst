@@ -146,7 +146,7 @@ Ports
    * - ``test_mode``
      - in
      - 1
-     -
+     - ``clk``
      - scan test mode, 0 in function
    * - ``scan_in``
      - in
@@ -186,12 +186,17 @@ inside is the period less the outside delay and the setup uncertainty.
      - 1,800 ps
      - 2,080 ps
      - 45% of the period
-   * - ``scan_*``
+   * - ``scan_en``, ``test_mode``
+     - 400 ps
+     - 570 ps
+     - 40% of the period
+   * - ``scan_in``, ``scan_out``
      - 40% of the period
      -
      - 40% of the period
 
-The minimum outside delay is 0 on every port. Every input is driven by
+The minimum outside delay is 0 on every port. ``test_mode`` is synchronous to
+``clk`` and may change in any cycle within its budget. Every input is driven by
 ``BUFx2_ASAP7_75t_R``. Outputs carry 4 fF, and the ``res_*`` outputs 10 fF.
 
 RF input
@@ -285,7 +290,9 @@ after exactly these numbers of samples:
      - 22
      - 18 one-word lines with their records, 4 samples in the input FIFO
 
-After the last of them ``rf_ready`` stays low until a word is taken. Words of an
+After the last of them ``rf_ready`` stays low until a word is taken. While
+``test_mode`` is 1 no word is read, so ``res_data`` and the skid register free no
+credit (section Test mode). Words of an
 earlier line that still wait, or a line left open, use part of the same room.
 
 With ``res_ready`` held high and no earlier words waiting, a line's last word
@@ -659,6 +666,14 @@ and write enables of every macro low, so that no memory is read or written while
 the chains shift. The logic around the macros runs on if the clocks run with
 ``scan_en`` at 0, and the ports then behave as follows.
 
+The output FIFO acts on ``test_mode`` one cycle late, because it takes a copy
+registered on ``clk``. Its read decision feeds the credit counters and leaves no
+time for the 400 ps input budget of ``test_mode``. In the first cycle in which
+``test_mode`` is 1, an output bank read can still be issued and an output bank
+write is still made. In the first cycle in which it is 0 again, neither is. Raise
+``test_mode`` at least one cycle before ``scan_en`` so that the output banks are
+idle from the first shift.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -672,14 +687,78 @@ the chains shift. The logic around the macros runs on if the clocks run with
    * - Kernel write
      - Acknowledged without ``cfg_error``, and the stored coefficient keeps its
        value.
-   * - Word that leaves the output FIFO
-     - The output stage reads each word from its bank up to two words ahead of
-       ``res_data`` (into ``res_data`` and the skid register). A word whose read
-       falls while ``test_mode`` is 1 leaves with its own ``res_first``,
-       ``res_last`` and ``res_keep``, but ``res_data`` repeats the data that its
-       bank last returned, and the word's results are lost. Words alternate
-       between two banks, so when no result has been written since, that is the
-       data of the word two places earlier.
+   * - Words while ``test_mode`` is 1
+     - From the second cycle at 1, no word is read from an output bank. The words
+       on ``res_data``, in the skid register or returning from their bank leave,
+       and so does a word whose read is issued in the first cycle at 1, in order
+       and with their own results. These are never more than two words, and
+       exactly two when ``res_data`` and the skid register are full or while a
+       long line streams out with ``res_ready`` high. After them ``res_valid``
+       stays low until ``test_mode`` falls, however long ``res_ready`` is high.
    * - Kernel read, and results computed while ``test_mode`` is 1
      - Undefined, and so are the later results of a line that takes a sample in
-       that time, because the sample is not written into the window.
+       that time, because the sample is not written into the window. Their words
+       keep their ``res_first``, ``res_last``, ``res_keep`` and their place.
+   * - Lines taken while ``test_mode`` is 1
+     - The output path fills as while ``res_ready`` is low, but ``res_data`` and
+       the skid register receive no word, so they free no credit. With the output
+       path empty and no line open when ``test_mode`` rises, lines of one sample
+       each stop the input after exactly 20 samples (16 one-word lines with their
+       records and 4 samples in the input FIFO), and ``rf_ready`` then stays low
+       until ``test_mode`` falls and words are taken.
+
+A word passes four steps inside the block before it reaches ``res_data``. With
+the output path empty, if ``res_valid`` rises for a word in cycle ``v``, the word
+is written to its output bank in cycle ``v - 3``, its read is issued in ``v - 2``
+and its data returns in ``v - 1``. For a one-sample line taken while the block is
+idle, ``v`` is 66 cycles after the cycle of the sample's ``rf`` handshake. A word
+behind others in its bank is read later, and the rows on the read then count from
+its own read. A word that arrives while ``res_data`` is held waits in the skid
+register, and the words behind it wait in the banks. The table gives the outcome
+when ``test_mode`` rises (its first cycle at 1) or falls (its first cycle at 0)
+in each of these cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - ``test_mode`` in the cycle of
+     - Outcome
+   * - The cycle before a word's bank write, rising then or earlier
+     - The write is not made. The word leaves in its place with its own
+       ``res_first``, ``res_last`` and ``res_keep``, but its ``res_data`` is
+       undefined.
+   * - The cycle before a word's bank write, falling then or earlier
+     - The write is made, and the word leaves with its own results.
+   * - A word's bank write, rising
+     - The write is made. When the word's read would follow in the next cycle,
+       the read is not issued and the word waits in its bank. It leaves after
+       ``test_mode`` falls, with its own results.
+   * - A word's bank write, falling
+     - The write is not made, as in the first row.
+   * - A word's read, rising
+     - The read is issued. The word reaches ``res_data`` or the skid register
+       as usual, with its own results, and can be taken while ``test_mode`` is 1.
+   * - A word's read, falling, or later for a read held back by ``test_mode``
+     - The read is issued in the cycle after the fall, so the word comes out one
+       or more cycles late with its own results. When ``res_valid`` is low in the
+       cycle in which ``test_mode`` falls, it rises three cycles later with the
+       first waiting word, or four when a word is written to the same bank in the
+       cycle after the fall.
+   * - A word's data return, rising
+     - No change. The read was issued before, and the word reaches ``res_data``
+       or the skid register as usual.
+   * - A word's data return, falling
+     - Happens only after a one-cycle pulse that rose in the cycle of the word's
+       read. The word reaches ``res_data`` or the skid register as usual, so
+       ``res_valid`` can rise in the cycle after the fall.
+   * - A word in the skid register, rising or falling
+     - No change. The word moves to ``res_data`` when the word ahead is taken and
+       leaves as usual.
+   * - A word held on ``res_data`` by ``res_ready`` low, rising or falling
+     - No change. The word stays on ``res_data`` and leaves when it is taken.
+
+Release 1.1 issues bank reads while ``test_mode`` is 1, so a word whose read falls
+in that time leaves with the data that its bank last returned, and its results
+are lost. Release 1.2 holds the read instead (Skardu-SBD Specification, section
+Release 1.2 ECO).

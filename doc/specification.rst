@@ -619,6 +619,26 @@ record is retired. Once an output has started, its 32 steps and its result run t
 the output FIFO without stalls, so a reserved place always exists when the result
 arrives. ``rf_ready`` and ``res_valid`` are driven from registers.
 
+The credits fix how many samples the block takes while results are held. A line
+takes a record credit when its first output starts, and the record is retired
+when the line's last word is read from its bank. Take lines of one sample each,
+with the output path empty and no line open when ``res_ready`` falls. Each line
+makes one word, which is also its last. The first word is read into ``res_data``
+and the second into the skid register, and both reads retire their records, so
+the 16 record credits let 16 + 2 = 18 lines start. The 512 word credits are not
+the limit. The 19th sample waits at the head of the input FIFO, which fills with
+4 samples, and ``rf_ready`` falls. The input therefore stops after exactly 18 + 4
+= 22 samples. Lines that alternate between codes take the same number, because a
+code change costs no credit and no cycle. A line left open when ``res_ready``
+falls holds a record, and its last words later take ``res_data`` and the skid
+register, so fewer lines start (19 or 20 were measured, depending on the line's
+length). The ``backpressure`` run therefore closes any open line and drains
+before it checks the number.
+
+While ``test_mode`` is 1 in release 1.2, no word is read from the banks, so
+``res_data`` and the skid register free no record. The same lines then stop the
+input after exactly 16 + 4 = 20 samples.
+
 Kernel access by bubbles
 ========================
 
@@ -1229,6 +1249,107 @@ Flip-flops and clock buffers are LVT. SLVT is used only on paths that miss with
 LVT, and RVT where the slack allows. The 12 by 12 multipliers are split into two
 pipeline stages in the RTL, so the two one-cycle paths above set the clock.
 
+Release 1.2 ECO
+===============
+
+Release 1.2 is release 1.1 with one functional change, made in the metal and via
+layers alone as it would be after release 1.1's base masks are ordered. In release
+1.1 the output stage goes on reading words from its banks while ``test_mode``
+holds them idle, so a word whose read falls in that time loses its results. In
+release 1.2 the output stage registers ``test_mode`` once (``test_mode_held``),
+adds ``~test_mode_held`` to ``room``, the term of the read decision that comes
+straight from flip-flops, and gives the same copy to its two banks' chip and
+write enables. No read is then issued while the banks are held, and every word
+waits in its bank until ``test_mode`` falls. Skardu-SBD Interface, section Test
+mode, gives the outcome in each cycle of a word's way out.
+
+The register costs the output stage one cycle of delay on ``test_mode``, and is
+there for timing. ``test_mode`` has a 400 ps input budget, and the read decision
+feeds the credit counters of the sequencer. The first mapping took ``test_mode``
+straight into ``room`` and missed setup at SS by 171.5 ps on the path from
+``test_mode`` to ``word_credits[7]`` (``make check-test-mode``). Of the 488 ps that
+the budget leaves inside, 180 ps go to reaching the output stage from the pin on
+the south edge, and the counters need 290 ps after the read decision, so no gate
+placed in the decision can meet it. From a flip-flop the same term has 298 ps of
+slack at SS.
+
+The RTL and bench change is ``eco/release_1_2.patch``. The frozen sources stay as
+they are, and make applies the patch to a copy in ``build/eco/src``, which the
+ECO's sign-off configuration ``signoff/skardu_sbd_eco.toml`` reads. The patched
+RTL is synthesized as the reference for equivalence (``make eco-synth``), but it
+is not placed. The gate change is derived from the RTL change and mapped by hand
+onto spare cells of release 1.1, which the proofs then confirm.
+
+.. list-table:: Gate change on release 1.1's netlist
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cell
+     - Change
+   * - ``spare_g53_dff``
+     - D from the buffered ``test_mode`` (``net3051``) instead of its tie. Its QN
+       drives the new net ``u_output.test_mode_held_n``.
+   * - ``spare_g53_buf``
+     - Input from ``u_output.test_mode_held_n``. Its output drives the new net
+       ``u_output.test_mode_held_banks_n``.
+   * - ``u_output.g_bank[0..1].u_bank.cell_1``, ``cell_2``
+     - The AND2 gates of the banks' chip and write enables take
+       ``u_output.test_mode_held_banks_n`` instead of the inverted ``test_mode``.
+       The banks' two inverters are left without load.
+   * - ``spare_g53_nand2``
+     - Inputs from the QN of ``u_output.skid_valid`` and from
+       ``u_output.test_mode_held_n``. The output drives the new net
+       ``u_output.skid_valid_or_test_mode``.
+   * - ``u_output.cell_102``
+     - The AO221 that forms ``~room | conflict`` takes
+       ``u_output.skid_valid_or_test_mode`` on input C instead of ``skid_valid``.
+   * - ``spare_g46_buf``, ``spare_g46_inv0``, ``spare_g46_inv1``
+     - A buffer and an inverter pair in series ahead of the inverter of slot 2's
+       coefficient bank B, on the ``test_mode`` branch that leaves the input
+       buffer straight for it (hold fix, below).
+
+Group g53 is the group nearest to ``cell_102`` (its NAND2 1.4 um away, its
+flip-flop 4.1 um) and to the banks' enable gates (its buffer 3.2 um), and its
+flip-flop already hangs on a leaf of the ``clk`` tree. Group g46 is the group
+nearest to the slot's inverter (12.9 um). The script stops if a nearer free spare
+of the same kind exists, or if any cell or net differs from what the change
+assumes. The buffer between the flip-flop and the banks' enables is there for
+hold: straight from the flip-flop, bank 0's macro pins kept 3.0 ps at FF, under
+the 5 ps that the release keeps.
+
+Release 1.1 misses hold at FF on ``test_mode`` by 19.8 ps, at the chip and write
+enables of slot 2's coefficient bank B, because that branch reaches the bank's
+inverter from the input buffer with no other stage (``make check-test-mode`` on
+release 1.1's database). Sign-off holds ``test_mode`` at 0 and does not see it.
+Release 1.2 relies on ``test_mode`` being synchronous to ``clk``, so it puts the
+three spare cells of group g46 on that branch.
+
+The change itself is ``flow/eco_test_mode.tcl``, which names each cell and net
+that it rewires. The ECO is two OpenROAD sessions on release 1.1's final
+database, each of which applies that change. The first
+(``flow/eco_test_mode_route.tcl``) works on a scratch copy with the fill removed.
+It applies the change while the global router is in incremental mode, strips the
+wires of the 15 touched nets, and routes them with the detailed router. The
+second (``flow/eco_test_mode_finish.tcl``) applies the change on release 1.1's
+database and copies only the touched nets' wires from the scratch copy, so every
+other net keeps release 1.1's wires exactly. A plain detailed route on the
+database moved the wires of six clock nets and one signal net far from the
+change, because the router chose other pin access points on some clock buffers;
+the copy leaves those behind. Three of the touched nets (the tie net of the
+NAND2's inputs and the outputs of the banks' two inverters) keep one pin and no
+wire. ``make eco-nets`` compares every net's wires with release 1.1's and fails
+on a changed clock net, a changed supply wire or a net with new pins that is not
+one of the rewired ones.
+
+The ECO's configuration holds the frozen layout in its ``[frozen]`` table: base
+layers, placement, ports, pins and their order, the outline and the clock tree,
+with no wire or via on V7, M8, V8 and M9 changed, against the rebuilt release 1.1
+database. Its goals are the ECO's targets: no cell added, removed, resized or
+moved. ``make check-base-instances`` compares every instance of the rebuilt base,
+fill included, with the table of release 1.1 in
+``eco/base_release_1_1_instances.csv.gz``, and ``make check-gds-layers`` compares
+the two GDS files layer by layer and fails if any layer below M1 differs.
+
 Verification
 ============
 
@@ -1251,8 +1372,9 @@ synthesized and final netlists and with each drawn mutant.
    * - ``vectors``
      - directed lines from the vector files against the reference model's words
    * - ``backpressure``
-     - held results across line and code changes, 600 one-sample lines, and the
-       exact number of samples of one long line taken while results are held
+     - held results across line and code changes, the exact number of
+       one-sample lines and of samples of one long line taken while results are
+       held (section Flow control and credits)
    * - ``kernel_traffic``
      - continuous kernel writes and reads while streaming, at least 30 MS/s
    * - ``idle_rate``
@@ -1260,8 +1382,10 @@ synthesized and final netlists and with each drawn mutant.
        band
    * - ``registers``
      - the register map, kernel read-back and sign extension, unmapped
-       addresses, ``STATUS``, and kernel writes and words read from the output
-       FIFO while ``test_mode`` is 1
+       addresses, ``STATUS``, kernel writes while ``test_mode`` is 1, a held line
+       across ``test_mode`` with ``res_data`` and the skid register full and in
+       each phase of a stream, ``test_mode`` rising and falling in every cycle of
+       a word's way out, and one-sample lines while ``test_mode`` is 1
    * - ``detector``
      - magnitude, log, gain, offset and compounding corners
    * - ``reset_core``, ``reset_port``, ``reset_both``
@@ -1271,6 +1395,27 @@ synthesized and final netlists and with each drawn mutant.
 The numbers of samples that are taken while results are held are given in
 Skardu-SBD Interface, section Results, and the outcomes while ``test_mode`` is 1
 in its section Test mode.
+
+The table describes the bench of release 1.2, which is the frozen bench of
+release 1.1 with the ECO's patch applied (section Release 1.2 ECO). Release 1.1's
+own bench expects its lost results in ``registers`` and checks only that at least
+17 one-sample lines are taken in ``backpressure``, and it stays as it was so that
+release 1.1 is still signed off against it.
+
+In ``registers``, a word's bank write is placed from the ports. A one-sample line
+taken while the block is idle is written to its bank 63 cycles after its ``rf``
+handshake, and the bench checks at the ports that its ``res_valid`` follows 3
+cycles later, so a change of that latency fails the run instead of moving the
+sweep. Five such lines put words on ``res_data``, in the skid register and in the
+banks. With T the fifth word's bank write, ``test_mode`` rises in each cycle from
+T - 3 to T + 6 and stays high for 1, 2 or 4 cycles, with ``res_ready`` high in
+T + 1 only or from T + 1 on, which gives 60 windows. The output stage, one cycle
+later, sees the rise in every cycle from T - 2 to T + 7. Every word whose bank
+write was made is checked exactly, and a word whose write was held (``test_mode``
+at 1 in T - 1) is checked for its flags and its place only. After each fall with
+words waiting, ``res_valid`` must rise exactly 3 cycles later. A held line of 63
+samples checks that exactly two words leave while ``test_mode`` is 1, with
+``res_data`` and the skid register full and in each of three phases of a stream.
 
 Power-virus run
 ---------------

@@ -11,7 +11,8 @@ BENCH_FILES := $(wildcard tb/*.sv tb/*.sh tb/*.mk)
 
 # patch a copy of the RTL and testbench
 # The frozen sources stay as they are, so that make still rebuilds release
-# 1.1's database from them. The copy's design.json names the patched files.
+# 1.1's database from them. The copy's design.json names the patched files,
+# and design_rtl_1_1.json the patched bench on release 1.1's RTL.
 eco-source: $(ECO_STAMP)
 
 $(ECO_STAMP): $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES) design.json
@@ -24,7 +25,9 @@ $(ECO_STAMP): $(ECO_PATCH) $(RTL_FILES) $(BENCH_FILES) design.json
 	  patched = lambda path: '$(ECO_SRC)/' + path if path.startswith(('rtl/', 'tb/')) else path; \
 	  design['files'] = [patched(path) for path in design['files']]; \
 	  design['bench']['files'] = [patched(path) for path in design['bench']['files']]; \
-	  json.dump(design, open('$(ECO_SRC)/design.json', 'w'), indent=2)"
+	  json.dump(design, open('$(ECO_SRC)/design.json', 'w'), indent=2); \
+	  design['files'] = [path.replace('$(ECO_SRC)/', '') for path in design['files']]; \
+	  json.dump(design, open('$(ECO_SRC)/design_rtl_1_1.json', 'w'), indent=2)"
 	@touch $@
 
 # synthesize the patched RTL
@@ -78,7 +81,7 @@ eco-nets: $(ECO_DATABASE)
 # Each check of release 1.1 that reads the final database runs on the ECO's.
 # The chains are not touched by the ECO, so the scan shift check holds the
 # ECO's database to release 1.1's restitched chains.
-.PHONY: eco-own-checks eco-spare-report eco-picture
+.PHONY: eco-own-checks eco-spare-report eco-picture eco-release-1-1-fails
 
 eco-own-checks:
 	$(MAKE) check-base-instances
@@ -134,3 +137,23 @@ eco-nets-fault: $(BUILD)/6_final.def
 	@grep -q 'FAIL clock net .* changed (wires)' $(ECO_NETS_FAULT_DIR)/check.log \
 	  || { echo "eco-nets-fault: failed, but not on the clock net, see $(ECO_NETS_FAULT_DIR)/check.log"; exit 1; }
 	@echo "eco-nets-fault: moved clock wire rejected as expected"
+
+# the release 1.2 bench on release 1.1
+# The patched bench must fail on release 1.1's RTL, and equivalence and gate
+# simulation must fail on release 1.1's final netlist. The target passes only
+# when both runs fail, and prints their failing lines.
+ECO_ON_1_1 := $(SIGNOFF_OUT)/eco_on_release_1_1
+
+eco-release-1-1-fails: kit-libs $(ECO_STAMP) $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb
+	@mkdir -p $(ECO_ON_1_1)
+	@if signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_ON_1_1)/rtl --only bench \
+	    -D eco_design=$(ECO_SRC)/design_rtl_1_1.json > $(ECO_ON_1_1)/rtl.log 2>&1; then \
+	  cat $(ECO_ON_1_1)/rtl.log; echo "eco-release-1-1-fails: the bench passed on release 1.1's RTL"; exit 1; fi
+	@grep -e '^FAIL' -e 'fail run' -e '^SIGNOFF' $(ECO_ON_1_1)/rtl.log
+	@if signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(ECO_ON_1_1)/netlist --only equiv,gatesim \
+	    -D final_odb=$(BUILD)/6_final.odb > $(ECO_ON_1_1)/netlist.log 2>&1; then \
+	  cat $(ECO_ON_1_1)/netlist.log; echo "eco-release-1-1-fails: release 1.1's final netlist passed"; exit 1; fi
+	@grep -e '^FAIL' -e 'fail ' -e '^SIGNOFF' $(ECO_ON_1_1)/netlist.log
+	@grep -q '^FAIL  bench' $(ECO_ON_1_1)/rtl.log && grep -q '^FAIL  gatesim' $(ECO_ON_1_1)/netlist.log \
+	  || { echo "eco-release-1-1-fails: not failed in the bench and in gate simulation"; exit 1; }
+	@echo "eco-release-1-1-fails: release 1.1's RTL and final netlist fail release 1.2's bench as expected"
