@@ -12,8 +12,11 @@ need to place, clock, constrain, test and supply the block.
 Every figure names the run it comes from. Run r12 is release 1.1 of the block,
 a build from a clean checkout that ended in SIGNOFF PASS with the project's own
 checks passing. Release 1.0 (commit 5c40d62) came from run r09, built the same
-way. Figures that rest on the typical-only SRAM views are marked as estimates
-(section Estimates).
+way. Run r13 is release 1.2, release 1.1's layout with a metal-only ECO, built
+from a clean checkout in the same way. It has the same cells, places, clock tree
+and grid as run r12, so figures named for run r12 hold for release 1.2 unless r13
+gives another. Figures that rest on the typical-only SRAM views are marked as
+estimates (section Estimates).
 
 Release 1.1 replaces release 1.0 with the same outline, pins, clocks, modes, bump
 map and power grid, and ``make check-pins`` compares the placed pins and the die
@@ -266,9 +269,12 @@ loads are larger, the block was not timed for them.
      - the same
 
 The clock uncertainty is 30 ps for setup and 8 ps for hold on ``clk``, and 120 ps
-and 8 ps on ``cfg_clk``. In run r12 every port path met its budget in both modes
-at SS, TT and FF, and the port registers of ``clk`` lay within 13.3 ps of the
-mean arrival at SS (limit 50 ps).
+and 8 ps on ``cfg_clk``. In runs r12 and r13 every port path met its budget in
+both modes at SS, TT and FF, and the port registers of ``clk`` lay within 13.3 ps
+of the mean arrival at SS (limit 50 ps). Sign-off holds ``scan_en`` and
+``test_mode`` at 0 in function mode, so ``make check-test-mode`` times the paths
+from ``test_mode`` against its budget on its own. In run r13 the worst were
++187.1 ps of setup at SS and +12.9 ps of hold at FF.
 
 Resets
 ======
@@ -483,7 +489,10 @@ Hand-off views
 ==============
 
 The views were written by ``make views`` from the final database of run r12,
-into ``build/skardu_sbd/views``. None of them is kept in the repository.
+into ``build/skardu_sbd/views``. Release 1.2's views come from ``make eco-views``
+on the ECO's database, into ``build/skardu_sbd_eco/views``, and ``make
+eco-check-views`` checks them in the same way. Its LEF abstract is byte for byte
+release 1.1's. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1

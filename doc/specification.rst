@@ -1036,7 +1036,8 @@ tree limits count it as a sink. It is added after stitching and is on no scan
 chain. It stays free of dont_touch because the tree builder must move its clock
 pin, and since it has no fanout no timed path starts at it, so repair passes it
 over. ``make spare-report`` lists every spare with its place and the spare area
-apart from the function's.
+apart from the function's, and names each spare in use with its nets (``make
+eco-spare-report`` for release 1.2).
 
 Clock tree
 ==========
@@ -1268,10 +1269,11 @@ there for timing. ``test_mode`` has a 400 ps input budget, and the read decision
 feeds the credit counters of the sequencer. The first mapping took ``test_mode``
 straight into ``room`` and missed setup at SS by 171.5 ps on the path from
 ``test_mode`` to ``word_credits[7]`` (``make check-test-mode``). Of the 488 ps that
-the budget leaves inside, 180 ps go to reaching the output stage from the pin on
-the south edge, and the counters need 290 ps after the read decision, so no gate
-placed in the decision can meet it. From a flip-flop the same term has 298 ps of
-slack at SS.
+the budget leaves inside on that path, 180 ps go to reaching the output stage from
+the pin on the south edge, and the counters need 315 ps after the read decision,
+so no gate placed in the decision can meet it. From a flip-flop the same term has
+298 ps of slack at SS. ``test_mode_held`` has no reset, because it is loaded from
+the port in every cycle.
 
 The RTL and bench change is ``eco/release_1_2.patch``. The frozen sources stay as
 they are, and make applies the patch to a copy in ``build/eco/src``, which the
@@ -1334,8 +1336,8 @@ second (``flow/eco_test_mode_finish.tcl``) applies the change on release 1.1's
 database and copies only the touched nets' wires from the scratch copy, so every
 other net keeps release 1.1's wires exactly. A plain detailed route on the
 database moved the wires of six clock nets and one signal net far from the
-change, because the router chose other pin access points on some clock buffers;
-the copy leaves those behind. Three of the touched nets (the tie net of the
+change, because the router chose other pin access points on some clock buffers.
+The copy leaves those changes behind. Three of the touched nets (the tie net of the
 NAND2's inputs and the outputs of the banks' two inverters) keep one pin and no
 wire. ``make eco-nets`` compares every net's wires with release 1.1's and fails
 on a changed clock net, a changed supply wire or a net with new pins that is not
@@ -1349,6 +1351,18 @@ moved. ``make check-base-instances`` compares every instance of the rebuilt base
 fill included, with the table of release 1.1 in
 ``eco/base_release_1_1_instances.csv.gz``, and ``make check-gds-layers`` compares
 the two GDS files layer by layer and fails if any layer below M1 differs.
+
+The ECO's configuration leaves ``test_mode`` free for equivalence, so the proofs
+see the fix, and holds only ``scan_en``, which the RTL lacks as a function. The
+bench, coverage and mutants run on the patched copy. ``make
+eco-release-1-1-fails`` shows the patched bench failing on release 1.1's RTL,
+and equivalence and gate simulation failing on release 1.1's final netlist.
+Sign-off times function mode with ``test_mode`` at 0, so ``make
+check-test-mode`` times every path from ``test_mode`` on the ECO's database at
+SS and FF, setup and hold, against its 400 ps budget, and ``make signoff``
+fails on a negative slack. With the register, ``test_mode`` reaches the enables
+of the nine slot macros and the spare flip-flop's D input, and the ECO's gate is
+timed from that flip-flop by sign-off.
 
 Verification
 ============
