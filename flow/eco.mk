@@ -142,7 +142,7 @@ eco-nets-fault: $(BUILD)/6_final.def
 # The patched bench must fail on release 1.1's RTL, and equivalence and gate
 # simulation must fail on release 1.1's final netlist. The target passes only
 # when both runs fail, and prints their failing lines.
-ECO_ON_1_1 := $(SIGNOFF_OUT)/eco_on_release_1_1
+ECO_ON_1_1 = $(SIGNOFF_OUT)/eco_on_release_1_1
 
 eco-release-1-1-fails: kit-libs $(ECO_STAMP) $(ECO_BUILD)/1_synth.v $(BUILD)/6_final.odb
 	@mkdir -p $(ECO_ON_1_1)
