@@ -138,3 +138,13 @@ table.
      - 0 router, 0 deck
      - 6,055.8 um2
      - r12_release_1_1.rst
+   * - r13
+     - 572b6bf
+     - release 1.1 rebuilt from a clean checkout, ECO in metal, both sign-offs, views
+     - +34.4 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 router, 0 deck
+     - 6,055.8 um2, no cell added
+     - r13_release_1_2.rst
