@@ -8,55 +8,79 @@ per input sample. The block is one flat level, `skardu_sbd`, built in ASAP7
 for a 1.0 GHz core clock, with 11 SRAM macros and about 44,000 placed
 instances.
 
-![Routed layout, run r12](runs/r12_routed_small.png)
+![Routed layout, run r13, with the spare cells in use framed in red](runs/r13_routed_spares_small.png)
 
-This is release 1.1, from commit a12e24c; later commits add only run records and
-documents. It has the function, outline, pins, clocks and modes of release 1.0
-(commit 5c40d62), which stays buildable from its commit, and replaces it in the
-SoC with less area and power. The four bands now share one detection path behind
-the carry-save capture, the scan chains are restitched by clock leaf, hold is
-repaired with a margin per class, and a spare-cell population is placed for
-metal-only fixes. Run r12, a `make signoff SIGNOFF_FLAGS=--record` on a clean
-checkout with an empty `build/`, ended in **SIGNOFF PASS** at the one level,
-`skardu_sbd`, with the project's own checks passing. The flow ran from commit
-d6ccee1, whose later commits up to a12e24c change no flow input, and `signoff
-run signoff/skardu_sbd.toml --release` on the same build at a12e24c ended in
-`SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt,
-levels`. `signoff/pending` is empty.
+This is release 1.2, from commit 572b6bf; later commits add only run records,
+documents, the output folder of one check and an install line of CI. It is release 1.1 (commit a12e24c) with one functional fix made
+in the metal and via layers alone: the output stage no longer loses results when
+its FIFO is read while `test_mode` is 1. Release 1.1 and release 1.0 (commit
+5c40d62) stay buildable from their commits. The frozen sources are release
+1.1's, the change is a patch in `eco/` that make applies to a copy, and the ECO
+is a script on release 1.1's final database that rewires six spare cells. No
+cell is added, removed, moved or resized. Run r13, a `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout with an empty `build/`, rebuilt
+release 1.1's database, applied the ECO and ended in **SIGNOFF PASS** for both
+configurations, `skardu_sbd` (release 1.1) and `skardu_sbd_eco` (release 1.2),
+with the project's own checks passing. `signoff run signoff/skardu_sbd_eco.toml
+--release` on the same build ended in `SIGNOFF PASS skardu_sbd_eco: 30 passed;
+not applicable: antenna, rebuilt, levels, faults`. `signoff/pending` is
+empty.
 
 ## Targets and results
 
-Figures are from run r12 in both modes at every corner, unless another source
-is named. Figures that touch the SRAMs rest on their typical-only views and are
+Figures are from run r13 (release 1.2) in both modes at every corner, unless
+another source is named. Figures that touch the SRAMs rest on their typical-only views and are
 estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns, 30 ps uncertainty, 5% OCV; release 1.1 keeps +20 ps | +34.4 ps WNS, TNS 0 | r12 |
-| Hold at FF and SS, both modes | 8 ps uncertainty; release 1.1 keeps +5 ps at FF | +9.6 ps WNS (FF) | r12 |
-| Scan shift at 100 MHz, setup | 10 ns | +756.1 ps | r12 |
-| Register-port clock, 250 MHz, asynchronous | 4.0 ns, 120 ps uncertainty | met (slack check, 36 items) | r12 |
-| Port budgets (RF 450 ps, results 500 ps, register port 1.8 ns) | from the mean clock arrival | met (sdc and clocks checks), port skew 13.3 ps | r12 |
-| Core clock insertion delay | at most 350 ps | 279.0 ps at SS to the latest pin (own check); 258.3 ps mean (sign-off) | r12 |
-| Core clock skew | at most 80 ps | 47.3 ps at SS, 36.5 ps at TT, 30.7 ps at FF (own check, flip-flops and macro pins); 35.7 ps (sign-off) | r12 |
-| Static IR drop at the power-virus power | at most 2.4% (3% at 1.25 times) | VDD 1.42%, VSS 1.31%; 1.78% and 1.63% at 1.25 times (estimate) | r12 |
-| Power on the virus window at TT without the macros | at most 25.0 mW | 24.9 mW; 58.3 mW with the macros (estimate) | r12 |
-| Cell area without the spare cells | at most 6,500 um2 | 5,997.6 um2 (6,055.8 um2 with 58.2 um2 of spares) | r12 |
+| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns, 30 ps uncertainty, 5% OCV; the releases keep +20 ps | +34.4 ps WNS, TNS 0 | r13 |
+| Hold at FF and SS, both modes | 8 ps uncertainty; the releases keep +5 ps at FF | +9.6 ps WNS (FF) | r13 |
+| Scan shift at 100 MHz, setup | 10 ns | +756.1 ps | r13 |
+| Register-port clock, 250 MHz, asynchronous | 4.0 ns, 120 ps uncertainty | met (slack check, 36 items) | r13 |
+| Port budgets (RF 450 ps, results 500 ps, register port 1.8 ns) | from the mean clock arrival | met (sdc and clocks checks), port skew 13.3 ps | r13 |
+| `test_mode` paths, 400 ps budget, SS and FF | no negative slack (own check, sign-off holds `test_mode` at 0) | setup +187.1 ps at SS, hold +12.9 ps at FF; release 1.1 missed hold by 19.8 ps | r13 |
+| Core clock insertion delay | at most 350 ps | 279.0 ps at SS to the latest pin (own check); 258.3 ps mean (sign-off) | r13 |
+| Core clock skew | at most 80 ps | 47.3 ps at SS, 36.5 ps at TT, 30.7 ps at FF (own check, flip-flops and macro pins); 35.7 ps (sign-off) | r13 |
+| Static IR drop at the power-virus power | at most 2.4% (3% at 1.25 times) | VDD 1.42%, VSS 1.31%; 1.78% and 1.63% at 1.25 times (estimate) | r13 |
+| Power on the virus window at TT without the macros | at most 25.0 mW | 24.91 mW; 58.32 mW with the macros (estimate) | r13 |
+| Cell area without the spare cells | at most 6,500 um2 | 5,997.6 um2 (6,055.8 um2 with 58.2 um2 of spares, six of them in use) | r13 |
 | Band sum through compounding | at most 6,600 synthesized instances | 5,016 | r12 |
 | Hold buffers | at most 1,500 | 1,324 | r12 |
-| SLVT share of instances | at most 32% | 1.6% | r12 |
-| Outline and pins | release 1.0's: 207.36 x 103.68 um, 376 rows, every pin in place | unchanged (`make check-pins`: 170 pins and the die match); 47.1% utilization after routing, against 53.7% in release 1.0 | r12 |
-| Signal layers | M7 and below | no signal wire on M8 or M9 | r12 |
-| Router and deck DRC | none | 0 router markers, 0 deck markers | r12 |
-| LVS, equivalence, RTL match, crossings | pass | pass | r12 |
-| Throughput | at least 30 MS/s | 31.25 MS/s; 30.27 MS/s with continuous kernel writes | r12 bench |
-| Power-virus run | at most 20,000 cycles | 19,982 cycles, window 5,666 cycles | r12 bench |
-| Coverage | 90% lines and branches | 99.4% lines, 98.6% branches | r12 |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | r12 |
+| SLVT share of instances | at most 32% | 1.6% | r13 |
+| Outline and pins | release 1.0's: 207.36 x 103.68 um, 376 rows, every pin in place | unchanged (`make check-pins`: 170 pins and the die match); 47.1% utilization after routing | r13 |
+| ECO in metal only | no cell added, removed, resized or moved; base layers, M8 and M9 and the clock tree unchanged | 0, 0, 0, 0; 15 nets rewired; 9 metal and via layers from M1 to M5 differ, none below M1 | r13 |
+| Signal layers | M7 and below | no signal wire on M8 or M9 | r13 |
+| Router and deck DRC | none | 0 router markers, 0 deck markers | r13 |
+| LVS, equivalence, RTL match, crossings | pass | pass | r13 |
+| Throughput | at least 30 MS/s | 31.25 MS/s; 30.27 MS/s with continuous kernel writes | r13 bench |
+| Power-virus run | at most 20,000 cycles | 19,982 cycles, window 5,666 cycles | r13 bench |
+| Coverage | 90% lines and branches; release 1.2 at least release 1.1's | 99.4% lines (629 of 633), 98.6% branches (272 of 276) | r13 |
+| Mutants | 26 of 30, 14 of 20 control; release 1.2 at least release 1.1's | 27 of 30, 18 of 20 | r13 |
 
 The outline was sized at 52% utilization for release 1.0 and is kept, so the
 smaller release 1.1 fills it to 47%. The floorplan check's band is restated to
 47% +- 3 for that reason (Skardu-SBD Specification, section Floorplan).
+
+## Release 1.1 against release 1.2
+
+| Figure | Release 1.1 (r12) | Release 1.2 (r13) |
+| --- | --- | --- |
+| Words read from the output FIFO while `test_mode` is 1 | their results are lost | held in the banks until `test_mode` falls, none lost |
+| `test_mode` in the output stage | used directly | registered once, so the output stage acts one cycle late |
+| `test_mode` paths, worst hold at FF (own check) | -19.8 ps | +12.9 ps |
+| Spare cells in use | none of 570 | 6 of 570 (groups g53 and g46) |
+| Cells and places | 44,139 cells, 6,055.8 um2 | the same cells in the same places |
+| Masks that differ from release 1.1 | none | M1 to M5 and V1 to V4, on 15 nets; none below M1 |
+| Setup at SS, hold at FF | +34.4 ps, +9.6 ps | +34.4 ps, +9.6 ps |
+| Power, virus window at TT (estimate) | 58.3206 mW | 58.3207 mW |
+| Power without the macros | 24.91 mW | 24.91 mW |
+| IR drop VDD / VSS (estimate) | 1.42% / 1.31% | 1.42% / 1.31% |
+| Synthesized instances, input and output stage | 2,400 | 2,411 (reference netlist for equivalence) |
+| One-sample lines taken while results are held (bench) | at least 17 checked | exactly 22 checked |
+| LEF abstract | written from r12's database | the same file |
+
+The records are `runs/r12_release_1_1.rst` and `runs/r13_release_1_2.rst`.
 
 ## Release 1.0 against release 1.1
 
@@ -95,8 +119,33 @@ equivalence failure and the clock tree's power) and
 
 ## Status
 
+Release 1.2 fixes these items of release 1.1:
+
+- Words read from the output FIFO while `test_mode` was 1 lost their results.
+  The output stage now holds its bank reads while `test_mode` is 1, so every
+  word leaves with its own results once it falls (Skardu-SBD Interface, section
+  Test mode).
+- `test_mode` missed hold at FF by 19.8 ps at slot 2's coefficient bank B, which
+  sign-off did not time because it holds `test_mode` at 0. `make
+  check-test-mode` now times every path from `test_mode` at SS and FF, and
+  release 1.2 meets it.
+- The backpressure test's case of one-sample lines checked that at least 17
+  lines were taken while results were held. Release 1.2's bench checks exactly
+  22 (Skardu-SBD Specification, section Flow control and credits). Release
+  1.1's configuration keeps release 1.1's bench, which is frozen with it.
+
 Open, and not a sign-off item:
 
+- The output FIFO acts on `test_mode` one cycle late, because a register was
+  needed to meet its 400 ps budget. `test_mode` must rise at least one cycle
+  before `scan_en` for the output banks to be idle from the first shift.
+- The bench cannot see the output banks' `test_mode` input alone tied to 0,
+  because the data of a word whose write should be held is undefined. Sign-off
+  set the matching mutant aside as touching only a RAM's idle pins.
+- Given the whole database, the detailed router chose other pin access points
+  on some clock buffers and moved six clock nets. The ECO therefore copies only
+  the rewired nets' wires from a scratch copy, and `make eco-nets` checks that
+  no other wire changed.
 - The skew aim of 40 ps or less at SS is not met: 47.3 ps on the own check,
   after three tree settings were tried (`runs/r10_hold_restitch.rst`,
   `runs/r11_release_1_1_trial.rst`). Four macro clock pins, fed a stage early
@@ -109,11 +158,6 @@ Open, and not a sign-off item:
   window.
 - Five mutants survive because they change nothing at the ports; the
   specification's Verification section gives each reason.
-- The backpressure test's case of 600 one-sample lines checks that at least 17
-  lines are taken while results are held, not an exact count.
-- Words read from the output FIFO while `test_mode` is 1 lose their results.
-  The interface documents this as the RTL's behaviour (Skardu-SBD Interface,
-  section Test mode).
 - The clock buffers of coefficient bank B in slots 0, 1 and 2 (near y =
   22.5 um) find no site 4 um clear of other clock drivers and stay at their
   first site. In release 1.0 one clock driver's padding was also not met by
@@ -141,10 +185,14 @@ hand-off views and what the level above must provide, and
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its setup checks, the early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its setup checks, the early sign-off and the floorplan check, and the lock, design and bench of release 1.2 on its patched copy |
 | `make place` | RTL to detailed placement (`build/skardu_sbd/5_place.odb`) |
 | `make gds` | clock tree, routing, router ECO, fill, final database, SPEF, netlist and GDS |
-| `make signoff` | rebuilds everything to GDS, runs the full sign-off and then the project's own checks and reports; `SIGNOFF_FLAGS=--record` or `--release` passes that flag to the command |
+| `make signoff` | rebuilds release 1.1 to GDS, runs its full sign-off and own checks, applies the ECO and runs release 1.2's sign-off and own checks; `SIGNOFF_FLAGS=--record` or `--release` passes that flag to the command (`make signoff-base` and `make signoff-eco` run one release) |
+| `make eco-source eco-synth eco-route eco-gds` | release 1.2 step by step: the patched copy of the RTL and bench in `build/eco/src`, its synthesized reference netlist, the ECO on release 1.1's final database and its GDS, in `build/skardu_sbd_eco` |
+| `make check-base-instances check-gds-layers check-test-mode eco-nets eco-spare-report eco-picture` | release 1.2's own checks: every instance of the rebuilt base against `eco/base_release_1_1_instances.csv.gz`, the GDS layers against release 1.1's, the paths from `test_mode`, the wires of every net against release 1.1's, the spares in use and the layout picture with them marked |
+| `make eco-views eco-check-views` | release 1.2's hand-off views and their check; the LEF abstract must equal release 1.1's |
+| `make eco-release-1-1-fails` | shows release 1.2's bench failing on release 1.1's RTL, and equivalence and gate simulation failing on release 1.1's final netlist |
 | `make views` | the hand-off views from the final database, in `build/skardu_sbd/views`: GDS, LEF abstract, timing models at SS, TT and FF (function mode), netlist, SPEF per corner, and the SDC of the func and shift modes |
 | `make check-views` | each view against the final database (pins and outline, cell counts, SPEF, SDC read-back, model setup, hold and clock-to-output at SS and FF); figures in `build/skardu_sbd/views_check/` |
 | `make ir-report IR_RUN=build/signoff/skardu_sbd` | the IR tables and maps of a sign-off folder, in `build/checks/ir/` (`IR_BEFORE=` adds a before-and-after table) |
