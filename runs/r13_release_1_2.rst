@@ -58,7 +58,16 @@ The project's own checks on the ECO's database:
 
 The instance check ran on both databases: the ECO's has the same 349,739
 instances in the same places as release 1.1's table. The used spare flip-flop
-stays outside the chains, so the scan check still counts 57.
+stays outside the chains, so the scan check still counts 57. ``make
+ir-report`` on the ECO's sign-off gave 1.78% on VDD and 1.63% on VSS at 1.25
+times the virus power, as in run r12.
+
+``make checks-faults`` on the same build saw every own check fail on its bad
+input, the new ones included: one cell moved by a site in a copy of the base
+database (``check-base-instances-fault``) and in a copy of its GDS
+(``check-gds-layers-fault``, on the active layer), ``test_mode`` arriving 990 ps
+after the mean clock arrival (``check-test-mode-fault``, on setup at SS), and a
+clock net's wire moved in a copy of the base DEF (``eco-nets-fault``).
 
 The change
 ----------
