@@ -48,6 +48,7 @@ module sbd_output_stage
   logic [LINE_RECORDS-1:0][10:0] records;
 
   // read side
+  logic                         test_mode_held;
   logic                         read_clk;
   logic                         read_enable;
   logic [9:0]                   read_pointer;
@@ -193,13 +194,24 @@ module sbd_output_stage
     .gated_clk   (read_clk)
   );
 
+  // hold test_mode for the output stage
+  // The read decision feeds the credit counters, which leave no time for
+  // test_mode's 400 ps input budget, so the output stage acts on test_mode
+  // one cycle late. Its banks take the same copy, so a read is never issued
+  // to a bank that test_mode holds idle.
+  always_ff @(posedge clk) begin
+    test_mode_held <= test_mode;
+  end
+
   // decide a bank read
   // A word is sent only when its line's record is known or a later word of
-  // the same line is stored, because only then is its res_last known.
+  // the same line is stored, because only then is its res_last known. No read
+  // is issued while the banks are held idle, so every word waits in its bank
+  // until test_mode falls.
   assign stored = written_pointer - read_pointer;
   assign records_ready = (record_write_pointer != record_read_pointer);
   assign head_record = records[record_read_pointer[3:0]];
-  assign room = ~skid_valid & ~(res_valid & read_pending);
+  assign room = ~skid_valid & ~(res_valid & read_pending) & ~test_mode_held;
   assign conflict = bank_we & (bank_select == read_pointer[0]);
   assign can_read = (stored != 10'd0) & (records_ready | (stored[9:1] != 9'd0)) & room & ~conflict;
   assign read_last = records_ready & (read_pointer[8:0] == head_record[10:2]);
@@ -254,7 +266,7 @@ module sbd_output_stage
 
     sbd_out_bank u_bank (
       .clk          (clk),
-      .test_mode    (test_mode),
+      .test_mode    (test_mode_held),
       .chip_enable  (bank_ce[b]),
       .write_enable (bank_write[b]),
       .address      (bank_port_addr[b]),
