@@ -91,32 +91,32 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
 # Exception: each reset pin feeds only the first stage of its synchronizer, so
-# the path is bounded to 1000 ps of wire and buffering and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# the path is bounded to 800 ps of wire and buffering and has no hold check.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # register-port handshake, cfg_clk to clk
 # Exception: req_level enters the core through a two-flop synchronizer, so its
 # delay is bounded and not timed against the unrelated clk edge.
-set_max_delay 1000 -ignore_clock_latency -through [get_nets req_level] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -through [get_nets req_level] -to [get_clocks clk]
 set_false_path -hold -through [get_nets req_level] -to [get_clocks clk]
 
 # Exception: the held write, address and data stay stable while req_level is
 # high and are sampled only after its synchronized copy rises. A bound of one
-# clk period keeps the bus settled ahead of that copy.
-set_max_delay 1000 -ignore_clock_latency -through [get_nets {held_write held_addr* held_wdata*}] -to [get_clocks clk]
+# functional clk period of the faster grade (800 ps) keeps the bus settled ahead of that copy.
+set_max_delay 800 -ignore_clock_latency -through [get_nets {held_write held_addr* held_wdata*}] -to [get_clocks clk]
 set_false_path -hold -through [get_nets {held_write held_addr* held_wdata*}] -to [get_clocks clk]
 
 # register-port handshake, clk to cfg_clk
 # Exception: ack_level returns through a two-flop synchronizer in the cfg_clk
 # domain, so its delay is bounded and not timed against the cfg_clk edge.
-set_max_delay 1000 -ignore_clock_latency -through [get_nets ack_level] -to [get_clocks cfg_clk]
+set_max_delay 800 -ignore_clock_latency -through [get_nets ack_level] -to [get_clocks cfg_clk]
 set_false_path -hold -through [get_nets ack_level] -to [get_clocks cfg_clk]
 
 # Exception: the read data and error are held by the core from before ack_level
 # rises until req_level falls, and the port captures them only after its
 # synchronized copy of ack_level, so they need the same bound.
-set_max_delay 1000 -ignore_clock_latency -through [get_nets {core_rdata* core_error}] -to [get_clocks cfg_clk]
+set_max_delay 800 -ignore_clock_latency -through [get_nets {core_rdata* core_error}] -to [get_clocks cfg_clk]
 set_false_path -hold -through [get_nets {core_rdata* core_error}] -to [get_clocks cfg_clk]

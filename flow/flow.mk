@@ -31,12 +31,15 @@ RTL_FILES := \
 FLOW_VT ?= L SL R
 
 # functional constraints, read as the sign-off reads them
+# The layout is closed at the 1.25 GHz grade's period; synthesis maps for it
+# and constraints/func.sdc takes it from the same variable.
 FUNC_SDC := constraints/func.sdc
+CLK_PERIOD_PS := 800
 
 # outline height in rows, fixed at RTL freeze (empty sizes the core from the synthesized area)
 CORE_ROWS ?= 376
 
-export BUILD THREADS PLATFORM_DIR LIB_DIR FLOW_VT FUNC_SDC CORE_ROWS TOP
+export BUILD THREADS PLATFORM_DIR LIB_DIR FLOW_VT FUNC_SDC CORE_ROWS TOP CLK_PERIOD_PS
 export RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)

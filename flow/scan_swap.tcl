@@ -15,6 +15,9 @@ set enable_net [[$block findBTerm scan_en] getNet]
 
 # swap every flop for its scan twin
 # The twins have the same D, CLK and QN pins, so only SE and SI are new.
+# test_mode_held stays a plain flop outside the chains, because it gates the
+# output banks' enables and shift data in it would enable them during scan.
+set unscanned {u_output.test_mode_held$_DFF_P_}
 set twins [dict create \
   DFFHQNx1_ASAP7_75t_$vt SDFHx1_ASAP7_75t_$vt \
   DFFHQNx2_ASAP7_75t_$vt SDFHx2_ASAP7_75t_$vt]
@@ -23,6 +26,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $twins $master]} continue
   set name [$inst getName]
+  if {$name in $unscanned} {
+    puts "scan_swap: $name stays outside the chains"
+    continue
+  }
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -42,8 +49,14 @@ global_connect
 puts "scan_swap: $swapped flops swapped to SDFH"
 
 # no flop without a scan twin may remain
+foreach name $unscanned {
+  if {[$block findInst $name] eq "NULL"} {
+    error "scan_swap: $name, kept outside the chains, is missing"
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$inst getName] in $unscanned} continue
   if {[$master isSequential] && ![$master isBlock]
       && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
     error "scan_swap: [$inst getName] ([$master getName]) has no scan twin"

@@ -70,7 +70,8 @@ opt
 # map logic for delay
 # Every output is taken to drive four BUFx2 inputs (3.9 fF), as the platform
 # assumes for ABC.
-puts "synth: mapping logic for 1000 ps"
+set period $::env(CLK_PERIOD_PS)
+puts "synth: mapping logic for $period ps"
 set constraints $build/abc.constr
 set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_$vt_tag"
@@ -80,7 +81,7 @@ set liberty_args {}
 foreach lib $cell_libs {
   lappend liberty_args -liberty $lib
 }
-abc -D 1000 -constr $constraints {*}$liberty_args {*}$dont_use_args
+abc -D $period -constr $constraints {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets
 opt_clean -purge
