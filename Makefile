@@ -13,7 +13,7 @@ include flow/eco.mk
 include signoff/signoff.mk
 
 .PHONY: ci
-ci: ci-signoff ci-flow ci-early ci-floorplan ci-eco
+ci: ci-signoff ci-flow ci-early ci-floorplan
 
 include flow/route.mk
 include flow/views.mk

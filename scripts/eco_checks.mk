@@ -1,38 +1,40 @@
-# Metal-only ECO checks against release 1.1
+# Metal-only ECO checks against the frozen base
 
 ECO_CHECKS_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
-BASE_DATABASE ?= $(BUILD)/6_final.odb
-BASE_GDS ?= $(BUILD)/6_final.gds
-ECO_GDS ?= $(BUILD)_eco/6_final.gds
 
 .PHONY: instances-reference check-base-instances check-base-instances-fault
 .PHONY: check-gds-layers check-gds-layers-fault check-test-mode check-test-mode-fault
 
-# instance table of release 1.1
+# instance table of the frozen base
 INSTANCES_DIR := build/checks/eco_instances
-INSTANCES_REFERENCE ?= eco/base_release_1_1_instances.csv.gz
-INSTANCES_SOURCE ?= the final database of release 1.1 (commit a12e24c)
+INSTANCES_REFERENCE ?= $(INSTANCES_DIR)/base_instances.csv.gz
+INSTANCES_SOURCE ?= $(BASE_DATABASE)
 
-# regenerate the committed table from release 1.1's final database
+# write the base's table, from the base's final database
 instances-reference:
+	@mkdir -p $(dir $(INSTANCES_REFERENCE))
 	@versions=$$(yosys --version) || { echo "instances-reference: yosys --version failed"; exit 1; }; \
 	DATABASE=$(BASE_DATABASE) TABLE=$(INSTANCES_REFERENCE) SOURCE="$(INSTANCES_SOURCE)" TOOL_VERSIONS="$$versions" \
 	  $(ECO_CHECKS_OPENROAD) scripts/instance_table.tcl
 
-# every instance of a database against the committed table
+# every instance of the ECO's database against the base's table
 check-base-instances:
 	@mkdir -p $(INSTANCES_DIR)
-	DATABASE=$(BASE_DATABASE) TABLE=$(INSTANCES_DIR)/instances.csv.gz REFERENCE=$(INSTANCES_REFERENCE) \
+	DATABASE=$(ECO_DATABASE) TABLE=$(INSTANCES_DIR)/instances.csv.gz REFERENCE=$(INSTANCES_REFERENCE) \
 	  $(ECO_CHECKS_OPENROAD) scripts/instance_table.tcl
 
-# one standard cell moved by a site in a copy of the database
-# The target passes only when the check fails and names that cell alone.
+# one standard cell moved by a site in a copy of the base
+# The base's own table is the reference, so the target passes only when the
+# check fails and names that cell alone.
 check-base-instances-fault:
 	@rm -rf $(INSTANCES_DIR)/fault && mkdir -p $(INSTANCES_DIR)/fault
+	DATABASE=$(BASE_DATABASE) TABLE=$(INSTANCES_DIR)/fault/reference.csv.gz \
+	  $(ECO_CHECKS_OPENROAD) -log $(INSTANCES_DIR)/fault/reference.log scripts/instance_table.tcl
 	DATABASE=$(BASE_DATABASE) OUTPUT=$(INSTANCES_DIR)/fault/base_cell_moved.odb \
 	  $(ECO_CHECKS_OPENROAD) -log $(INSTANCES_DIR)/fault/fault.log tests/faults/base_cell_moved.tcl
 	@if DATABASE=$(INSTANCES_DIR)/fault/base_cell_moved.odb TABLE=$(INSTANCES_DIR)/fault/instances.csv.gz \
-	    REFERENCE=$(INSTANCES_REFERENCE) $(ECO_CHECKS_OPENROAD) scripts/instance_table.tcl > $(INSTANCES_DIR)/fault/check.log 2>&1; then \
+	    REFERENCE=$(INSTANCES_DIR)/fault/reference.csv.gz $(ECO_CHECKS_OPENROAD) scripts/instance_table.tcl \
+	    > $(INSTANCES_DIR)/fault/check.log 2>&1; then \
 	  cat $(INSTANCES_DIR)/fault/check.log; echo "check-base-instances-fault: the check passed a moved cell"; exit 1; fi
 	@grep -e 'FAIL' -e 'instances differ' $(INSTANCES_DIR)/fault/check.log
 	@cell=$$(sed -n 's/^base_cell_moved: moved \([^ ]*\) .*/\1/p' $(INSTANCES_DIR)/fault/fault.log); \
@@ -47,6 +49,7 @@ GDS_LAYERS_DIR := build/checks/eco_gds
 GDS_LAYERS_TABLE = $(or $(TABLE),$(GDS_LAYERS_DIR)/gds_layers.csv)
 
 check-gds-layers:
+	@mkdir -p $(dir $(GDS_LAYERS_TABLE))
 	$(PYTHON_EXE) scripts/gds_layers.py $(BASE_GDS) $(ECO_GDS) $(GDS_LAYERS_TABLE)
 
 # one standard cell moved by a site in a copy of the base GDS
@@ -63,8 +66,10 @@ check-gds-layers-fault:
 	@echo "check-gds-layers-fault: moved cell rejected as expected"
 
 # paths from test_mode at SS and FF
+# The final database is timed by default, at the period that make exports for
+# constraints/func.sdc.
 TEST_MODE_DIR := build/checks/eco_test_mode
-TEST_MODE_DATABASE = $(or $(DATABASE),$(BUILD)_eco/6_final.odb)
+TEST_MODE_DATABASE = $(or $(DATABASE),$(BUILD)/6_final.odb)
 
 check-test-mode: $(LIB_STAMP)
 	@mkdir -p $(TEST_MODE_DIR)

@@ -1,14 +1,17 @@
 # Sign-off and CI targets
 
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+# speed grades of the one layout, released grade first
+SIGNOFF_GRADES := $(TOP)_1g25 $(TOP)
+RELEASE_CONFIG := signoff/$(TOP)_1g25.toml
+SLOW_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := build/signoff
 KIT_MACRO_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 KIT_MACROS := fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32
 KIT_LIBS := $(foreach macro,$(KIT_MACROS),build/kit/$(macro).lib)
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: kit-libs ci-signoff ci-eco ci-flow ci-early ci-floorplan check-floorplan power-sources signoff
+.PHONY: kit-libs ci-signoff ci-flow ci-early ci-floorplan check-floorplan power-sources signoff
+.PHONY: check-grades check-grades-fault
 
 # macro Liberty without power
 # Sign-off adds the specification's macro power to the Liberty file's own, so
@@ -19,17 +22,40 @@ build/kit/%.lib: $(KIT_MACRO_DIR)/%.lib scripts/strip_macro_power.tcl
 	@mkdir -p build/kit
 	tclsh scripts/strip_macro_power.tcl $< $@
 
-# function checks on the sources
-ci-signoff: kit-libs
-	@echo "ci-signoff: signoff run --only lock,design,bench,mutants,coverage"
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci --only lock,design,bench,mutants,coverage
-	@echo "ci step ci-signoff passed"
+# design files of the two grades
+# design_1g25.json must equal design.json but for the clk period and target,
+# because each grade's bench and sources are read from its own file.
+GRADES_DIR := build/checks/grades
+COMPARE_DESIGNS = python3 -c "import json, sys; \
+  slow, fast = (json.load(open(path)) for path in sys.argv[1:3]); \
+  clocks = [(clock.pop('period_ns'), clock.pop('target_ns')) for clock in slow['clocks'][:1] + fast['clocks'][:1]]; \
+  print('check-grades: clk', clocks[0], 'ns against', clocks[1], 'ns'); \
+  sys.exit(0 if slow == fast and clocks == [(1.0, 1.0), (0.8, 0.8)] \
+    else 'check-grades: FAIL ' + sys.argv[2] + ' differs from ' + sys.argv[1] + ' beyond the clk period')"
 
-# function checks of release 1.2 on the patched copy
-ci-eco: kit-libs $(ECO_STAMP)
-	@echo "ci-eco: signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench"
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco --only lock,design,bench
-	@echo "ci step ci-eco passed"
+check-grades:
+	@$(COMPARE_DESIGNS) design.json design_1g25.json
+	@echo "check-grades: design_1g25.json equals design.json but for the clk period"
+
+# an RTL file left out of a copy of the fast grade's design file
+check-grades-fault:
+	@rm -rf $(GRADES_DIR) && mkdir -p $(GRADES_DIR)
+	python3 -c "import json; design = json.load(open('design_1g25.json')); design['files'].pop(); \
+	  json.dump(design, open('$(GRADES_DIR)/file_dropped.json', 'w'), indent=2)"
+	@if $(COMPARE_DESIGNS) design.json $(GRADES_DIR)/file_dropped.json > $(GRADES_DIR)/check.log 2>&1; then \
+	  cat $(GRADES_DIR)/check.log; echo "check-grades-fault: the check passed a dropped RTL file"; exit 1; fi
+	@grep FAIL $(GRADES_DIR)/check.log
+	@echo "check-grades-fault: dropped RTL file rejected as expected"
+
+# function checks on the sources
+# The released grade gets every source check. The 1.0 GHz grade's bench runs
+# again at its own period, which its throughput goal is measured at.
+ci-signoff: kit-libs check-grades
+	@echo "ci-signoff: signoff run $(RELEASE_CONFIG) --only lock,design,bench,mutants,coverage"
+	signoff run $(RELEASE_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_1g25 --only lock,design,bench,mutants,coverage
+	@echo "ci-signoff: signoff run $(SLOW_CONFIG) --only design,bench"
+	signoff run $(SLOW_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci --only design,bench
+	@echo "ci step ci-signoff passed"
 
 # constraints and supplies on the globally placed design
 ci-flow: gpl
@@ -42,8 +68,8 @@ ci-flow: gpl
 # The stitched placement is judged, because only with the chains in place are
 # the scan outputs' delays and the exceptions' paths checked.
 ci-early: stitch kit-libs
-	@echo "ci-early: signoff run --early $(BUILD)/4_stitch.odb"
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/early --early $(BUILD)/4_stitch.odb
+	@echo "ci-early: signoff run $(RELEASE_CONFIG) --early $(BUILD)/4_stitch.odb"
+	signoff run $(RELEASE_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/early_1g25 --early $(BUILD)/4_stitch.odb
 	@echo "ci step ci-early passed"
 
 # floorplan and scan targets on the stitched placement
@@ -57,57 +83,58 @@ check-floorplan:
 	DATABASE=$(DATABASE) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # bump feed points against the final grid
-# The committed [power] sources must equal the points computed from the final
-# database, so a moved outline or strap fails here before sign-off reads them.
+# Both grades carry the same [power] sources, and each must equal the points
+# computed from the final database, so a moved outline or strap fails here
+# before sign-off reads them.
 power-sources: $(BUILD)/6_final.odb
 	@mkdir -p build/kit
 	DATABASE=$(BUILD)/6_final.odb SOURCES=build/kit/power_sources.toml \
 	  $(CHECK_OPENROAD) scripts/power_sources.tcl
 	@python3 -c "import sys, tomllib; \
 	  built = tomllib.load(open('build/kit/power_sources.toml', 'rb'))['power']['sources']; \
-	  committed = tomllib.load(open('$(SIGNOFF_CONFIG)', 'rb'))['power']['sources']; \
-	  sys.exit(0 if built == committed else 'power-sources: $(SIGNOFF_CONFIG) differs from the final grid; paste the block from build/kit/power_sources.toml')"
-	@echo "power-sources: $(SIGNOFF_CONFIG) matches the final grid"
+	  stale = [path for path in sys.argv[1:] if tomllib.load(open(path, 'rb'))['power']['sources'] != built]; \
+	  sys.exit(' '.join(stale) + ' differs from the final grid; paste the block from build/kit/power_sources.toml' if stale else 0)" \
+	  $(RELEASE_CONFIG) $(SLOW_CONFIG)
+	@echo "power-sources: $(RELEASE_CONFIG) and $(SLOW_CONFIG) match the final grid"
 
 # full sign-off
-# Release 1.1 is signed off on its rebuilt database, then the ECO of release
-# 1.2 is applied to that database and signed off in its own configuration.
-# The project's own checks of each run after the command, whatever its
-# verdict, and the target fails if any part fails.
-# SIGNOFF_FLAGS passes --record or --release to the command.
+# The layout is built once and signed off in each grade, then the own checks
+# run once on it. Every part runs whatever the others gave, and the target
+# fails if any part fails. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-base signoff-eco
+signoff: kit-libs power-sources $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	@passed=""; failed=""; \
+	for part in $(addprefix signoff-,$(SIGNOFF_GRADES)) own-checks; do \
+	  if $(MAKE) $$part; then passed="$$passed $$part"; else failed="$$failed $$part"; fi; \
+	done; \
+	echo "signoff: passed:$${passed:- none}"; \
+	echo "signoff: failed:$${failed:- none}"; \
+	test -z "$$failed"
 
-signoff:
-	@status=0; \
-	  $(MAKE) signoff-base || status=1; \
-	  $(MAKE) signoff-eco || status=1; \
-	  echo "signoff: release 1.1 and release 1.2 $$([ $$status -eq 0 ] && echo passed || echo 'did not both pass')"; \
-	  exit $$status
+# one grade on the final layout
+SIGNOFF_GRADE_TARGETS := $(addprefix signoff-,$(SIGNOFF_GRADES))
 
-signoff-base: kit-libs power-sources $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) $(SIGNOFF_FLAGS); \
-	  verdict=$$?; \
-	  $(MAKE) own-checks || exit 1; \
-	  exit $$verdict
+.PHONY: $(SIGNOFF_GRADE_TARGETS)
+$(SIGNOFF_GRADE_TARGETS): signoff-%: kit-libs $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
 
-signoff-eco: kit-libs power-sources $(ECO_STAMP) $(ECO_BUILD)/1_synth.v $(ECO_DATABASE) $(ECO_BUILD)/6_final.gds
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)_eco $(SIGNOFF_FLAGS); \
-	  verdict=$$?; \
-	  $(MAKE) eco-own-checks || exit 1; \
-	  exit $$verdict
+# own checks on the final database
+# scripts/checks.mk may set OWN_CHECKS with = or := to replace this list.
+# Each check is handed the final database, whatever newer file the build
+# folder holds, and a failing check does not stop the next.
+OWN_CHECKS ?= check-floorplan check-slvt check-clock-tree check-reset-x check-scan-shift check-virus-reads \
+  check-detect check-pins power-parts spare-report hold-report check-test-mode
+OWN_CHECKS_DATABASE := $(BUILD)/6_final.odb
 
 .PHONY: own-checks
-own-checks:
-	$(MAKE) check-floorplan DATABASE=$(BUILD)/6_final.odb
-	$(MAKE) check-slvt CHECK_DATABASE=$(BUILD)/6_final.odb
-	$(MAKE) check-clock-tree
-	$(MAKE) check-reset-x
-	$(MAKE) check-scan-shift
-	$(MAKE) check-virus-reads
-	$(MAKE) check-detect
-	$(MAKE) check-pins
-	$(MAKE) power-parts
-	$(MAKE) spare-report
-	$(MAKE) hold-report
+own-checks: $(OWN_CHECKS_DATABASE)
+	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: OWN_CHECKS is empty"; exit 1; }
+	@passed=""; failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check DATABASE=$(OWN_CHECKS_DATABASE) CHECK_DATABASE=$(OWN_CHECKS_DATABASE); \
+	  then passed="$$passed $$check"; else failed="$$failed $$check"; fi; \
+	done; \
+	echo "own-checks: passed:$${passed:- none}"; \
+	echo "own-checks: failed:$${failed:- none}"; \
+	test -z "$$failed"

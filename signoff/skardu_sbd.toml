@@ -1,4 +1,4 @@
-# Skardu-SBD sign-off
+# Skardu-SBD sign-off, 1.0 GHz grade
 
 include = "signoff/skardu_sbd.limits.toml"
 design = "design.json"
@@ -14,9 +14,12 @@ odb = "$final_odb"
 gds = "$layout_gds"
 
 # timing modes
+# The layout is closed at 800 ps, and this grade reads the same SDC at 1000 ps.
+# The mode's vars win over the CLK_PERIOD_PS that make exports for the flow.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
 
 [[mode]]
 name = "shift"
@@ -66,10 +69,10 @@ sources.VSS = [
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flip-flops are swapped in after the floorplan and stitched into eight chains after global placement, so the RTL has the scan ports but no chains."
+reason = "Scan flip-flops are swapped in after the floorplan and stitched into eight chains after global placement, so the RTL has the scan ports but no chains. test_mode is left free, because the RTL defines what it does to the output stage and the banks, and no layout step adds to it."
 
 # asynchronous resets
 # In shift the scan flip-flops take only their scan inputs, so sign-off

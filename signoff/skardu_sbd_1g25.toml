@@ -1,53 +1,23 @@
-# Skardu-SBD sign-off, release 1.2 (metal-only ECO on release 1.1)
+# Skardu-SBD sign-off, 1.25 GHz grade
 
-include = "signoff/skardu_sbd_eco.limits.toml"
-design = "$eco_design"
+include = "signoff/skardu_sbd_1g25.limits.toml"
+design = "design_1g25.json"
 
 [vars]
-eco_design = "build/eco/src/design.json"
-synth_netlist = "build/skardu_sbd_eco/1_synth.v"
-final_odb = "build/skardu_sbd_eco/6_final.odb"
-layout_gds = "build/skardu_sbd_eco/6_final.gds"
-base_odb = "build/skardu_sbd/6_final.odb"
+synth_netlist = "build/skardu_sbd/1_synth.v"
+final_odb = "build/skardu_sbd/6_final.odb"
+layout_gds = "build/skardu_sbd/6_final.gds"
 
 [files]
 synth = "$synth_netlist"
 odb = "$final_odb"
 gds = "$layout_gds"
 
-# the frozen release 1.1 layout
-# The ECO rewires spare cells in metal only. Base layers, ports, pins, the
-# outline and the clock tree stay as release 1.1 placed them, and no wire or
-# via on M8 and M9, which carry only the power grid, may change.
-[frozen]
-start = "$base_odb"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-
-# ECO targets
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
 # timing modes
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "800" }
 
 [[mode]]
 name = "shift"
@@ -100,7 +70,7 @@ sources.VSS = [
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "Scan flip-flops are swapped in after the floorplan and stitched into eight chains after global placement, so the RTL has the scan ports but no chains. test_mode is left free, because the RTL has it and the ECO changes what it does."
+reason = "Scan flip-flops are swapped in after the floorplan and stitched into eight chains after global placement, so the RTL has the scan ports but no chains. test_mode is left free, because the RTL defines what it does to the output stage and the banks, and no layout step adds to it."
 
 # asynchronous resets
 # In shift the scan flip-flops take only their scan inputs, so sign-off
@@ -137,3 +107,25 @@ reason = "The port holds direction, address and data stable while req_level is h
 scheme = "qualified"
 from = ["u_cfg_regs.core_rdata", "u_cfg_regs.core_error"]
 reason = "The core holds read data and error stable from before ack_level rises until req_level falls, and the port captures them only after its synchronized copy of ack_level rises."
+
+# own check faults
+[[fault]]
+name = "clock_pin_east"
+build = "openroad -no_init -no_splash -exit tests/faults/clock_pin_east.tcl"
+command = "make check-floorplan DATABASE=build/skardu_sbd/4_stitch.odb"
+says = "port clk is on the 'east' edge, south expected"
+needs = ["build/skardu_sbd/4_stitch.odb"]
+
+# power-virus window faults
+# Neither changes a result. A bank left idle shows only at the macro pins, which
+# the bench may not reach, so the project's macro read check must catch it.
+[[fault]]
+name = "virus_bank_idle"
+patch = "tests/faults/virus_bank_idle.patch"
+command = "tb/check_virus_reads.sh"
+says = "slot2_bank_b read in"
+
+[[fault]]
+name = "virus_word_bubble"
+patch = "tests/faults/virus_word_bubble.patch"
+fails = "bench:run/test=power_virus"
