@@ -8,8 +8,8 @@ module sbd_band_sum
   input  logic                              scan_en,
   input  logic                              in_valid,
   input  logic [1:0]                        in_tag,
-  input  logic [SLOTS-1:0][BANDS-1:0][31:0] slot_i,
-  input  logic [SLOTS-1:0][BANDS-1:0][31:0] slot_q,
+  input  logic [SLOTS-1:0][BANDS-1:0][1:0][31:0] slot_i,
+  input  logic [SLOTS-1:0][BANDS-1:0][1:0][31:0] slot_q,
   input  logic                              mode,
   input  logic [BANDS*8-1:0]                weight,
   input  logic [BANDS*8-1:0]                gain,
@@ -25,37 +25,53 @@ module sbd_band_sum
   output logic [BANDS*12-1:0]               held_offset
 );
 
-  // reduce slot sums to carry-save form
-  // The accumulators hold their final sums for one cycle only, and they sit
-  // in three columns across the block, so only one full-adder level is
-  // spent on this side of the capture register.
+  // reduce slot sums to one carry-save pair
+  // Each lane holds its running sum as a sum word and a carry word, and the
+  // accumulators hold their final values for one cycle only, so the six
+  // words of a band and part are reduced by three full-adder levels ahead of
+  // the capture register. Carries out of bit 31 are dropped (modulo 2^32).
+  function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                                input logic [31:0] c);
+    logic [1:0][31:0] pair;
+
+    pair[0] = a ^ b ^ c;
+    pair[1] = {(a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]), 1'b0};
+    return pair;
+  endfunction
+
+  function automatic logic [1:0][31:0] reduce(input logic [SLOTS-1:0][1:0][31:0] words);
+    logic [1:0][31:0] first;
+    logic [1:0][31:0] second;
+    logic [1:0][31:0] third;
+
+    first = compress(words[0][0], words[0][1], words[1][0]);
+    second = compress(words[1][1], words[2][0], words[2][1]);
+    third = compress(first[0], first[1], second[0]);
+    return compress(third[0], third[1], second[1]);
+  endfunction
+
   logic [BANDS-1:0][31:0] save_i;
   logic [BANDS-1:0][31:0] save_q;
   logic [BANDS-1:0][31:0] carry_i;
   logic [BANDS-1:0][31:0] carry_q;
 
   for (genvar band = 0; band < BANDS; band++) begin : g_band
-    logic [31:0] level_save_i [SLOTS];
-    logic [31:0] level_save_q [SLOTS];
-    logic [31:0] level_carry_i [SLOTS];
-    logic [31:0] level_carry_q [SLOTS];
+    logic [SLOTS-1:0][1:0][31:0] words_i;
+    logic [SLOTS-1:0][1:0][31:0] words_q;
+    logic [1:0][31:0]            pair_i;
+    logic [1:0][31:0]            pair_q;
 
-    assign level_save_i[1] = slot_i[0][band];
-    assign level_save_q[1] = slot_q[0][band];
-    assign level_carry_i[1] = slot_i[1][band];
-    assign level_carry_q[1] = slot_q[1][band];
-
-    for (genvar slot = 2; slot < SLOTS; slot++) begin : g_slot
-      assign level_save_i[slot] = level_save_i[slot-1] ^ level_carry_i[slot-1] ^ slot_i[slot][band];
-      assign level_save_q[slot] = level_save_q[slot-1] ^ level_carry_q[slot-1] ^ slot_q[slot][band];
-      assign level_carry_i[slot] = {(level_save_i[slot-1][30:0] & level_carry_i[slot-1][30:0]) | (level_save_i[slot-1][30:0] & slot_i[slot][band][30:0]) | (level_carry_i[slot-1][30:0] & slot_i[slot][band][30:0]), 1'b0};
-      assign level_carry_q[slot] = {(level_save_q[slot-1][30:0] & level_carry_q[slot-1][30:0]) | (level_save_q[slot-1][30:0] & slot_q[slot][band][30:0]) | (level_carry_q[slot-1][30:0] & slot_q[slot][band][30:0]), 1'b0};
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+      assign words_i[slot] = slot_i[slot][band];
+      assign words_q[slot] = slot_q[slot][band];
     end
 
-    assign save_i[band] = level_save_i[SLOTS-1];
-    assign save_q[band] = level_save_q[SLOTS-1];
-    assign carry_i[band] = level_carry_i[SLOTS-1];
-    assign carry_q[band] = level_carry_q[SLOTS-1];
+    assign pair_i = reduce(words_i);
+    assign pair_q = reduce(words_q);
+    assign save_i[band] = pair_i[0];
+    assign carry_i[band] = pair_i[1];
+    assign save_q[band] = pair_q[0];
+    assign carry_q[band] = pair_q[1];
   end
 
   // gate the capture

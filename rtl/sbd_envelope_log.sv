@@ -216,8 +216,16 @@ module sbd_envelope_log
   logic [BANDS-1:0][7:0] gains;
   logic [7:0]            band_gain;
 
+  // select the band's gain a stage early
+  // The gain word is taken with the log value, from the band that stage 5
+  // will hold, so the select and its fan-out to the product rows leave the
+  // multiply stage. The settings are held from the band sum's capture until
+  // the last band has left, so the early read sees the same value.
   assign gains = gain;
-  assign band_gain = gains[stage_band[5]];
+
+  always_ff @(posedge data_clk) begin
+    band_gain <= gains[stage_band[4]];
+  end
 
   function automatic int gain_rows_at(input int level);
     int count;

@@ -8,8 +8,10 @@ module sbd_mac_lane (
   input  logic        zero,
   input  logic        partial_valid,
   input  logic        partial_first,
-  output logic [31:0] acc_i,
-  output logic [31:0] acc_q
+  output logic [31:0] acc_i_sum,
+  output logic [31:0] acc_i_carry,
+  output logic [31:0] acc_q_sum,
+  output logic [31:0] acc_q_carry
 );
 
   // carry-save tree geometry
@@ -40,7 +42,8 @@ module sbd_mac_lane (
   end
 
   // one multiplier and accumulator per part, 0 for I and 1 for Q
-  logic [31:0] acc [2];
+  logic [31:0] acc_sum [2];
+  logic [31:0] acc_carry [2];
 
   for (genvar part = 0; part < 2; part++) begin : g_part
 
@@ -127,39 +130,31 @@ module sbd_mac_lane (
       product_first <= partial_first;
     end
 
-    // accumulate
-    // The first product of an output replaces the sum, so the loop holds one
-    // carry-select adder and one operand mux.
-    logic [31:0] addend;
+    // accumulate in carry-save form
+    // The running sum is held as a sum word and a carry word, so the loop
+    // holds one full-adder level behind the operand gate instead of a 32-bit
+    // carry chain. The band sum resolves the pair in its own adder stage.
+    // Carries out of bit 31 are dropped, so the pair still sums modulo 2^32.
+    logic [31:0] kept_sum;
+    logic [31:0] kept_carry;
     logic [31:0] extended;
-    logic [31:0] total;
-    // The carry out of the top block is dropped, as the sum wraps at 2^32.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0]  total_carry;
-    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign addend = product_first ? 32'd0 : acc[part];
+    assign kept_sum = product_first ? 32'd0 : acc_sum[part];
+    assign kept_carry = product_first ? 32'd0 : acc_carry[part];
     assign extended = {{8{product[23]}}, product};
-    assign total_carry[0] = 1'b0;
-
-    for (genvar block = 0; block < 4; block++) begin : g_total_block
-      logic [8:0] with_zero;
-      logic [8:0] with_one;
-
-      assign with_zero = 9'(addend[8*block+:8]) + 9'(extended[8*block+:8]);
-      assign with_one = 9'(addend[8*block+:8]) + 9'(extended[8*block+:8]) + 9'd1;
-      assign total[8*block+:8] = total_carry[block] ? with_one[7:0] : with_zero[7:0];
-      assign total_carry[block+1] = total_carry[block] ? with_one[8] : with_zero[8];
-    end
 
     always_ff @(posedge clk) begin
       if (product_valid) begin
-        acc[part] <= total;
+        acc_sum[part] <= kept_sum ^ kept_carry ^ extended;
+        acc_carry[part] <= {(kept_sum[30:0] & kept_carry[30:0]) | (kept_sum[30:0] & extended[30:0])
+                            | (kept_carry[30:0] & extended[30:0]), 1'b0};
       end
     end
   end
 
-  assign acc_i = acc[0];
-  assign acc_q = acc[1];
+  assign acc_i_sum = acc_sum[0];
+  assign acc_i_carry = acc_carry[0];
+  assign acc_q_sum = acc_sum[1];
+  assign acc_q_carry = acc_carry[1];
 
 endmodule

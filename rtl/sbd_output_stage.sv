@@ -203,12 +203,23 @@ module sbd_output_stage
     test_mode_held <= test_mode;
   end
 
+  // count the stored words
+  // The count is kept in a register instead of the pointers' difference,
+  // because the read decision drives the sequencer's credit counters in the
+  // same cycle and a 10-bit subtract ahead of it does not fit at 800 ps.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stored <= 10'd0;
+    end else begin
+      stored <= stored + {9'd0, bank_we} - {9'd0, can_read};
+    end
+  end
+
   // decide a bank read
   // A word is sent only when its line's record is known or a later word of
   // the same line is stored, because only then is its res_last known. No read
   // is issued while the banks are held idle, so every word waits in its bank
   // until test_mode falls.
-  assign stored = written_pointer - read_pointer;
   assign records_ready = (record_write_pointer != record_read_pointer);
   assign head_record = records[record_read_pointer[3:0]];
   assign room = ~skid_valid & ~(res_valid & read_pending) & ~test_mode_held;

@@ -48,8 +48,8 @@ module sbd_slot
   // band sums
   output logic                   sum_valid,
   output logic [1:0]             sum_tag,
-  output logic [BANDS-1:0][31:0] acc_i,
-  output logic [BANDS-1:0][31:0] acc_q
+  output logic [BANDS-1:0][1:0][31:0] acc_i,
+  output logic [BANDS-1:0][1:0][31:0] acc_q
 );
 
   // retime kernel operation
@@ -282,8 +282,10 @@ module sbd_slot
       .zero          (step_zero[2]),
       .partial_valid (step_valid[4]),
       .partial_first (step_first[4]),
-      .acc_i         (acc_i[band]),
-      .acc_q         (acc_q[band])
+      .acc_i_sum     (acc_i[band][0]),
+      .acc_i_carry   (acc_i[band][1]),
+      .acc_q_sum     (acc_q[band][0]),
+      .acc_q_carry   (acc_q[band][1])
     );
   end
 

@@ -154,8 +154,8 @@ module skardu_sbd
   logic [SLOTS-1:0]                  sum_valid;
   logic [SLOTS-1:0][1:0]             sum_tag;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [SLOTS-1:0][BANDS-1:0][31:0] slot_i;
-  logic [SLOTS-1:0][BANDS-1:0][31:0] slot_q;
+  logic [SLOTS-1:0][BANDS-1:0][1:0][31:0] slot_i;
+  logic [SLOTS-1:0][BANDS-1:0][1:0][31:0] slot_q;
 
   // Slot 0 writes its window from the input, so its forward input is idle.
   assign fwd_valid[0] = 1'b0;
