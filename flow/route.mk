@@ -32,27 +32,41 @@ gds: $(BUILD)/6_final.gds
 
 # check insertion delay, skew and clock slew in both modes
 CLOCK_CHECK_DATABASE ?= $(BUILD)/6_final.odb
+CLOCK_CHECK_REPORTS ?= $(BUILD)/reports
+CLOCK_CHECK_LOGS ?= $(LOG_DIR)
 check-clock-tree: $(CLOCK_CHECK_DATABASE)
+	@mkdir -p $(CLOCK_CHECK_REPORTS) $(CLOCK_CHECK_LOGS)
 	@for mode in func shift; do \
 	  echo "check-clock-tree: $(CLOCK_CHECK_DATABASE), mode $$mode"; \
-	  DATABASE=$(CLOCK_CHECK_DATABASE) MODE=$$mode \
-	    $(OPENROAD) -log $(LOG_DIR)/check_clock_tree_$$mode.log scripts/check_clock_tree.tcl || exit 1; \
+	  DATABASE=$(CLOCK_CHECK_DATABASE) MODE=$$mode REPORTS=$(CLOCK_CHECK_REPORTS) \
+	    $(OPENROAD) -log $(CLOCK_CHECK_LOGS)/check_clock_tree_$$mode.log scripts/check_clock_tree.tcl || exit 1; \
 	done
 
 # faults that the clock tree check must reject
 # A placed database has no tree, so its skew is far above the limit, and a
-# clock slew limit of 20 ps is below what any buffer of the tree drives.
-CLOCK_FAULT_DIR := $(BUILD)/fault_clock
+# clock slew limit of 20 ps is below what any buffer of the tree drives. A
+# copy of the tree database with one leaf's flip-flops on the clk port net
+# must fail on skew at every corner.
+CLOCK_FAULT_DIR ?= $(BUILD)/fault_clock
 
-check-clock-tree-fault: $(BUILD)/5_place.odb $(CLOCK_CHECK_DATABASE)
+check-clock-tree-fault: $(BUILD)/5_place.odb $(BUILD)/6_1_cts.odb $(CLOCK_CHECK_DATABASE)
 	@mkdir -p $(CLOCK_FAULT_DIR)
-	@if DATABASE=$(BUILD)/5_place.odb MODE=func \
+	@if DATABASE=$(BUILD)/5_place.odb MODE=func REPORTS=$(CLOCK_FAULT_DIR) \
 	    $(OPENROAD) -log $(CLOCK_FAULT_DIR)/no_tree.log scripts/check_clock_tree.tcl; then \
 	  echo "check-clock-tree-fault: the check passed a database without a tree"; exit 1; \
 	else echo "check-clock-tree-fault: no tree rejected as expected"; fi
 	@cp $(FUNC_SDC) $(CLOCK_FAULT_DIR)/tight_slew.sdc
 	@echo 'set_max_transition 20 -clock_path [get_clocks clk]' >> $(CLOCK_FAULT_DIR)/tight_slew.sdc
-	@if DATABASE=$(CLOCK_CHECK_DATABASE) MODE=func SDC=$(CLOCK_FAULT_DIR)/tight_slew.sdc \
+	@if DATABASE=$(CLOCK_CHECK_DATABASE) MODE=func SDC=$(CLOCK_FAULT_DIR)/tight_slew.sdc REPORTS=$(CLOCK_FAULT_DIR) \
 	    $(OPENROAD) -log $(CLOCK_FAULT_DIR)/tight_slew.log scripts/check_clock_tree.tcl; then \
 	  echo "check-clock-tree-fault: the check passed a 20 ps clock slew limit"; exit 1; \
 	else echo "check-clock-tree-fault: 20 ps clock slew limit rejected as expected"; fi
+	DATABASE=$(BUILD)/6_1_cts.odb OUTPUT=$(CLOCK_FAULT_DIR)/leaf_on_root.odb \
+	  $(OPENROAD) -log $(CLOCK_FAULT_DIR)/leaf_on_root_fault.log tests/faults/clock_leaf_on_root.tcl
+	@if DATABASE=$(CLOCK_FAULT_DIR)/leaf_on_root.odb MODE=func REPORTS=$(CLOCK_FAULT_DIR) \
+	    $(OPENROAD) scripts/check_clock_tree.tcl > $(CLOCK_FAULT_DIR)/leaf_on_root.log 2>&1; then \
+	  echo "check-clock-tree-fault: the check passed a clock leaf on the root"; exit 1; fi
+	@grep 'check_clock_tree: FAIL' $(CLOCK_FAULT_DIR)/leaf_on_root.log
+	@test $$(grep -c '^check_clock_tree: FAIL func [a-z]* clk: .*skew over' $(CLOCK_FAULT_DIR)/leaf_on_root.log) -eq 3 \
+	  || { echo "check-clock-tree-fault: rejected, but not on the skew at SS, TT and FF, see $(CLOCK_FAULT_DIR)/leaf_on_root.log"; exit 1; }
+	@echo "check-clock-tree-fault: clock leaf on the root rejected as expected"

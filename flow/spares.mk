@@ -10,10 +10,13 @@ spares: $(BUILD)/4_spares.odb
 # list the spares of the newest database that holds them
 SPARE_DATABASE ?= $(firstword $(shell ls -t $(BUILD)/4_spares.odb $(BUILD)/5_place.odb $(BUILD)/6_*.odb 2>/dev/null))
 
+SPARE_REPORTS ?= $(BUILD)/reports
+
 spare-report:
 	@test -n "$(SPARE_DATABASE)" || { echo "spare-report: no database in $(BUILD)"; exit 1; }
-	DATABASE=$(SPARE_DATABASE) REPORTS=$(BUILD)/reports \
-	  $(OPENROAD) -log $(LOG_DIR)/spare_report.log scripts/spare_report.tcl
+	@mkdir -p $(SPARE_REPORTS)
+	DATABASE=$(SPARE_DATABASE) REPORTS=$(SPARE_REPORTS) \
+	  $(OPENROAD) -log $(SPARE_REPORTS)/spare_report.log scripts/spare_report.tcl
 
 # a flip-flop without scan that is no spare
 # The floorplan check and the scan shift check must both reject it.

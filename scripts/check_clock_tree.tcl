@@ -10,6 +10,11 @@ if {![dict exists $sdc_files $mode]} {
   error "check_clock_tree: unknown mode '$mode'"
 }
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get $sdc_files $mode]}]
+set reports [expr {[info exists ::env(REPORTS)] && $::env(REPORTS) ne "" ? $::env(REPORTS) : "$build/reports"}]
+if {![file readable $database]} {
+  error "check_clock_tree: $database not found or not readable"
+}
+file mkdir $reports
 
 # set the core clock targets, in ps
 set clock clk
@@ -69,7 +74,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  set spef [file join [file dirname $database] check_clock_tree_$mode.spef]
+  set spef [file join $reports check_clock_tree_$mode.spef]
   puts "check_clock_tree: extracting parasitics into $spef"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -158,7 +163,7 @@ if {$clock ni $clocks} {
   fail "no register sees clock $clock"
 }
 
-set report [open $build/reports/clock_tree_$mode.txt w]
+set report [open [file join $reports clock_tree_$mode.txt] w]
 puts $report [format "%-8s %-6s %6s %9s %9s %9s  %s" clock corner sinks "min ps" "max ps" "skew ps" "latest pin"]
 foreach name $clocks {
   foreach corner $corners {
@@ -181,7 +186,14 @@ foreach name $clocks {
     if {$name ne $clock} {
       puts "check_clock_tree: note $summary, not judged"
     } elseif {$latest > $latency_limit || $skew > $skew_limit} {
-      fail "$summary, limits $latency_limit and $skew_limit ps"
+      set over {}
+      if {$latest > $latency_limit} {
+        lappend over "insertion over $latency_limit ps"
+      }
+      if {$skew > $skew_limit} {
+        lappend over "skew over $skew_limit ps"
+      }
+      fail "$summary, [join $over { and }]"
     } else {
       pass $summary
     }

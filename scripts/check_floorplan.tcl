@@ -1,5 +1,13 @@
 # Floorplan and scan check
 
+# utilization band in percent
+# Cells, taps and macros over the core, as sign-off counts it. The band is
+# set from the measured area of the released layout. Release 1.1 fills the
+# core to 45% after stitching and about 48% after routing, so the band is 47%
+# with 3 points either side.
+set utilization_min 44.0
+set utilization_max 50.0
+
 set database $::env(DATABASE)
 set tech_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 set failures {}
@@ -62,10 +70,7 @@ foreach {name width height} [list die $die_width $die_height core $core_width $c
 }
 
 # utilization
-# Cells, taps and macros over the core, as sign-off counts it. The outline was
-# sized at 52% for release 1.0 and is kept for release 1.1, whose smaller
-# detection path and fewer hold buffers fill it to 45% after stitching and
-# about 48% after routing. The band is therefore 47% with 3 points either side.
+# The outline was sized at 52% for release 1.0 and is kept since.
 if {abs($target_utilization - 0.52) > 1e-6} {
     fail "flow/floorplan.tcl aims at utilization $target_utilization, not 0.52"
 }
@@ -80,10 +85,11 @@ foreach inst [$block getInsts] {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-if {abs($utilization - 47.0) > 3.0} {
-    fail [format "utilization %.1f%%, outside 47%% +- 3" $utilization]
+set band [format "%.1f%% to %.1f%%" $utilization_min $utilization_max]
+if {$utilization < $utilization_min || $utilization > $utilization_max} {
+    fail [format "utilization %.1f%%, outside %s" $utilization $band]
 } else {
-    pass [format "utilization %.1f%% (47%% +- 3)" $utilization]
+    pass [format "utilization %.1f%% (%s)" $utilization $band]
 }
 
 # macro roles from instance names
@@ -421,22 +427,41 @@ if {$scan_flops == 0} {
 
 # flip-flops outside the chains
 # Spare flip-flops, whose names begin with spare_, are added after stitching
-# and are left off the chains. Every other flip-flop must be a scan flop.
+# and are left off the chains. The flop that holds test_mode gates the output
+# banks' enables and must stay a plain flop, so that shift data never reaches
+# them. Every other flip-flop must be a scan flop.
+set held_name u_output.test_mode_held
+set held_flops {}
 set spare_flops 0
 set stray_flops {}
 foreach inst [$block getInsts] {
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
+    if {$name eq $held_name || [string match "$held_name\$*" $name]} {
+        lappend held_flops "$name ($master)"
+        if {![string match DFFHQN* $master]} {
+            fail "$name is $master, a plain flip-flop outside the chains expected"
+        }
+        continue
+    }
     if {![regexp {^(DFF|SDF|DHL|DLL)} $master] || [string match SDFH* $master]} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* $name]} {
         incr spare_flops
     } else {
-        lappend stray_flops "[$inst getName] ($master)"
+        lappend stray_flops "$name ($master)"
     }
+}
+if {[llength $held_flops] != 1} {
+    fail "[llength $held_flops] flops named $held_name, exactly one expected"
 }
 if {[llength $stray_flops]} {
     fail "[llength $stray_flops] flip-flops without scan, first [lindex $stray_flops 0]"
 } else {
-    pass "every flip-flop has scan, $spare_flops spare flip-flops apart"
+    set apart "$spare_flops spare flip-flops"
+    if {[llength $held_flops]} {
+        append apart " and [join $held_flops {, }]"
+    }
+    pass "every flip-flop has scan, $apart apart"
 }
 
 # result

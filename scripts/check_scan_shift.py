@@ -16,6 +16,8 @@ threads = os.environ.get("THREADS", "3")
 netlist = os.path.join(work, "skardu_sbd_scan.v")
 trace = os.path.join(work, "chains.tsv")
 outside = os.path.join(work, "outside.tsv")
+held = os.path.join(work, "held.tsv")
+held_name = os.environ.get("HELD_FLOP", "u_output.test_mode_held")
 
 
 def fail(message):
@@ -50,14 +52,15 @@ print(f"check_scan_shift: {report} gives " + ", ".join(
 
 # write the netlist and trace the chains
 print(f"check_scan_shift: writing the netlist of {database}")
-environment = dict(os.environ, DATABASE=database, NETLIST=netlist, TRACE=trace, OUTSIDE=outside)
-for path in (netlist, trace, outside):
+environment = dict(os.environ, DATABASE=database, NETLIST=netlist, TRACE=trace, OUTSIDE=outside,
+                   HELD=held, HELD_FLOP=held_name)
+for path in (netlist, trace, outside, held):
     if os.path.exists(path):
         os.remove(path)
 code = subprocess.run(
     ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, "scripts/check_scan_shift.tcl"],
     env=environment).returncode
-if code != 0 or not os.path.isfile(trace) or not os.path.isfile(outside):
+if code != 0 or not all(os.path.isfile(path) for path in (trace, outside, held)):
     fail("openroad failed to write the netlist or the trace")
 
 # compare the trace with the report
@@ -76,12 +79,32 @@ with open(trace) as lines:
                   f"the report gives {entry['length']} flops")
 
 # flip-flops without scan
-# Spare flip-flops, whose names begin with spare_, stay off the chains. Any
-# other flip-flop without scan fails the check.
+# The flop that holds test_mode gates the output banks' enables, so shift data
+# in it would enable the banks during scan. It must be a plain flop outside
+# every chain. Spare flip-flops, whose names begin with spare_, also stay off
+# the chains. Any other flip-flop without scan fails the check.
+with open(held) as lines:
+    held_flops = [line.rstrip("\n").split("\t") for line in lines if line.strip()]
+if len(held_flops) != 1:
+    mismatches += 1
+    print(f"check_scan_shift: ERROR {len(held_flops)} flops named {held_name}, exactly one expected")
+for name, master, chain, position, scan_net in held_flops:
+    if chain != "-":
+        mismatches += 1
+        print(f"check_scan_shift: ERROR {name} ({master}) is flop {position} of chain {chain}, "
+              f"it must stay outside the chains")
+    elif master.startswith("SDFH"):
+        mismatches += 1
+        print(f"check_scan_shift: ERROR {name} is the scan flop {master} with its scan input on {scan_net}, "
+              f"a plain flop is expected")
+    else:
+        print(f"check_scan_shift: {name} ({master}) outside the chains")
+held_names = {entry[0] for entry in held_flops}
 with open(outside) as lines:
     names = [line.split("\t")[0] for line in lines if line.strip()]
-strays = [name for name in names if not name.startswith("spare_")]
-print(f"check_scan_shift: {len(names) - len(strays)} spare flip-flops outside the chains")
+spares = [name for name in names if name.startswith("spare_") and name not in held_names]
+strays = [name for name in names if name not in spares and name not in held_names]
+print(f"check_scan_shift: {len(spares)} spare flip-flops outside the chains")
 if strays:
     mismatches += 1
     print(f"check_scan_shift: ERROR {len(strays)} flip-flops without scan, first {strays[0]}")

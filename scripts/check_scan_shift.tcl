@@ -4,6 +4,8 @@ set database $::env(DATABASE)
 set netlist $::env(NETLIST)
 set trace_file $::env(TRACE)
 set outside_file $::env(OUTSIDE)
+set held_file $::env(HELD)
+set held_name $::env(HELD_FLOP)
 
 read_db $database
 set block [ord::get_db_block]
@@ -46,6 +48,7 @@ proc chain_stops {net inversions depth} {
 # trace each chain from its scan input
 set channel [open $trace_file w]
 puts $channel "chain\tflops\tinversions\tend"
+set chain_of {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops 0
@@ -64,6 +67,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
     incr flops
+    dict set chain_of [$object getName] [list $chain $flops]
     set net [[$object findITerm QN] getNet]
   }
   puts $channel "$chain\t$flops\t$inversions\t$end"
@@ -78,5 +82,21 @@ foreach inst [$block getInsts] {
   if {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match SDFH* $master]} {
     puts $channel "[$inst getName]\t$master"
   }
+}
+close $channel
+
+# find the flop that holds test_mode
+# The synthesized name carries a suffix such as $_DFF_P_, so the name is
+# matched as a prefix up to that suffix.
+set channel [open $held_file w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name ne $held_name && ![string match "$held_name\$*" $name]} continue
+  set master [[$inst getMaster] getName]
+  set place [expr {[dict exists $chain_of $name] ? [dict get $chain_of $name] : {- -}}]
+  set scan_input [$inst findITerm SI]
+  set scan_net [expr {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL" ? "-" : [[$scan_input getNet] getName]}]
+  puts $channel [join [list $name $master {*}$place $scan_net] "\t"]
+  puts "check_scan_shift: $name is $master, chain [lindex $place 0], scan input $scan_net"
 }
 close $channel

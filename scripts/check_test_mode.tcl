@@ -12,7 +12,9 @@ proc stop {message} {
 set database [expr {[info exists ::env(DATABASE)] && $::env(DATABASE) ne "" ? $::env(DATABASE) : "$build/6_final.odb"}]
 set sdc [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : $::env(FUNC_SDC)}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set reports [expr {[info exists ::env(REPORTS)] && $::env(REPORTS) ne "" ? $::env(REPORTS) : "build/checks/eco_test_mode"}]
+set reports [expr {[info exists ::env(REPORTS)] && $::env(REPORTS) ne "" ? $::env(REPORTS) : "build/checks/test_mode"}]
+set period [expr {[info exists ::env(TEST_MODE_PERIOD_PS)] && $::env(TEST_MODE_PERIOD_PS) ne "" ? $::env(TEST_MODE_PERIOD_PS) : 800}]
+set held_name [expr {[info exists ::env(HELD_FLOP)] && $::env(HELD_FLOP) ne "" ? $::env(HELD_FLOP) : "u_output.test_mode_held"}]
 foreach file [list $database $sdc {*}$spef] {
   if {![file readable $file]} {
     stop "$file not found or not readable"
@@ -32,6 +34,20 @@ set block [ord::get_db_block]
 if {[$block findBTerm test_mode] eq "NULL"} {
   stop "$database has no port test_mode"
 }
+
+# find the flop that registers test_mode
+set held_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name eq $held_name || [string match "$held_name\$*" $name]} {
+    lappend held_flops $name
+  }
+}
+if {[llength $held_flops] != 1} {
+  stop "[llength $held_flops] flops named $held_name in $database, exactly one expected"
+}
+set held_pin "[lindex $held_flops 0]/D"
+puts "check_test_mode: test_mode is registered in [lindex $held_flops 0]"
 
 # extract the parasitics unless a SPEF is given
 # The SPEF goes to the report folder, so that a released build stays as it is.
@@ -66,6 +82,15 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# check the clk period that the constraints gave
+# The paths are judged at the released grade's period, and constraints read
+# with the other grade's CLK_PERIOD_PS would time them at 1,000 ps.
+set clk_period [sta::time_sta_ui [[sta::find_clock clk] period]]
+if {abs($clk_period - $period) > 0.5} {
+  stop [format "clk has a period of %.1f ps, %s ps expected" $clk_period $period]
+}
+puts [format "check_test_mode: clk period %.1f ps" $clk_period]
 
 proc picoseconds {seconds} {
   expr {[sta::time_sta_ui $seconds]}
@@ -127,6 +152,14 @@ dict for {label summary} $summaries {
   }
   if {$worst_slack < 0} {
     fail [format "%s: slack %.1f ps at %s" $label $worst_slack $worst_pin]
+  }
+}
+
+# the registered copy must be among the endpoints of every check
+foreach {corner side} $checks {
+  set label "$corner [dict get {max setup min hold} $side]"
+  if {![dict exists $slacks $held_pin $label]} {
+    fail "$label: no timed path from test_mode to $held_pin"
   }
 }
 

@@ -11,8 +11,8 @@ CHECK_DATABASE ?= $(firstword $(shell ls -t $(BUILD)/[4-9]_*.odb 2>/dev/null))
 SCAN_DATABASE ?= $(firstword $(shell ls -t $(BUILD)/4_stitch.odb $(BUILD)/4_repair.odb $(BUILD)/[5-9]_*.odb 2>/dev/null))
 
 .PHONY: check-cells check-reset-x check-reset-x-rtl check-scan-shift check-slvt
-.PHONY: check-reset-x-fault check-scan-shift-fault check-slvt-fault checks-faults
-.PHONY: ir-report check-ir-report-fault check-virus-reads check-virus-reads-fault
+.PHONY: check-reset-x-fault check-scan-shift-fault check-scan-held-fault check-slvt-fault checks-faults
+.PHONY: ir-report check-ir-report-fault check-virus-reads check-virus-reads-fault check-test-mode-period-fault
 
 # kit cell models for every flavour
 # The kit models cover RVT only, so each flavour is a renamed copy. Flip-flops
@@ -47,16 +47,23 @@ check-reset-x-rtl: $(CHECK_CELLS)
 SCAN_CHAINS = $(if $(filter $(BUILD)/6_%,$(SCAN_DATABASE)),$(BUILD)/reports/scan_chains_cts.txt,$(BUILD)/reports/scan_chains.txt)
 
 check-scan-shift: $(CHECK_CELLS)
-	DATABASE=$(SCAN_DATABASE) CHAINS=$(SCAN_CHAINS) python3 scripts/check_scan_shift.py
+	DATABASE=$(SCAN_DATABASE) CHAINS=$(SCAN_CHAINS) CELLS=$(CHECK_CELLS) WORK=$(CHECKS_DIR)/scan_shift \
+	  THREADS=$(THREADS) python3 scripts/check_scan_shift.py
 
-# SLVT share
+# SLVT share, by unit
 check-slvt:
 	DATABASE=$(CHECK_DATABASE) $(CHECK_OPENROAD) scripts/check_slvt.tcl
 
+# own checks that sign-off runs on the final database
+OWN_CHECKS := check-floorplan check-slvt check-clock-tree check-reset-x check-scan-shift check-virus-reads \
+  check-detect check-pins power-parts spare-report hold-report check-test-mode
+
 # faults that each check must reject
 # Each target passes only when its check fails on the bad input.
-checks-faults: check-reset-x-fault check-scan-shift-fault check-slvt-fault check-ir-report-fault check-virus-reads-fault \
-  check-detect-fault check-pins-fault check-spare-flops-fault hold-report-fault power-parts-fault \
+checks-faults: check-reset-x-fault check-scan-shift-fault check-scan-held-fault check-slvt-fault \
+  check-clock-tree-fault check-ir-report-fault check-virus-reads-fault \
+  check-detect-fault check-pins-fault check-spare-flops-fault hold-report-fault hold-limit-fault \
+  power-parts-fault power-bar-fault check-test-mode-period-fault \
   check-restitch-fault check-base-instances-fault check-gds-layers-fault check-test-mode-fault eco-nets-fault
 
 check-reset-x-fault: $(CHECK_CELLS)
@@ -71,15 +78,55 @@ check-scan-shift-fault: $(CHECK_CELLS)
 	@mkdir -p $(CHECKS_DIR)/fault_scan
 	DATABASE=$(BUILD)/4_stitch.odb OUTPUT=$(CHECKS_DIR)/fault_scan/links_swapped.odb \
 	  $(CHECK_OPENROAD) tests/faults/scan_links_swapped.tcl
-	@if DATABASE=$(CHECKS_DIR)/fault_scan/links_swapped.odb WORK=$(CHECKS_DIR)/fault_scan/run \
+	@if DATABASE=$(CHECKS_DIR)/fault_scan/links_swapped.odb CHAINS=$(BUILD)/reports/scan_chains.txt \
+	    CELLS=$(CHECK_CELLS) WORK=$(CHECKS_DIR)/fault_scan/run THREADS=$(THREADS) \
 	    python3 scripts/check_scan_shift.py; then \
 	  echo "check-scan-shift-fault: the check passed a bad input"; exit 1; \
 	else echo "check-scan-shift-fault: rejected as expected"; fi
+
+# test_mode_held swapped to a scan flop and spliced into chain 3
+# The scan shift check must reject it on its place in the chain, and the
+# floorplan check on its scan master.
+HELD_FAULT_DIR = $(CHECKS_DIR)/fault_held
+
+check-scan-held-fault: $(CHECK_CELLS)
+	@rm -rf $(HELD_FAULT_DIR) && mkdir -p $(HELD_FAULT_DIR)
+	DATABASE=$(SCAN_DATABASE) OUTPUT=$(HELD_FAULT_DIR)/held_stitched.odb \
+	  $(CHECK_OPENROAD) tests/faults/test_mode_held_stitched.tcl
+	@if DATABASE=$(HELD_FAULT_DIR)/held_stitched.odb CHAINS=$(SCAN_CHAINS) CELLS=$(CHECK_CELLS) \
+	    WORK=$(HELD_FAULT_DIR)/scan_shift THREADS=$(THREADS) \
+	    python3 scripts/check_scan_shift.py > $(HELD_FAULT_DIR)/scan_shift.log 2>&1; then \
+	  cat $(HELD_FAULT_DIR)/scan_shift.log; echo "check-scan-held-fault: the scan shift check passed it"; exit 1; fi
+	@grep ERROR $(HELD_FAULT_DIR)/scan_shift.log
+	@grep -q 'ERROR u_output.test_mode_held.* is flop 100 of chain 3' $(HELD_FAULT_DIR)/scan_shift.log \
+	  || { echo "check-scan-held-fault: rejected, but not for the flop in chain 3, see $(HELD_FAULT_DIR)/scan_shift.log"; exit 1; }
+	@echo "check-scan-held-fault: scan shift check rejected it as expected"
+	@if DATABASE=$(HELD_FAULT_DIR)/held_stitched.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(HELD_FAULT_DIR)/floorplan.log 2>&1; then \
+	  cat $(HELD_FAULT_DIR)/floorplan.log; echo "check-scan-held-fault: the floorplan check passed it"; exit 1; fi
+	@grep -q 'FAIL u_output.test_mode_held.* is SDFH' $(HELD_FAULT_DIR)/floorplan.log \
+	  || { echo "check-scan-held-fault: floorplan check failed, but not on the flop, see $(HELD_FAULT_DIR)/floorplan.log"; exit 1; }
+	@echo "check-scan-held-fault: floorplan check rejected it as expected"
 
 check-slvt-fault:
 	@if DATABASE=$(CHECK_DATABASE) SLVT_LIMIT=0 $(CHECK_OPENROAD) scripts/check_slvt.tcl; then \
 	  echo "check-slvt-fault: the check passed a bad input"; exit 1; \
 	else echo "check-slvt-fault: rejected as expected"; fi
+
+# test_mode paths timed with the 1.0 GHz grade's constraints
+# The check judges the released grade, so the target passes only when it
+# stops on the clk period.
+TEST_MODE_FAULT_DIR = $(CHECKS_DIR)/fault_test_mode_period
+
+check-test-mode-period-fault: $(LIB_STAMP)
+	@mkdir -p $(TEST_MODE_FAULT_DIR)
+	@if DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef REPORTS=$(TEST_MODE_FAULT_DIR) CLK_PERIOD_PS=1000 \
+	    $(CHECK_OPENROAD) scripts/check_test_mode.tcl > $(TEST_MODE_FAULT_DIR)/check.log 2>&1; then \
+	  cat $(TEST_MODE_FAULT_DIR)/check.log; echo "check-test-mode-period-fault: the check passed a 1,000 ps clk"; exit 1; fi
+	@grep FAIL $(TEST_MODE_FAULT_DIR)/check.log
+	@grep -q '^check_test_mode: FAIL clk has a period of 1000' $(TEST_MODE_FAULT_DIR)/check.log \
+	  || { echo "check-test-mode-period-fault: failed, but not on the period, see $(TEST_MODE_FAULT_DIR)/check.log"; exit 1; }
+	@echo "check-test-mode-period-fault: 1,000 ps clk rejected as expected"
 
 # IR report tables and maps from a sign-off run
 IR_RUN ?= $(SIGNOFF_OUT)/$(TOP)
@@ -97,12 +144,14 @@ check-ir-report-fault:
 	  echo "check-ir-report-fault: the report passed a truncated voltage file"; exit 1; \
 	else echo "check-ir-report-fault: rejected as expected"; fi
 
-# slot macro reads in the power-virus window
+# slot macro reads in the power-virus window, at the released grade's period
+VIRUS_PERIOD_NS ?= 0.8
+
 check-virus-reads:
-	THREADS=$(THREADS) tb/check_virus_reads.sh design
+	THREADS=$(THREADS) PERIOD_NS=$(VIRUS_PERIOD_NS) WORK=$(CHECKS_DIR)/virus_reads_design tb/check_virus_reads.sh design
 
 check-virus-reads-fault:
-	THREADS=$(THREADS) tb/check_virus_reads.sh fault
+	THREADS=$(THREADS) PERIOD_NS=$(VIRUS_PERIOD_NS) WORK=$(CHECKS_DIR)/virus_reads_fault tb/check_virus_reads.sh fault
 
 # restitching that moves functional loads
 # The clock tree stage runs up to the restitching on a copy of the placed

@@ -5,8 +5,10 @@ HOLD_BUILD ?= $(BUILD)
 HOLD_DIR ?= build/checks/hold
 HOLD_SCRIPT := scripts/hold_buffer_report.tcl
 HOLD_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+HOLD_BUFFER_LIMIT ?= 1500
+export HOLD_BUFFER_LIMIT
 
-.PHONY: hold-report hold-report-fault
+.PHONY: hold-report hold-report-fault hold-limit-fault
 
 # classify the hold buffers and compare each repair stage with the routed database
 # Each stage is timed at FF as the flow timed it after its hold repair:
@@ -34,3 +36,16 @@ hold-report-fault:
 	    $(HOLD_OPENROAD) -log $(HOLD_DIR)/fault/no_buffers.log $(HOLD_SCRIPT); then \
 	  echo "hold-report-fault: the report passed a database without hold buffers"; exit 1; \
 	else echo "hold-report-fault: no hold buffers rejected as expected"; fi
+
+# the final database held to a limit of no hold buffer
+# Like the SLVT fault, the limit is lowered, because a database with 1,500
+# more hold buffers on real paths cannot be made without a new repair run.
+hold-limit-fault:
+	@mkdir -p $(HOLD_DIR)/fault
+	@if DATABASE=$(HOLD_BUILD)/6_final.odb SPEF=$(HOLD_BUILD)/6_final.spef HOLD_BUFFER_LIMIT=0 \
+	    $(HOLD_OPENROAD) $(HOLD_SCRIPT) > $(HOLD_DIR)/fault/limit.log 2>&1; then \
+	  echo "hold-limit-fault: the report passed a limit of 0 hold buffers"; exit 1; fi
+	@grep FAIL $(HOLD_DIR)/fault/limit.log
+	@grep -q 'FAIL .* hold buffers in .*, more than 0' $(HOLD_DIR)/fault/limit.log \
+	  || { echo "hold-limit-fault: failed, but not on the count, see $(HOLD_DIR)/fault/limit.log"; exit 1; }
+	@echo "hold-limit-fault: count over the limit rejected as expected"

@@ -47,9 +47,23 @@ foreach inst [$block getInsts] {
 if {![llength $hold_buffers]} {
   error "hold_buffer_report: no hold buffers (hold<N> cells from repair_timing -hold) in $database"
 }
-puts "hold_buffer_report: [llength $hold_buffers] hold buffers"
+set hold_limit [setting HOLD_BUFFER_LIMIT 1500]
+set over_limit [expr {[llength $hold_buffers] > $hold_limit}]
+puts "hold_buffer_report: [llength $hold_buffers] hold buffers, limit $hold_limit"
 dict for {master count} $masters {
   puts [format "hold_buffer_report:   %-22s %6d" $master $count]
+}
+
+# stop with a failure once the report is written
+# The count is judged at the end, so that a database over the limit still
+# leaves its slacks and tables for the diagnosis.
+proc finish {} {
+  if {$::over_limit} {
+    puts "hold_buffer_report: FAIL [llength $::hold_buffers] hold buffers in $::database, more than $::hold_limit"
+    exit 1
+  }
+  puts "hold_buffer_report: [llength $::hold_buffers] hold buffers within the limit of $::hold_limit"
+  exit 0
 }
 
 # read the parasitics and the constraints of the mode
@@ -116,7 +130,7 @@ if {$slack_file ne ""} {
 set report_file [setting REPORT]
 if {$report_file eq ""} {
   puts "hold_buffer_report: no REPORT asked for, done"
-  exit 0
+  finish
 }
 
 # trace a clock net up to its clock gate
@@ -550,3 +564,4 @@ set channel [open $report_file]
 puts [read $channel]
 close $channel
 puts "hold_buffer_report: wrote $report_file"
+finish

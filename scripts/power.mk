@@ -6,25 +6,43 @@ POWER_PARTS_DIR ?= build/power_parts
 POWER_NAME ?= $(notdir $(POWER_RUN))
 POWER_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: power-parts power-parts-fault
+# grades with their bars in mW, without the macros, at TT on the virus window
+# The 1.0 GHz grade's bar is the specification's (Skardu-SBD Specification,
+# section Power grid and IR). Each grade's run reads the macro figures of its
+# own limits file, so the split does too.
+POWER_GRADES ?= $(TOP)_1g25:36.0 $(TOP):25.0
+POWER_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+POWER_CELLS = $(POWER_PARTS_DIR)/$(notdir $(basename $(POWER_DATABASE)))_cells.tsv
+POWER_FAULT_GRADE = $(firstword $(subst :, ,$(firstword $(POWER_GRADES))))
+POWER_FAULT_BAR = $(lastword $(subst :, ,$(firstword $(POWER_GRADES))))
 
-# instances of the database with their clock nets, then the split
+.PHONY: power-parts power-parts-fault power-bar-fault
+
+# instances of the database with their clock nets, then the split of each grade
+# Every grade is split and judged, and the target fails if any of them fails.
 power-parts:
 	@mkdir -p $(POWER_PARTS_DIR)
-	DATABASE=$(POWER_DATABASE) CELLS=$(POWER_PARTS_DIR)/$(POWER_NAME)_cells.tsv \
-	  $(POWER_OPENROAD) scripts/power_cells.tcl
-	python3 scripts/power_parts.py $(POWER_RUN) --cells $(POWER_PARTS_DIR)/$(POWER_NAME)_cells.tsv \
-	  --out $(POWER_PARTS_DIR) --name $(POWER_NAME)
+	DATABASE=$(POWER_DATABASE) CELLS=$(POWER_CELLS) $(POWER_OPENROAD) scripts/power_cells.tcl
+	@failed=""; \
+	for entry in $(POWER_GRADES); do \
+	  grade=$${entry%%:*}; bar=$${entry##*:}; \
+	  echo "power-parts: $$grade from $(POWER_SIGNOFF_OUT)/$$grade, bar $$bar mW without the macros"; \
+	  python3 scripts/power_parts.py $(POWER_SIGNOFF_OUT)/$$grade --cells $(POWER_CELLS) \
+	    --limits signoff/$$grade.limits.toml --bar $$bar --out $(POWER_PARTS_DIR) --name $$grade \
+	    --title "Power on the power-virus window at TT by part, $$grade" || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "power-parts: FAIL$$failed"; exit 1; fi; \
+	echo "power-parts: every grade within its bar"
 
 # a macro figure that sign-off did not use
 # The split must then miss the run's total, so the target passes only when
 # the script fails on the sum.
 power-parts-fault:
 	@mkdir -p $(POWER_PARTS_DIR)/fault
-	sed 's/fakeram7_256x32 = 2.0/fakeram7_256x32 = 2.5/' signoff/$(TOP).limits.toml > $(POWER_PARTS_DIR)/fault/limits.toml
-	@if [ ! -f $(POWER_PARTS_DIR)/$(POWER_NAME)_cells.tsv ]; then \
+	sed -E 's/(fakeram7_256x32 = )[0-9.]+/\19.9/' signoff/$(POWER_FAULT_GRADE).limits.toml > $(POWER_PARTS_DIR)/fault/limits.toml
+	@if [ ! -f $(POWER_CELLS) ]; then \
 	  echo "power-parts-fault: run make power-parts first"; exit 1; fi
-	@if python3 scripts/power_parts.py $(POWER_RUN) --cells $(POWER_PARTS_DIR)/$(POWER_NAME)_cells.tsv \
+	@if python3 scripts/power_parts.py $(POWER_SIGNOFF_OUT)/$(POWER_FAULT_GRADE) --cells $(POWER_CELLS) \
 	    --limits $(POWER_PARTS_DIR)/fault/limits.toml --out $(POWER_PARTS_DIR)/fault \
 	    > $(POWER_PARTS_DIR)/fault/parts.log 2>&1; then \
 	  echo "power-parts-fault: the split passed a wrong macro figure"; exit 1; fi
@@ -32,6 +50,24 @@ power-parts-fault:
 	@grep -q 'FAIL parts add up to' $(POWER_PARTS_DIR)/fault/parts.log \
 	  || { echo "power-parts-fault: failed, but not on the sum, see $(POWER_PARTS_DIR)/fault/parts.log"; exit 1; }
 	@echo "power-parts-fault: wrong macro figure rejected as expected"
+
+# cell power raised by half in a copy of the released grade's run
+# The split still adds up, so the target passes only when the script fails
+# on the bar.
+power-bar-fault:
+	@if [ ! -f $(POWER_CELLS) ]; then \
+	  echo "power-bar-fault: run make power-parts first"; exit 1; fi
+	@rm -rf $(POWER_PARTS_DIR)/fault_bar && mkdir -p $(POWER_PARTS_DIR)/fault_bar
+	python3 tests/faults/power_scaled.py $(POWER_SIGNOFF_OUT)/$(POWER_FAULT_GRADE) $(POWER_PARTS_DIR)/fault_bar/run
+	@if python3 scripts/power_parts.py $(POWER_SIGNOFF_OUT)/$(POWER_FAULT_GRADE) --cells $(POWER_CELLS) \
+	    --instances $(POWER_PARTS_DIR)/fault_bar/run/instances.tsv --report $(POWER_PARTS_DIR)/fault_bar/run/report.json \
+	    --limits signoff/$(POWER_FAULT_GRADE).limits.toml --bar $(POWER_FAULT_BAR) --out $(POWER_PARTS_DIR)/fault_bar \
+	    > $(POWER_PARTS_DIR)/fault_bar/parts.log 2>&1; then \
+	  echo "power-bar-fault: the split passed cell power raised by half"; exit 1; fi
+	@grep FAIL $(POWER_PARTS_DIR)/fault_bar/parts.log
+	@grep -q 'FAIL .* without the macros is above the bar' $(POWER_PARTS_DIR)/fault_bar/parts.log \
+	  || { echo "power-bar-fault: failed, but not on the bar, see $(POWER_PARTS_DIR)/fault_bar/parts.log"; exit 1; }
+	@echo "power-bar-fault: raised cell power rejected as expected"
 
 # Power of the netlist from its own simulation
 

@@ -190,6 +190,8 @@ def main():
     parser.add_argument("--liberty", action="append",
                         help="Liberty file (default: those of SIGNOFF/power/power.tcl)")
     parser.add_argument("--limits", default="signoff/skardu_sbd.limits.toml")
+    parser.add_argument("--bar", type=float,
+                        help="highest power in mW without the macros; the split fails above it")
     parser.add_argument("--hold", default=r"^hold[0-9]+$", help="name pattern of hold repair buffers")
     parser.add_argument("--title", default="Power on the power-virus window at TT by part")
     parser.add_argument("--name", default="power_parts")
@@ -239,11 +241,20 @@ def main():
         with open(text_path, "w") as handle:
             handle.write(plain_table(arguments.title, rows))
         with open(json_path, "w") as handle:
-            json.dump({"total_mw": expected, "parts": {name: {key: value for key, value in part.items()
+            json.dump({"total_mw": expected, "bar_mw": arguments.bar, "parts": {name: {key: value for key, value in part.items()
                                                               if key != "masters"}
                                                        for name, part in parts.items()}}, handle, indent=1)
         print(plain_table(arguments.title, rows), end="")
         progress(f"wrote {rst_path}, {text_path} and {json_path}")
+
+        # judge the power without the macros
+        logic = expected - parts["macros"]["total"]
+        if arguments.bar is None:
+            progress(f"{logic:.2f} mW without the macros, no bar given")
+        elif logic > arguments.bar:
+            raise PartsError(f"{logic:.2f} mW without the macros is above the bar of {arguments.bar:.1f} mW")
+        else:
+            progress(f"{logic:.2f} mW without the macros, within the bar of {arguments.bar:.1f} mW")
     except (PartsError, OSError, ValueError, tomllib.TOMLDecodeError) as error:
         progress(f"FAIL {error}")
         print("POWER_PARTS FAIL")

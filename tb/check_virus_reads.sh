@@ -9,6 +9,7 @@ set -euo pipefail
 mode=${1:-design}
 work=${WORK:-build/checks/virus_reads_$mode}
 threads=${THREADS:-4}
+period_ns=${PERIOD_NS:-0.8}
 fault_patch=tests/faults/virus_bank_idle.patch
 
 case $mode in
@@ -62,7 +63,8 @@ fi
 echo "check_virus_reads: built in $((SECONDS - start)) s"
 
 # run the power virus
-"$work/obj/bench" +test=power_virus +period_ns=1 > "$work/run.log" 2>&1 || true
+echo "check_virus_reads: running +test=power_virus at a clk period of $period_ns ns"
+"$work/obj/bench" +test=power_virus +period_ns="$period_ns" > "$work/run.log" 2>&1 || true
 grep "^FIGURE\|^ERROR\|^BENCH" "$work/run.log" || true
 
 # judge the verdict
