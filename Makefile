@@ -19,6 +19,7 @@ include flow/route.mk
 include flow/views.mk
 include scripts/checks.mk
 include tb/detect.mk
+include tb/units.mk
 include flow/spares.mk
 include scripts/hold.mk
 include scripts/power.mk

@@ -56,7 +56,7 @@ check-slvt:
 
 # own checks that sign-off runs on the final database
 OWN_CHECKS := check-floorplan check-slvt check-clock-tree check-reset-x check-scan-shift check-virus-reads \
-  check-detect check-pins power-parts spare-report hold-report check-test-mode
+  check-detect check-lane check-pins power-parts spare-report hold-report check-test-mode
 
 # faults that each check must reject
 # Each target passes only when its check fails on the bad input.
@@ -64,7 +64,8 @@ checks-faults: check-reset-x-fault check-scan-shift-fault check-scan-held-fault 
   check-clock-tree-fault check-ir-report-fault check-virus-reads-fault \
   check-detect-fault check-pins-fault check-spare-flops-fault hold-report-fault hold-limit-fault \
   power-parts-fault power-bar-fault check-test-mode-period-fault \
-  check-restitch-fault check-base-instances-fault check-gds-layers-fault check-test-mode-fault eco-nets-fault
+  check-restitch-fault check-base-instances-fault check-gds-layers-fault check-test-mode-fault eco-nets-fault \
+  check-lane-fault check-detect-pair-fault check-unit-mutants check-grades-fault
 
 check-reset-x-fault: $(CHECK_CELLS)
 	@rm -rf $(CHECKS_DIR)/fault_reset/rtl && mkdir -p $(CHECKS_DIR)/fault_reset

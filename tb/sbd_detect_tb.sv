@@ -44,16 +44,16 @@ module sbd_detect_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // design inputs, as the slots and the register block drive them
-  logic                              reset;
-  logic                              scan_en;
-  logic                              sum_valid;
-  logic [1:0]                        sum_tag;
-  logic [SLOTS-1:0][BANDS-1:0][31:0] slot_i;
-  logic [SLOTS-1:0][BANDS-1:0][31:0] slot_q;
-  logic                              mode;
-  logic [BANDS*8-1:0]                weight;
-  logic [BANDS*8-1:0]                gain;
-  logic [BANDS*12-1:0]               offset;
+  logic                                   reset;
+  logic                                   scan_en;
+  logic                                   sum_valid;
+  logic [1:0]                             sum_tag;
+  logic [SLOTS-1:0][BANDS-1:0][1:0][31:0] slot_i;
+  logic [SLOTS-1:0][BANDS-1:0][1:0][31:0] slot_q;
+  logic                                   mode;
+  logic [BANDS*8-1:0]                     weight;
+  logic [BANDS*8-1:0]                     gain;
+  logic [BANDS*12-1:0]                    offset;
 
   // band sum, detection and compounding, wired as in skardu_sbd
   logic                bs_valid;
@@ -274,24 +274,48 @@ module sbd_detect_tb;
     sum_tag = 2'($urandom);
     for (int s = 0; s < SLOTS; s++) begin
       for (int b = 0; b < BANDS; b++) begin
-        slot_i[s][b] = $urandom;
-        slot_q[s][b] = $urandom;
+        for (int w = 0; w < 2; w++) begin
+          slot_i[s][b][w] = $urandom;
+          slot_q[s][b][w] = $urandom;
+        end
       end
     end
   endtask
 
-  // Split each band sum over the three slots, so the carry-save capture sees
-  // arbitrary operands.
+  // split a slot sum into a sum word and a carry word
+  // Most pairs are random. The others are the forms a lane can hold: all in
+  // one word, or a carry word with bit 0 clear.
+  function automatic logic [1:0][31:0] random_pair(logic [31:0] total);
+    logic [1:0][31:0] pair;
+    case ($urandom_range(9))
+      0: pair[1] = 32'd0;
+      1: pair[1] = total;
+      2: pair[1] = 32'hFFFF_FFFF;
+      3: pair[1] = {$urandom_range(1) ? 31'h7FFF_FFFF : 31'($urandom), 1'b0};
+      default: pair[1] = $urandom;
+    endcase
+    pair[0] = total - pair[1];
+    return pair;
+  endfunction
+
+  // Split each band sum over the three slots, and each slot sum into a
+  // pair, so the reduction and the capture see arbitrary words.
   task automatic offer_sample(sample_t sample);
+    logic [31:0] part_i [SLOTS];
+    logic [31:0] part_q [SLOTS];
     sum_valid = 1'b1;
     sum_tag = sample.tag;
     for (int b = 0; b < BANDS; b++) begin
-      slot_i[0][b] = $urandom;
-      slot_i[1][b] = $urandom;
-      slot_i[2][b] = sample.sum_i[b] - slot_i[0][b] - slot_i[1][b];
-      slot_q[0][b] = $urandom;
-      slot_q[1][b] = $urandom;
-      slot_q[2][b] = sample.sum_q[b] - slot_q[0][b] - slot_q[1][b];
+      part_i[0] = $urandom;
+      part_i[1] = $urandom;
+      part_i[2] = sample.sum_i[b] - part_i[0] - part_i[1];
+      part_q[0] = $urandom;
+      part_q[1] = $urandom;
+      part_q[2] = sample.sum_q[b] - part_q[0] - part_q[1];
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_i[s][b] = random_pair(part_i[s]);
+        slot_q[s][b] = random_pair(part_q[s]);
+      end
     end
   endtask
 
@@ -340,6 +364,44 @@ module sbd_detect_tb;
     end
   end
 
+  // band sum outputs
+  // Each band's I and Q sums are compared with the offered sums, because the
+  // log keeps only four bits below the leading one and would hide most
+  // errors in the reduction.
+  sample_t summed[$];
+  int      next_band;
+  int      sums_checked;
+
+  initial begin
+    next_band = 0;
+    sums_checked = 0;
+  end
+
+  always @(negedge clk) begin
+    if (bs_valid) begin
+      if (summed.size() == 0) begin
+        fail($sformatf("band %0d sums without a sample in flight", bs_band));
+      end else begin
+        sums_checked++;
+        if (int'(bs_band) != next_band)
+          fail($sformatf("band sum for band %0d, expected band %0d", bs_band, next_band));
+        if (bs_i != summed[0].sum_i[next_band] || bs_q != summed[0].sum_q[next_band])
+          fail($sformatf("band %0d sums I %h Q %h, expected I %h Q %h", next_band, bs_i, bs_q,
+                         summed[0].sum_i[next_band], summed[0].sum_q[next_band]));
+        next_band++;
+        if (next_band == BANDS) begin
+          void'(summed.pop_front());
+          next_band = 0;
+        end
+      end
+    end
+    if (sum_valid && offered_now) summed.push_back(offered);
+    if (reset) begin
+      summed.delete();
+      next_band = 0;
+    end
+  end
+
   // run one sample and the cycles after it
   task automatic run_sample(sample_t sample, int spacing);
     offered = sample;
@@ -363,8 +425,8 @@ module sbd_detect_tb;
   endtask
 
   task automatic report(string done);
-    $display("detect: %s: %s, %0d results checked (%0d at 0 or 255), %0d errors", phase, done, checked, clamped,
-             errors);
+    $display("detect: %s: %s, %0d results checked (%0d at 0 or 255), %0d band sums, %0d errors", phase, done, checked,
+             clamped, sums_checked, errors);
   endtask
 
   // corner sums in every band at once
@@ -493,8 +555,8 @@ module sbd_detect_tb;
 
     $display("FIGURE detect_latency_cycles %0d", LATENCY);
     $display("FIGURE detect_results %0d", result_count);
-    if (errors == 0 && checked > 0) begin
-      $display("DETECT PASS: %0d results checked", checked);
+    if (errors == 0 && checked > 0 && sums_checked > 0) begin
+      $display("DETECT PASS: %0d results and %0d band sums checked", checked, sums_checked);
       $finish;
     end else begin
       $display("DETECT FAIL: %0d errors in %0d results", errors, checked);
