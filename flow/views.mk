@@ -2,9 +2,17 @@
 
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-VIEW_MODES := func shift
+VIEW_MODES := func func_1000 shift
 VIEW_SDC_func := $(FUNC_SDC)
+VIEW_SDC_func_1000 := $(FUNC_SDC)
 VIEW_SDC_shift := constraints/shift.sdc
+
+# clk period of each constraint view in ps
+# The func view and the timing models take the layout's own grade, and
+# func_1000 gives the 1.0 GHz grade from the same file. Shift sets its own.
+VIEW_PERIOD_func := $(CLK_PERIOD_PS)
+VIEW_PERIOD_func_1000 := 1000
+VIEW_PERIOD_shift := $(CLK_PERIOD_PS)
 VIEW_SCRIPTS := flow/views.tcl flow/load.tcl
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
@@ -33,13 +41,14 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP).spef
 # timing model, one session a corner
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef $(BUILD)/6_final.odb $(VIEW_SCRIPTS) $(FUNC_SDC)
 	@mkdir -p $(LOG_DIR)
-	VIEW_STEP=model VIEW_CORNER=$* $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+	VIEW_STEP=model VIEW_CORNER=$* CLK_PERIOD_PS=$(CLK_PERIOD_PS) \
+	  $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
-# constraints, one session a mode
+# constraints, one session a view
 $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef $(BUILD)/6_final.odb $(VIEW_SCRIPTS) $(FUNC_SDC) $(VIEW_SDC_shift)
 	@mkdir -p $(LOG_DIR)
-	VIEW_STEP=constraints VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*) \
-	  $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
+	VIEW_STEP=constraints VIEW_NAME=$* VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_SDC=$(VIEW_SDC_$*) \
+	  CLK_PERIOD_PS=$(VIEW_PERIOD_$*) $(OPENROAD) -log $(LOG_DIR)/views_$*.log flow/views.tcl
 
 # each view against the final database
 VIEW_CHECK_DIR := $(BUILD)/views_check
@@ -49,20 +58,25 @@ check-views: $(VIEW_FILES)
 	  python3 scripts/check_views.py
 
 # faults that the view check must reject
-# The abstract moves clk to the west edge and the FF model stands in for the
-# SS model. Both must be reported, and the slow corner alone is timed.
+# The abstract moves clk to the west edge, the FF model stands in for the SS
+# model, and the TT model's early arc of res_data[5] is made late. Each must
+# be reported, and only the slow and typical corners are timed.
 VIEW_FAULT_DIR := $(BUILD)/views_fault
 
 check-views-fault: $(VIEW_FILES)
 	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR)/views
 	@for file in $(notdir $(VIEW_FILES)); do ln -s $(abspath $(VIEWS))/$$file $(VIEW_FAULT_DIR)/views/$$file; done
-	@rm $(VIEW_FAULT_DIR)/views/$(TOP).lef $(VIEW_FAULT_DIR)/views/$(TOP)_ss.lib
+	@rm $(VIEW_FAULT_DIR)/views/$(TOP).lef $(VIEW_FAULT_DIR)/views/$(TOP)_ss.lib $(VIEW_FAULT_DIR)/views/$(TOP)_tt.lib
 	sed -f tests/faults/views_clock_pin_west.sed $(VIEWS)/$(TOP).lef > $(VIEW_FAULT_DIR)/views/$(TOP).lef
 	sed -f tests/faults/views_fast_model_as_slow.sed $(VIEWS)/$(TOP)_ff.lib > $(VIEW_FAULT_DIR)/views/$(TOP)_ss.lib
+	sed -f tests/faults/views_early_arc_late.sed $(VIEWS)/$(TOP)_tt.lib > $(VIEW_FAULT_DIR)/views/$(TOP)_tt.lib
+	@cmp -s $(VIEWS)/$(TOP)_tt.lib $(VIEW_FAULT_DIR)/views/$(TOP)_tt.lib \
+	  && { echo "check-views-fault: the early arc of res_data[5] was not edited"; exit 1; } || true
 	@if VIEWS=$(VIEW_FAULT_DIR)/views WORK=$(VIEW_FAULT_DIR)/check DATABASE=$(BUILD)/6_final.odb \
-	    VIEW_CORNERS="$(VIEW_CORNERS)" CHECK_CORNERS=ss python3 scripts/check_views.py > $(VIEW_FAULT_DIR)/check.log 2>&1; then \
+	    VIEW_CORNERS="$(VIEW_CORNERS)" CHECK_CORNERS="ss tt" python3 scripts/check_views.py > $(VIEW_FAULT_DIR)/check.log 2>&1; then \
 	  echo "check-views-fault: the check passed a bad input"; exit 1; fi
 	@grep -e 'FAIL' -e '^check_views:   ' $(VIEW_FAULT_DIR)/check.log
 	@grep -q 'FAIL LEF pins' $(VIEW_FAULT_DIR)/check.log && grep -q 'FAIL ss: setup' $(VIEW_FAULT_DIR)/check.log \
-	  || { echo "check-views-fault: not rejected for both faults, see $(VIEW_FAULT_DIR)/check.log"; exit 1; }
-	@echo "check-views-fault: moved clock pin and fast model under the slow name rejected as expected"
+	  && grep -q 'FAIL tt: early clock-to-output.*worst res_data\[5\] rise' $(VIEW_FAULT_DIR)/check.log \
+	  || { echo "check-views-fault: not rejected for every fault, see $(VIEW_FAULT_DIR)/check.log"; exit 1; }
+	@echo "check-views-fault: moved clock pin, fast model under the slow name and late early arc rejected as expected"

@@ -50,16 +50,197 @@ if {$step eq "model"} {
   read_sdc $::env(FUNC_SDC)
   set_load 0 [all_outputs]
   read_spef -corner $corner $spef
-  write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
-  puts "views: wrote $views/${top}_$corner.lib"
+  puts "views: clk period [sta::format_time [[sta::find_clock clk] period] 1] ps"
+
+  # write the tool's model
+  # write_timing_model sets the derates aside while it works and gives each
+  # output one arc with the late arrival, so this file only serves as the
+  # frame for the arcs below.
+  set work_dir $build/views_work
+  file mkdir $work_dir
+  set frame $work_dir/${top}_${corner}_frame.lib
+  write_timing_model -library_name ${top}_$corner $frame
+  puts "views: wrote $frame"
+
+  # collect the load axis of the clock-to-output tables
+  set source [open $frame]
+  set frame_lines [split [read $source] "\n"]
+  close $source
+  set loads {}
+  set arc_kind ""
+  foreach line $frame_lines {
+    if {[regexp {timing_type : (\w+);} $line -> arc_kind]} continue
+    if {$arc_kind in {rising_edge falling_edge} && [regexp {index_1\("([^"]*)"\)} $line -> axis]} {
+      foreach load [split $axis ,] {
+        lappend loads [format %.5f [string trim $load]]
+      }
+    }
+  }
+  set loads [lsort -real -unique $loads]
+  puts "views: clock-to-output loads [join $loads {, }] fF"
+
+  # add the midpoint of each load step
+  set samples $loads
+  foreach low [lrange $loads 0 end-1] high [lrange $loads 1 end] {
+    lappend samples [format %.5f [expr {($low + $high) / 2.0}]]
+  }
+  set samples [lsort -real -unique $samples]
+
+  # measure the early and late clock-to-output at each load, OCV on
+  # Each output port takes the load and the SPEF is read again, because
+  # OpenSTA keeps the port net reduced with the load it had when the SPEF was
+  # read. Every arrival tag of the port counts, so the figures are the
+  # earliest and latest over all paths from each launching clock edge.
+  set ports [lsort [lmap port [all_outputs] {get_full_name $port}]]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach pin [$clock sources] {
+      dict set clock_ports [sta::get_name $clock] [get_full_name $pin]
+    }
+  }
+  set arrival {}
+  foreach load $samples {
+    set_load $load [all_outputs]
+    read_spef -corner $corner $spef
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    foreach port $ports {
+      set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+      foreach edge {rise fall} {
+        foreach side {min max} {
+          set iterator [sta::Vertex_path_iterator $vertex $edge $side]
+          while {[$iterator has_next]} {
+            set path [$iterator next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [$path tag] -> clock mark]} continue
+            set clock_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+            set value [expr {([$path arrival] - [[sta::find_clock $clock] time $clock_edge]) * 1e12}]
+            set key [list $port [dict get $clock_ports $clock] $clock_edge $edge $side $load]
+            if {![dict exists $arrival $key]
+                || ($side eq "min" && $value < [dict get $arrival $key])
+                || ($side eq "max" && $value > [dict get $arrival $key])} {
+              dict set arrival $key $value
+            }
+          }
+          $iterator finish
+        }
+      }
+    }
+    puts "views: load $load fF measured, [dict size $arrival] figures"
+  }
+
+  # look up one table from the measured figures
+  # A reader interpolates linearly between the table's loads, but the arrival
+  # bends between them, by up to 0.7 ps near 20 fF. Each step is therefore
+  # compared with its measured midpoint, and both its ends are moved down for
+  # an early table or up for a late one until the line clears that midpoint.
+  # The arrival also bends within each half step (up to 0.22 ps at 20 fF), so
+  # every value then moves a further 1 ps the same way.
+  proc table_values {arrival prefix axis_loads {guard 1.0}} {
+    set side [lindex $prefix end]
+    set values {}
+    foreach load $axis_loads {
+      set key [list {*}$prefix $load]
+      if {![dict exists $arrival $key]} {
+        error "views: no figure for [lrange $prefix 0 end-1] at $load fF ($side)"
+      }
+      lappend values [dict get $arrival $key]
+    }
+    set shifts [lrepeat [llength $values] 0.0]
+    for {set index 0} {$index < [llength $values] - 1} {incr index} {
+      set low [lindex $axis_loads $index]
+      set high [lindex $axis_loads $index+1]
+      set key [list {*}$prefix [format %.5f [expr {($low + $high) / 2.0}]]]
+      if {![dict exists $arrival $key]} {
+        error "views: no midpoint figure for [lrange $prefix 0 end-1] between $low and $high fF ($side)"
+      }
+      set line [expr {([lindex $values $index] + [lindex $values $index+1]) / 2.0}]
+      set bend [expr {$side eq "min" ? $line - [dict get $arrival $key] : [dict get $arrival $key] - $line}]
+      foreach end [list $index [expr {$index + 1}]] {
+        lset shifts $end [expr {max([lindex $shifts $end], $bend)}]
+      }
+    }
+    lmap value $values shift $shifts {
+      format %.5f [expr {$side eq "min" ? $value - $shift - $guard : $value + $shift + $guard}]
+    }
+  }
+
+  # write the model with an early and a late arc per output
+  # The late arc is the tool's arc with the late arrivals. The early arc
+  # follows it with the early arrivals and its own sdf_cond, because OpenSTA's
+  # reader keeps only the first of two arcs that match in pins, type and
+  # condition. It also carries min_delay_flag for readers that know it. The
+  # transition tables stay the tool's, because the derates do not scale slew.
+  # The arcs carry the block's derates, so the level above must not derate
+  # the model again.
+  # Each output's pin capacitance is set to zero, because the arrivals already
+  # hold the block's own port wire and the level above would add it again.
+  set model $views/${top}_$corner.lib
+  set target [open $model w]
+  set pin ""
+  set group {}
+  set depth 0
+  set arcs 0
+  foreach line [lrange $frame_lines 0 end-1] {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name]} {
+      set pin [expr {$kind eq "pin" ? $name : ""}]
+    }
+    if {!$depth && $pin in $ports && [regexp {^(\s*)capacitance : } $line -> indent]} {
+      puts $target "${indent}capacitance : 0.0000;"
+      continue
+    }
+    if {!$depth && ![regexp {^\s*timing\(\) \{} $line]} {
+      puts $target $line
+      continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth} continue
+
+    set text [join $group "\n"]
+    set group {}
+    if {![regexp {timing_type : (rising|falling)_edge;} $text -> clock_edge]} {
+      puts $target $text
+      continue
+    }
+    set clock_edge [dict get {rising rise falling fall} $clock_edge]
+    regexp {related_pin : "([^"]+)";} $text -> clock_port
+    foreach side {max min} {
+      set table ""
+      set lines {}
+      foreach item [split $text "\n"] {
+        regexp {^\s*(\w+)\(\w+\) \{} $item -> table
+        if {[regexp {^(\s*)timing_type :} $item -> indent] && $side eq "min"} {
+          lappend lines $item "${indent}sdf_cond : \"early\";" "${indent}min_delay_flag : true;"
+          continue
+        }
+        if {[regexp {index_1\("([^"]*)"\)} $item -> axis]} {
+          set axis_loads [lmap load [split $axis ,] {format %.5f [string trim $load]}]
+        }
+        if {$table in {cell_rise cell_fall} && [regexp {^(\s*)values\(} $item -> indent]} {
+          set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+          set values [table_values $arrival [list $pin $clock_port $clock_edge $edge $side] $axis_loads]
+          set item "${indent}values(\"[join $values ,]\");"
+        }
+        lappend lines $item
+      }
+      puts $target [join $lines "\n"]
+    }
+    incr arcs
+  }
+  close $target
+  if {$depth || ![llength $frame_lines]} {
+    error "views: $frame ends inside a group"
+  }
+  puts "views: wrote $model, $arcs clock-to-output arcs each early and late, [llength $ports] outputs"
 }
 
-# constraints of one mode
+# constraints of one view
 # The mode is read as sign-off reads it, with the driver, but at SS and FF
 # together, so every port budget names one register near the mean clock
 # arrival at both corners.
 if {$step eq "constraints"} {
   set mode $::env(VIEW_MODE)
+  set name $::env(VIEW_NAME)
   foreach corner $corners {
     read_spef -corner $corner $spef
   }
@@ -67,8 +248,8 @@ if {$step eq "constraints"} {
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
-  write_sdc -no_timestamp $views/${top}_$mode.sdc
-  puts "views: wrote $views/${top}_$mode.sdc"
+  write_sdc -no_timestamp $views/${top}_$name.sdc
+  puts "views: wrote $views/${top}_$name.sdc, mode $mode, clk period [sta::format_time [[sta::find_clock clk] period] 1] ps"
 }
 
 puts "views: step $step done in [expr {[clock seconds] - $stage_start}] s"

@@ -14,25 +14,27 @@ DATABASE = os.environ.get("DATABASE", f"{BUILD}/6_final.odb")
 VIEWS = os.environ.get("VIEWS", f"{BUILD}/views")
 WORK = os.environ.get("WORK", f"{BUILD}/views_check")
 THREADS = os.environ.get("THREADS", "2")
-CORNERS = os.environ.get("CHECK_CORNERS", "ss ff").split()
 MODEL_CORNERS = os.environ.get("VIEW_CORNERS", "ss tt ff").split()
+CORNERS = os.environ.get("CHECK_CORNERS", " ".join(MODEL_CORNERS)).split()
 
-# representative ports of each interface
+# constraint views, by name: mode, held scan control value and clk period in ps
+SDC_VIEWS = {"func": ("func", "0", 800.0), "func_1000": ("func", "0", 1000.0), "shift": ("shift", "1", 10000.0)}
+
+# representative inputs of each interface, and every output once the database is read
 INPUTS = ["rf_valid", "rf_data[3]", "rf_data[15]", "res_ready", "cfg_req", "cfg_addr[0]",
           "cfg_wdata[0]", "scan_in[0]", "scan_in[7]"]
-OUTPUTS = ["rf_ready", "res_valid", "res_data[0]", "res_data[31]", "cfg_ack", "cfg_rdata[0]",
-           "scan_out[0]", "scan_out[7]"]
+OUTPUTS = []
 
 # output loads in fF: the constraints' own and a heavier one along the table
 LOADS = [4, 20]
 
 # tolerances in ps
-# Setup and hold are scalar arcs and must agree to rounding. The latest
-# clock-to-output is interpolated along the output driver's own load axis,
-# which leaves about 1.5 ps at 20 fF. The earliest clock-to-output has no arc
-# of its own, because the model repeats the latest, so it is reported and not
-# judged.
-TOLERANCE = {"setup": 1.0, "hold": 1.0, "output_max": 2.0}
+# Setup and hold are scalar arcs and must agree to rounding. The early and
+# late clock-to-output are bounds: the model's early arc must be at or below
+# the block's earliest arrival and its late arc at or above the latest, with
+# only the rounding of the printed figures allowed.
+TOLERANCE = {"setup": 1.0, "hold": 1.0}
+ROUNDING = 0.01
 
 passed = 0
 failed = 0
@@ -270,16 +272,19 @@ def check_spef():
 
 # constraints, by design, clocks and scan controls
 def check_sdc(database_output):
-    for mode, held in (("func", "0"), ("shift", "1")):
-        path = f"{VIEWS}/{TOP}_{mode}.sdc"
+    for view, (mode, held, period) in SDC_VIEWS.items():
+        path = f"{VIEWS}/{TOP}_{view}.sdc"
         text = open(path).read()
         clocks = sorted(re.findall(r"^create_clock -name (\S+)", text, re.M))
+        clk_period = re.search(r"^create_clock -name clk -period ([\d.]+) ", text, re.M)
         controls = {port: value for value, port in
                     re.findall(r"^set_case_analysis (\d) \[get_ports \{?(\w+)\}?\]", text, re.M)}
         ok = (re.search(rf"^current_design {re.escape(TOP)}$", text, re.M) is not None
               and clocks == ["cfg_clk", "clk"]
+              and clk_period is not None and float(clk_period.group(1)) == period
               and controls == {"scan_en": held, "test_mode": held})
-        verdict(ok, f"SDC {path} names {TOP}, clocks {clocks}, scan controls {controls}")
+        verdict(ok, f"SDC {path} ({mode}) names {TOP}, clocks {clocks}, clk period "
+                f"{clk_period.group(1) if clk_period else '?'} ps (expected {period:.0f}), scan controls {controls}")
         block = re.search(rf"reading {re.escape(path)}\n(.*?)check_views: read {re.escape(path)}",
                           database_output, re.S)
         messages = [line for line in block.group(1).splitlines() if re.search(r"warning|error", line, re.I)] \
@@ -289,13 +294,109 @@ def check_sdc(database_output):
         verdict(not messages, f"SDC {path} reads back on the database with {len(messages)} messages")
 
 
-def check_models_named():
+LIBERTY_OPEN = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{\s*$")
+LIBERTY_CLOSE = re.compile(r"^\s*\}\s*$")
+# OpenSTA writes the cell's area without a semicolon, which Liberty allows.
+LIBERTY_SIMPLE = re.compile(r"^\s*(\w+)\s*:\s*(.*?)\s*;?\s*$")
+LIBERTY_COMPLEX = re.compile(r"^\s*(\w+)\s*\((.*)\)\s*;\s*$")
+
+
+# Liberty text, read into nested groups; any other line is reported
+def read_liberty(path):
+    root = {"kind": "file", "name": "", "attributes": {}, "tables": {}, "groups": []}
+    stack = [root]
+    unparsed = []
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if not line.strip():
+                continue
+            opened = LIBERTY_OPEN.match(line)
+            simple = LIBERTY_SIMPLE.match(line)
+            complex_attribute = LIBERTY_COMPLEX.match(line)
+            if opened:
+                group = {"kind": opened.group(1), "name": opened.group(2).strip('"'), "attributes": {},
+                         "tables": {}, "groups": []}
+                stack[-1]["groups"].append(group)
+                stack.append(group)
+            elif LIBERTY_CLOSE.match(line) and len(stack) > 1:
+                stack.pop()
+            elif simple:
+                stack[-1]["attributes"][simple.group(1)] = simple.group(2).strip('"')
+            elif complex_attribute:
+                numbers = complex_attribute.group(2).strip().strip('"').split(",")
+                try:
+                    stack[-1]["tables"][complex_attribute.group(1)] = [float(value) for value in numbers]
+                except ValueError:
+                    stack[-1]["attributes"][complex_attribute.group(1)] = complex_attribute.group(2)
+            else:
+                unparsed.append(f"{number}: {line.strip()}")
+    if len(stack) != 1:
+        unparsed.append(f"end of file inside {stack[-1]['kind']} {stack[-1]['name']}")
+    return root, unparsed
+
+
+def walk(group, kind):
+    for child in group["groups"]:
+        if child["kind"] == kind:
+            yield child
+        yield from walk(child, kind)
+
+
+# timing models, by name, arcs and every output's early and late clock-to-output
+def check_models(facts):
+    outputs = sorted(name for name, (io_type, signal_type) in facts["ports"].items()
+                     if io_type == "OUTPUT" and signal_type not in ("POWER", "GROUND"))
+    summary = {}
     for corner in MODEL_CORNERS:
         path = f"{VIEWS}/{TOP}_{corner}.lib"
-        text = open(path).read()
-        ok = (re.search(rf'^library \({re.escape(TOP)}_{corner}\)', text, re.M) is not None
-              and re.search(rf'cell \("{re.escape(TOP)}"\)', text) is not None)
-        verdict(ok, f"Liberty {path} holds library {TOP}_{corner} with cell {TOP}")
+        root, unparsed = read_liberty(path)
+        for line in unparsed[:5]:
+            print(f"check_views:   unparsed {line}")
+        verdict(not unparsed, f"Liberty {path} parsed, {len(unparsed)} unparsed lines")
+        libraries = list(walk(root, "library"))
+        cells = [cell for cell in walk(root, "cell") if cell["name"] == TOP]
+        verdict([library["name"] for library in libraries] == [f"{TOP}_{corner}"] and len(cells) == 1,
+                f"Liberty {path} holds library {TOP}_{corner} with cell {TOP}")
+        if len(cells) != 1:
+            continue
+        pins = {pin["name"]: pin for pin in walk(cells[0], "pin")}
+
+        # find each output's early and late arcs
+        missing = []
+        crossed = []
+        early_values = []
+        late_values = []
+        for name in outputs:
+            arcs = {"early": [], "late": []}
+            for timing in walk(pins.get(name, {"groups": []}), "timing"):
+                if timing["attributes"].get("timing_type") not in ("rising_edge", "falling_edge"):
+                    continue
+                side = "early" if timing["attributes"].get("min_delay_flag") == "true" else "late"
+                for table_kind in ("cell_rise", "cell_fall"):
+                    table = next((group for group in timing["groups"] if group["kind"] == table_kind), None)
+                    if table and "index_1" in table["tables"] and "values" in table["tables"]:
+                        arcs[side].append((timing["attributes"].get("related_pin"), table_kind,
+                                           table["tables"]["index_1"], table["tables"]["values"]))
+            if not arcs["early"] or not arcs["late"]:
+                missing.append(f"{name} ({'no early arc' if not arcs['early'] else 'no late arc'})")
+                continue
+            for clock, table_kind, axis, values in arcs["early"]:
+                late = [entry for entry in arcs["late"] if entry[:3] == (clock, table_kind, axis)]
+                if not late or any(early > latest + ROUNDING for early, latest in zip(values, late[0][3])):
+                    crossed.append(f"{name} {table_kind}")
+            early_values.extend(values[0] for _, _, _, values in arcs["early"])
+            late_values.extend(values[0] for _, _, _, values in arcs["late"])
+        for line in missing[:5]:
+            print(f"check_views:   missing {line}")
+        verdict(not missing, f"Liberty {path} has an early and a late clock-to-output arc for "
+                f"{len(outputs) - len(missing)} of {len(outputs)} outputs")
+        verdict(not crossed, f"Liberty {path} has every early arc at or below its late arc"
+                + (f", not {crossed[:5]}" if crossed else ""))
+        if early_values and late_values:
+            summary[corner] = (min(early_values), max(late_values))
+            print(f"check_views: {corner} model clock-to-output at its first load: early from "
+                  f"{min(early_values):.2f} ps, late up to {max(late_values):.2f} ps")
+    return outputs
 
 
 def read_figures(path):
@@ -351,10 +452,12 @@ def check_timing(corner):
     for line in block_missing:
         verdict(False, f"{corner}: no block path for {line}")
     for line in model_missing:
-        verdict(False, f"{corner}: no model path for {line}")
+        verdict(False, f"{corner}: {line.split()[1]} missing from the model ({line})")
 
+    # compare each figure, setup and hold by distance, clock-to-output as a bound
     rows = []
     worst = defaultdict(float)
+    violations = defaultdict(list)
     for key in sorted(set(block) | set(model)):
         kind, port, edge, clock = key
         base = kind.split("@")[0]
@@ -366,8 +469,10 @@ def check_timing(corner):
         rows.append((kind, port, edge, clock, block[key], model[key], difference))
         if base in TOLERANCE:
             worst[base] = max(worst[base], abs(difference))
-        else:
-            worst[base] = max(worst[base], difference)
+        elif base == "early" and difference > ROUNDING:
+            violations[base].append((difference, f"{port} {edge} at {kind.split('@')[1]} fF is {difference:.2f} ps later"))
+        elif base == "late" and difference < -ROUNDING:
+            violations[base].append((-difference, f"{port} {edge} at {kind.split('@')[1]} fF is {-difference:.2f} ps earlier"))
 
     report = f"{WORK}/figures_{corner}.txt"
     with open(report, "w") as target:
@@ -375,22 +480,48 @@ def check_timing(corner):
         for kind, port, edge, clock, block_value, model_value, difference in rows:
             target.write(f"{kind:<14} {port:<14} {edge:<5} {clock:<8} {block_value:9.2f} "
                          f"{model_value:9.2f} {difference:12.2f}\n")
-    print(f"check_views: {corner} figures in {report} (ps)")
-    print(open(report).read(), end="")
+    print(f"check_views: {corner} figures in {report} (ps), {len(rows)} rows")
     for base, limit in TOLERANCE.items():
         count = sum(1 for row in rows if row[0].split("@")[0] == base)
         verdict(count > 0 and worst[base] <= limit,
                 f"{corner}: {base} of the model within {limit} ps of the block over {count} figures "
                 f"(worst {worst[base]:.2f} ps)")
-    print(f"check_views: {corner}: the model's clock-to-output is up to {worst['output_min']:.2f} ps later "
-          f"than the block's earliest path (not judged)")
+
+    # summarize the clock-to-output bounds by load
+    for base, relation, reference in (("early", "at or below", "earliest"), ("late", "at or above", "latest")):
+        for load in LOADS:
+            selected = [row for row in rows if row[0] == f"{base}@{load}"]
+            ports = {row[1] for row in selected}
+            if not selected:
+                verdict(False, f"{corner}: no {base} clock-to-output figures at {load} fF")
+                continue
+            pick = min if base == "early" else max
+            margins = [row[6] for row in selected]
+            print(f"check_views: {corner} {base} clock-to-output at {load} fF over {len(ports)} outputs: "
+                  f"block {min(row[4] for row in selected):.2f} to {max(row[4] for row in selected):.2f} ps, "
+                  f"model {min(row[5] for row in selected):.2f} to {max(row[5] for row in selected):.2f} ps, "
+                  f"model-block {min(margins):.2f} to {max(margins):.2f} ps, "
+                  f"{reference} {pick(row[4] for row in selected):.2f} ps in the block and "
+                  f"{pick(row[5] for row in selected):.2f} ps in the model")
+            missing = sorted(set(OUTPUTS) - ports)
+            verdict(not missing, f"{corner}: {base} clock-to-output at {load} fF found for {len(ports)} of "
+                    f"{len(OUTPUTS)} outputs" + (f", not {missing[:5]}" if missing else ""))
+        worst_first = [line for _, line in sorted(violations[base], reverse=True)]
+        for line in worst_first[:10]:
+            print(f"check_views:   {corner} {base} {line}")
+        verdict(not worst_first,
+                f"{corner}: {base} clock-to-output of the model {relation} the block's {reference} arrival "
+                f"for every output, {len(worst_first)} violations"
+                + (f", worst {worst_first[0]}" if worst_first else ""))
 
 
 def main():
     os.makedirs(WORK, exist_ok=True)
     print(f"check_views: views in {VIEWS} against {DATABASE}, work in {WORK}")
-    for name in [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef", f"{TOP}_func.sdc", f"{TOP}_shift.sdc"] \
-            + [f"{TOP}_{corner}.lib" for corner in MODEL_CORNERS]:
+    for name in [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}.spef"] \
+            + [f"{TOP}_{view}.sdc" for view in SDC_VIEWS] \
+            + [f"{TOP}_{corner}.lib" for corner in MODEL_CORNERS] \
+            + [f"{TOP}_{corner}.spef" for corner in MODEL_CORNERS]:
         path = f"{VIEWS}/{name}"
         size = os.path.getsize(path) if os.path.isfile(path) else 0
         verdict(size > 0, f"{path} exists, {size} bytes")
@@ -398,13 +529,15 @@ def main():
         raise SystemExit(f"check_views: {failed} views missing or empty")
 
     start = time.time()
-    database_output = openroad("database", CORNERS[0], {}, "database")
+    database_output = openroad("database", CORNERS[0], {"CHECK_SDC_VIEWS": " ".join(SDC_VIEWS)}, "database")
     facts = read_database_facts()
     verdict(facts["top"] == TOP, f"database {DATABASE} holds block {facts['top']}")
+    OUTPUTS.extend(sorted(name for name, (io_type, signal_type) in facts["ports"].items()
+                          if io_type == "OUTPUT" and signal_type not in ("POWER", "GROUND")))
 
     for label, check in (("LEF", lambda: check_lef(facts)), ("GDS", lambda: check_gds(facts)),
                          ("netlist", lambda: check_netlist(facts)), ("SPEF", check_spef),
-                         ("SDC", lambda: check_sdc(database_output)), ("Liberty", check_models_named)):
+                         ("SDC", lambda: check_sdc(database_output)), ("Liberty", lambda: check_models(facts))):
         begun = time.time()
         check()
         print(f"check_views: {label} checked in {time.time() - begun:.0f} s")

@@ -26,13 +26,13 @@ proc reload_parasitics {} {
   }
 }
 
-# setup and hold requirement of each input and clock-to-output of each output
+# setup and hold requirement of each input
 # An input's requirement is counted from its own port, so the port's input
 # delay drops out: setup is data delay less capture latency plus the setup
 # time, hold is capture latency less data delay plus the hold time. The worst
 # path of each clock group carries the largest requirement. Each figure line
 # reads: kind port edge clock picoseconds.
-proc measure_ports {inputs outputs loads channel} {
+proc measure_inputs {inputs channel} {
   foreach port $inputs {
     foreach edge {rise fall} {
       foreach {kind side} {setup max hold min} {
@@ -63,28 +63,43 @@ proc measure_ports {inputs outputs loads channel} {
       }
     }
   }
+}
+
+# earliest and latest clock-to-output of each output at each load
+# Every arrival tag at the port counts, so the figures are the earliest and
+# latest over all paths from each launching clock, counted from its edge.
+# The arrivals are brought up to date before the tags are read.
+proc measure_outputs {outputs loads channel} {
   foreach load $loads {
     foreach port $outputs {
       set_load $load [get_ports $port]
     }
     reload_parasitics
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
     foreach port $outputs {
+      set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
       foreach edge {rise fall} {
-        foreach {kind side} {output_max max output_min min} {
-          set ends [find_timing_paths -${edge}_to [get_ports $port] -path_delay $side \
-                      -group_path_count 1 -endpoint_path_count 1 -unconstrained]
-          set found 0
-          foreach end $ends {
-            set path [$end path]
+        foreach {kind side} {early min late max} {
+          set found {}
+          set iterator [sta::Vertex_path_iterator $vertex $edge $side]
+          while {[$iterator has_next]} {
+            set path [$iterator next]
             if {[catch {launch_time $path} edge_time]} continue
-            set value [expr {[$end data_arrival_time] - $edge_time}]
+            set value [expr {[$path arrival] - $edge_time}]
             set clock [lindex [regexp -inline {^\S+ \S+ \S+ (\S+)} [$path tag]] 1]
-            puts $channel "figure ${kind}@$load $port $edge $clock [picoseconds $value]"
-            set found 1
-            break
+            if {![dict exists $found $clock]
+                || ($side eq "min" && $value < [dict get $found $clock])
+                || ($side eq "max" && $value > [dict get $found $clock])} {
+              dict set found $clock $value
+            }
           }
-          if {!$found} {
+          $iterator finish
+          if {![dict size $found]} {
             puts $channel "missing ${kind}@$load $port $edge"
+          }
+          dict for {clock value} $found {
+            puts $channel "figure ${kind}@$load $port $edge $clock [picoseconds $value]"
           }
         }
       }
@@ -132,16 +147,18 @@ if {$step eq "database"} {
   puts "check_views: wrote $work/database.spef"
 
   # read back the constraint views, so that every name must match the design
-  foreach mode {func shift} {
-    puts "check_views: reading $views/${top}_$mode.sdc"
-    read_sdc $views/${top}_$mode.sdc
-    puts "check_views: read $views/${top}_$mode.sdc, clocks [lsort [lmap clock [all_clocks] {sta::get_name $clock}]]"
+  foreach view $::env(CHECK_SDC_VIEWS) {
+    puts "check_views: reading $views/${top}_$view.sdc"
+    read_sdc $views/${top}_$view.sdc
+    puts "check_views: read $views/${top}_$view.sdc, clocks [lsort [lmap clock [all_clocks] {sta::get_name $clock}]]"
   }
 }
 
 # block timing on the database, as the models are written
-# The constraints are read without the port driver and the derates are
-# removed, because the model carries neither.
+# The constraints are read without the port driver. The clock-to-output is
+# timed with the derates, as the model's early and late arcs are made. The
+# derates are removed for setup and hold, because the model's checks come
+# straight from write_timing_model, which sets them aside.
 if {$step eq "block"} {
   set corners [list $corner]
   source [file join [file dirname [info script]] .. flow load.tcl]
@@ -153,12 +170,13 @@ if {$step eq "block"} {
   set ::SIGNOFF_MODE func
   set ::clock_tree_built 1
   read_sdc $::env(FUNC_SDC)
-  unset_timing_derate
   set channel [open $work/block_$corner.txt w]
   foreach clock [all_clocks] {
     puts $channel "period [sta::get_name $clock] [picoseconds [$clock period]]"
   }
-  measure_ports $::env(CHECK_INPUTS) $::env(CHECK_OUTPUTS) $::env(CHECK_LOADS) $channel
+  measure_outputs $::env(CHECK_OUTPUTS) $::env(CHECK_LOADS) $channel
+  unset_timing_derate
+  measure_inputs $::env(CHECK_INPUTS) $channel
   close $channel
   puts "check_views: wrote $work/block_$corner.txt"
 }
@@ -180,7 +198,8 @@ if {$step eq "model"} {
     set_input_delay 0 -clock $clock -add_delay [get_ports $port]
   }
   set channel [open $work/model_$corner.txt w]
-  measure_ports $::env(CHECK_INPUTS) $::env(CHECK_OUTPUTS) $::env(CHECK_LOADS) $channel
+  measure_outputs $::env(CHECK_OUTPUTS) $::env(CHECK_LOADS) $channel
+  measure_inputs $::env(CHECK_INPUTS) $channel
   close $channel
   puts "check_views: wrote $work/model_$corner.txt"
 }
