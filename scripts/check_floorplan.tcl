@@ -2,11 +2,11 @@
 
 # utilization band in percent
 # Cells, taps and macros over the core, as sign-off counts it. The band is
-# set from the measured area of the released layout. Release 1.1 fills the
-# core to 45% after stitching and about 48% after routing, so the band is 47%
-# with 3 points either side.
-set utilization_min 44.0
-set utilization_max 50.0
+# set from the measured area of the released layout. Release 1.3 fills the
+# core to 48.9% after stitching and 50.8% after routing at 800 ps (run r15),
+# so the band is 50% with 3 points either side.
+set utilization_min 47.0
+set utilization_max 53.0
 
 set database $::env(DATABASE)
 set tech_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
