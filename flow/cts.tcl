@@ -431,26 +431,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair setup at SS
-# Paths are repaired to 10 ps. Release 1.1 keeps at least 20 ps of setup at SS
-# on the routed database, which has come out 21 to 24 ps above the global-route
-# estimate (runs r09 and r10), and the lane accumulators reached the routed
-# database of run r11 with only +21.4 ps.
-puts "cts: repairing setup"
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# time test_mode with the function
+# test_mode is an input with a 400 ps budget in function mode, and the bank
+# wrappers and the output stage take it as data, so repair times its paths
+# with the rest. Sign-off holds it at 0, and make check-test-mode times them.
+unset_case_analysis [get_ports test_mode]
 
-# Lift the scan controls for the rest of the repair. Their nets then get a
-# buffer tree, and the hold checks on each scan input, which apply only while
-# SE is high, are repaired with the rest. Both controls are constant in every
-# mode that sign-off times, so paths from them are left out of hold repair.
-unset_case_analysis [get_ports {scan_en test_mode}]
+# repair setup at SS
+# Paths are repaired to 25 ps, the 20 ps that the releases keep at SS and 5 ps
+# more. At 800 ps the routed database came out within 2 ps of the global-route
+# figure (run r15: repaired to +10.0 ps, +11.7 ps at sign-off), not above it
+# as at 1,000 ps. Hold repair keeps the same setup margin, because a hold
+# buffer on the shared part of a fan-out tree (res_ready into res_data in run
+# r15) otherwise slows the setup path too.
+set setup_margin 25
+puts "cts: repairing setup to $setup_margin ps, test_mode free"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Lift scan_en for the rest of the repair. Its net then gets a buffer tree,
+# and the hold checks on each scan input, which apply only while SE is high,
+# are repaired with the rest. scan_en is constant in every mode that sign-off
+# times, so paths from it are left out of hold repair; test_mode's are
+# repaired like any input's.
+unset_case_analysis [get_ports scan_en]
 puts "cts: repairing slew, capacitance and fanout with the scan controls free"
 # The extracted slew of long register-port nets came out up to 14% above the
 # global-route estimate (run r08: 324.6 ps against 285.5 ps on one net, with a
 # 320 ps limit), so slew and capacitance are repaired to 80% of their limits.
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
-set_false_path -from [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports scan_en]
 
 # repair hold at FF and SS, scan links first
 # Every path is first repaired to the scan links' margin. The functional
@@ -461,12 +471,13 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # (Skardu-SBD Specification, Clock tree and hold).
 set leaf_hold_margin 9
 set wide_hold_margin 18
+repair_macro_input_hold $wide_hold_margin $setup_margin
 puts "cts: repairing hold, $leaf_hold_margin ps on every path"
-repair_timing -hold -hold_margin $leaf_hold_margin
+repair_timing -hold -hold_margin $leaf_hold_margin -setup_margin $setup_margin
 set leaf_links [same_leaf_scan_inputs]
 puts "cts: repairing hold, $wide_hold_margin ps except on [llength $leaf_links] scan links within a leaf"
 set_false_path -hold -to $leaf_links
-repair_timing -hold -hold_margin $wide_hold_margin
+repair_timing -hold -hold_margin $wide_hold_margin -setup_margin $setup_margin
 unset_path_exceptions -hold -to $leaf_links
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect

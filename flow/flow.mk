@@ -39,7 +39,13 @@ CLK_PERIOD_PS := 800
 # outline height in rows, fixed at RTL freeze (empty sizes the core from the synthesized area)
 CORE_ROWS ?= 376
 
-export BUILD THREADS PLATFORM_DIR LIB_DIR FLOW_VT FUNC_SDC CORE_ROWS TOP CLK_PERIOD_PS
+# hold at the macro inputs
+# The kit's HB delay cells repair the macro inputs' hold with about one cell
+# an input, where BUFx2 chains took two (run r15: 1,009 hold cells after the
+# tree against 1,332, and 13% less hold cell area).
+HOLD_DELAY_CELLS ?= 1
+
+export BUILD THREADS PLATFORM_DIR LIB_DIR FLOW_VT FUNC_SDC CORE_ROWS TOP CLK_PERIOD_PS HOLD_DELAY_CELLS
 export RTL_FILES
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)

@@ -189,3 +189,29 @@ proc same_leaf_scan_inputs {} {
   }
   return $pins
 }
+
+# repair hold at the macro inputs with the kit's delay cells
+# The macros need about 50 ps of hold at every input, which took about five
+# buffers an input in release 1.1. This pass offers the HB delay cells, which
+# the platform otherwise bars, and hides every other endpoint behind a hold
+# exception, so that only the macro inputs get them. HOLD_DELAY_CELLS = 0
+# leaves the macro inputs to the ordinary passes.
+proc repair_macro_input_hold {margin setup_margin} {
+  if {![info exists ::env(HOLD_DELAY_CELLS)] || !$::env(HOLD_DELAY_CELLS)} {
+    return
+  }
+  set others [all_outputs]
+  foreach pin [all_registers -data_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend others $pin
+    }
+  }
+  set delay_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  puts "load: repairing hold at the macro inputs with [llength $delay_cells] delay cells, $margin ps"
+  set_false_path -hold -to $others
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+  set_dont_use $delay_cells
+  unset_path_exceptions -hold -to $others
+}

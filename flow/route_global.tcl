@@ -80,18 +80,21 @@ report_tns -min -digits 1
 global_route -start_incremental
 puts "grt: repairing slew and capacitance on the global routes"
 repair_design -slew_margin 20 -cap_margin 20
-puts "grt: repairing setup, to 10 ps as after the tree"
-repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports test_mode]
+set setup_margin 25
+puts "grt: repairing setup to $setup_margin ps as after the tree, test_mode free"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
 set leaf_hold_margin 9
 set wide_hold_margin 14
+repair_macro_input_hold $wide_hold_margin $setup_margin
 puts "grt: repairing hold, $leaf_hold_margin ps on every path"
-repair_timing -hold -hold_margin $leaf_hold_margin
+repair_timing -hold -hold_margin $leaf_hold_margin -setup_margin $setup_margin
 set leaf_links [same_leaf_scan_inputs]
 puts "grt: repairing hold, $wide_hold_margin ps except on [llength $leaf_links] scan links within a leaf"
 set_false_path -hold -to $leaf_links
-repair_timing -hold -hold_margin $wide_hold_margin
+repair_timing -hold -hold_margin $wide_hold_margin -setup_margin $setup_margin
 unset_path_exceptions -hold -to $leaf_links
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 pad_clock_cells
