@@ -11,9 +11,39 @@ packed four to a 32-bit word. A register port on its own clock loads the filter
 kernels and the detection settings.
 
 The block is one flat level named ``skardu_sbd``, written in SystemVerilog and
-built in ASAP7 for a 1.0 GHz core clock. It contains about 50,000 standard-cell
-instances after synthesis and 11 SRAM macros. The ports, handshakes and registers
-are specified in Skardu-SBD Interface.
+built in ASAP7. It contains about 50,000 standard-cell instances after synthesis
+and 11 SRAM macros. The ports, handshakes and registers are specified in
+Skardu-SBD Interface.
+
+Speed grades
+============
+
+Release 1.3 adds a 1.25 GHz speed grade to the 1.0 GHz block of release 1.2.
+There is one layout, closed with ``clk`` at 800 ps, and it is signed off twice:
+as ``skardu_sbd_1g25`` at 800 ps with the limits of the new grade, and as
+``skardu_sbd`` at 1,000 ps with release 1.2's limits. Both grades have release
+1.2's function and cycle behaviour at the ports, its outline, its 170 pins in
+release 1.0's places, its 11 macros, three slots, modes and scan, so either can
+replace release 1.2 in the SoC. ``cfg_clk`` runs at 250 MHz in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 20 35
+
+   * - Grade
+     - Sign-off configuration
+     - ``clk`` period
+     - Front end served
+   * - 1.25 GHz
+     - ``skardu_sbd_1g25``
+     - 800 ps
+     - up to 37.5 MS/s
+   * - 1.0 GHz
+     - ``skardu_sbd``
+     - 1,000 ps
+     - up to 30 MS/s
+
+The changes that make the grade are described in section Release 1.3.
 
 Function
 ========
@@ -135,9 +165,15 @@ Throughput
 ----------
 
 One result takes 96 / ``SLOTS`` cycles, which is 32 cycles with three slots. While
-input is available and results drain, the block gives one result per 32 cycles
-(31.25 MS/s) against the front end's 30 MS/s. With continuous register-port
-traffic an output takes at most 33 cycles (30.3 MS/s).
+input is available and results drain, the block gives one result per 32 cycles.
+That is 39.06 MS/s at 1.25 GHz, for the SoC variants whose front end runs at up
+to 37.5 MS/s, and 31.25 MS/s at 1.0 GHz against a front end of 30 MS/s. With
+continuous register-port traffic an output takes at most 33 cycles, which is
+37.9 MS/s at 1.25 GHz and 30.3 MS/s at 1.0 GHz.
+
+The testbench measured 39.06 MS/s at 0.8 ns and 31.25 MS/s at 1.0 ns in
+``workload``, and 38.44 MS/s and 30.69 MS/s during continuous kernel reads in
+``kernel_traffic``. ``idle_rate`` drives its input at 37.5 MS/s at 0.8 ns.
 
 Units and sizes
 ===============
@@ -173,8 +209,8 @@ output FIFO on the east edge.
      - ``sbd_slot``
      - 29,800 for the 12 lanes
      - three columns
-   * - MAC lane (12-bit real sample by 12-bit complex coefficient, two 32-bit
-       accumulators)
+   * - MAC lane (12-bit real sample by 12-bit complex coefficient, two
+       accumulators of a 32-bit sum word and carry word each)
      - ``sbd_mac_lane``
      - about 2,500 each
      - beside its bank
@@ -326,41 +362,46 @@ counts the cycles of one step from its issue in cycle C0.
      - Second multiply stage, 24-bit products.
    * - C6
      - ``sbd_mac_lane``
-     - Accumulate. The first product of an output is loaded and every later one
-       is added.
+     - Accumulate in carry-save form. The first product of an output is loaded
+       with a zero carry word, and every later one is added by one full-adder
+       level into the sum and carry words.
 
-A valid bit and a last-step bit travel with every step. Steps 0 to 31 of an
-output are issued in cycles ``t`` to ``t+31``, and the accumulators hold the final
-sums in cycle ``t+37``, the C6 cycle of step 31, which ``sum_valid`` marks. The
-next output's first product reaches the accumulator one cycle later at the
-earliest, so the sums are always held for at least one cycle. The band sum
-captures all slots' accumulators in that cycle and adds the three slot sums per
-band and part modulo 2\ :sup:`32`. Detection, compounding and packing follow with
-fixed latencies (section Detection path). No stall can occur once an output has
-started, so every pipeline drains on its own when the input pauses.
+A valid bit and a last-step bit travel with every step. Steps 0 to 31 of an output
+are issued in cycles ``t`` to ``t+31``, and the accumulators hold the final sum
+and carry words in cycle ``t+37``, the C6 cycle of step 31, which ``sum_valid``
+marks. The next output's first product reaches the accumulator one cycle later at
+the earliest, so the words are always held for at least one cycle. The band sum
+reduces the six words of each band and part (sum and carry words of three slots)
+to one carry-save pair in that cycle and captures it, and its adder resolves the
+pair modulo 2\ :sup:`32`. Detection, compounding and packing follow with fixed
+latencies (section Detection path). No stall can occur once an output has started,
+so every pipeline drains on its own when the input pauses.
 
 A kernel read returns the selected bank's word registered, 3 cycles after the
 sequencer's kernel-operation cycle.
 
-The accumulate loop is one 32-bit adder and a 2:1 operand mux, because the first
-product is loaded rather than added to a cleared register. The coefficient read
-data is registered at the lane after the macro's access, the wire and at most one
-bank-select mux. Both paths are fixed at one cycle and are budgeted in section
-Budgets.
+The accumulate loop is one full-adder level behind a 2:1 operand gate, which
+clears the kept sum and carry words for an output's first product. No carry runs
+along the word in the loop. Carries out of bit 31 are dropped, so the pair still
+sums modulo 2\ :sup:`32`, as the single 32-bit sum of release 1.2 did. The
+coefficient read data is registered at the lane after the macro's access, the wire
+and at most one bank-select mux. Both paths are fixed at one cycle and are
+budgeted in section Budgets.
 
 Detection path
 --------------
 
 The four bands share one detection path. In the ``sum_valid`` cycle the band sum
-reduces the three slot sums of every band and part to carry-save form and captures
-them, four bands wide, because the next output's first products reach the
-accumulators one cycle later. Behind the capture one 32-bit adder turns the
-carry-save pairs into sums, band ``b``'s I in one cycle and its Q in the next.
-Each band then passes through ``sbd_envelope_log`` and into ``sbd_compound``,
-which accumulates the weighted sum and the band minimum and gives one result per
-sample. Each row of the table is the work of one cycle, registered at its end,
-counted from the capture cycle D0 (cycle ``t+37`` of the output). Band ``b`` (0
-to 3) follows band 0 by ``2b`` cycles.
+reduces the six words of every band and part (the sum and carry words of three
+slots) by three full-adder levels to one carry-save pair and captures it, four
+bands wide, because the next output's first products reach the accumulators one
+cycle later. Behind the capture one 32-bit adder turns the carry-save pairs into
+sums, band ``b``'s I in one cycle and its Q in the next. Each band then passes
+through ``sbd_envelope_log`` and into ``sbd_compound``, which accumulates the
+weighted sum and the band minimum and gives one result per sample. Each row of the
+table is the work of one cycle, registered at its end, counted from the capture
+cycle D0 (cycle ``t+37`` of the output). Band ``b`` (0 to 3) follows band 0 by
+``2b`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -371,8 +412,9 @@ to 3) follows band 0 by ``2b`` cycles.
      - Work
    * - D0
      - ``sbd_band_sum``
-     - ``sum_valid``. Slot sums reduced to carry-save form and captured for all
-       four bands, with the sample's tag and the settings.
+     - ``sum_valid``. The six words of each band and part reduced by three
+       full-adder levels to one carry-save pair and captured for all four bands,
+       with the sample's tag and the settings.
    * - D1 + 2b
      - ``sbd_band_sum``
      - Band ``b``'s I save and carry words selected and registered.
@@ -396,10 +438,11 @@ to 3) follows band 0 by ``2b`` cycles.
      - Stage 4, leading one.
    * - D8 + 2b
      - ``sbd_envelope_log``
-     - Stage 5, log.
+     - Stage 5, log. ``GAIN_b`` selected from the latch and registered with the
+       log value.
    * - D9 + 2b
      - ``sbd_envelope_log``
-     - Stage 6, product with ``GAIN_b``.
+     - Stage 6, product with the registered ``GAIN_b``.
    * - D10 + 2b
      - ``sbd_envelope_log``
      - Stage 7, ``OFFSET_b`` subtracted and the result clamped to ``D_b``.
@@ -465,16 +508,18 @@ progress, and detection and compounding by the valid bits of their own stages.
 Bands reach compounding every other cycle, so its sum and minimum change only with
 a valid band. Every enable also includes the synchronized reset.
 
-The envelope keeps release 1.0's stage split. The gain and offset of a band are
-selected from the latch by the band number in the stage that uses them, and the
-weight is registered on its own before the multiply, so that the select stays off
-the multiplier path. Before placement, OpenSTA at SS on the synthesized netlist,
-with ideal clocks and no wires, gives +111 ps of setup slack for the adder,
-+162 ps for the gain stage and +282 ps for compounding. The same measure gives
-+165 ps for release 1.0's detection paths and +111 ps for the lane accumulators,
-which set the clock. Placed and routed, without the operand register, the adder
-path was the worst of the block at +6.9 ps, against +21.4 ps for the lane
-accumulators (run r11), which is why the operands are now registered.
+The envelope keeps release 1.0's stage split. The offset of a band is selected
+from the latch by the band number in the stage that uses it. The gain is selected
+one stage early, in stage 5, into a register of its own, and the weight is
+registered on its own before the multiply, so that neither select is on a
+multiplier path. The latch holds the gain from the capture until the last band has
+left, so the early select reads the same value. Before placement, OpenSTA at SS on
+the synthesized netlist, with ideal clocks and no wires, gives +111 ps of setup
+slack for the adder, +162 ps for the gain stage and +282 ps for compounding. The
+same measure gives +165 ps for release 1.0's detection paths and +111 ps for the
+lane accumulators, which set the clock. Placed and routed, without the operand
+register, the adder path was the worst of the block at +6.9 ps, against +21.4 ps
+for the lane accumulators (run r11), which is why the operands are now registered.
 
 Memories and word layouts
 =========================
@@ -615,7 +660,10 @@ The sequencer starts an output only when all of these hold:
 
 Word credits start at 512 and line-record credits at 16. The output stage returns
 a word credit when a word leaves the bank FIFO and a record credit when a line's
-record is retired. Once an output has started, its 32 steps and its result run to
+record is retired. Its read decision feeds the credit counters in the same cycle,
+so the number of stored words that it tests is kept in a register, raised by a
+bank write and lowered by a read, rather than formed as the difference of the
+FIFO pointers. Once an output has started, its 32 steps and its result run to
 the output FIFO without stalls, so a reserved place always exists when the result
 arrives. ``rf_ready`` and ``res_valid`` are driven from registers.
 
@@ -635,7 +683,7 @@ register, so fewer lines start (19 or 20 were measured, depending on the line's
 length). The ``backpressure`` run therefore closes any open line and drains
 before it checks the number.
 
-While ``test_mode`` is 1 in release 1.2, no word is read from the banks, so
+From release 1.2 on, no word is read from the banks while ``test_mode`` is 1, so
 ``res_data`` and the skid register free no record. The same lines then stop the
 input after exactly 16 + 4 = 20 samples.
 
@@ -655,16 +703,17 @@ it. While the sequencer is idle, every cycle is a bubble.
   acknowledge is raised after the write.
 
 At most one bubble is inserted per output. With continuous register traffic an
-output therefore takes 33 cycles, which is 30.3 MS/s and still above the front
-end's 30 MS/s. A kernel write lands between two outputs, so every output uses each
-coefficient's old or new value as a whole.
+output therefore takes 33 cycles, which is 37.9 MS/s at 1.25 GHz and 30.3 MS/s at
+1.0 GHz, still above the front ends' 37.5 MS/s and 30 MS/s. A kernel write lands
+between two outputs, so every output uses each coefficient's old or new value as
+a whole.
 
 Clocking
 ========
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 20 15 15 35
+   :widths: 12 16 32 12 28
 
    * - Clock
      - Source
@@ -673,7 +722,7 @@ Clocking
      - Uncertainty (setup, hold)
    * - ``clk``
      - port ``clk``
-     - 1.0 ns
+     - 0.8 ns (1.25 GHz grade) or 1.0 ns (1.0 GHz grade)
      - 10 ns
      - 30 ps, 8 ps
    * - ``cfg_clk``
@@ -710,7 +759,10 @@ its synchronizers run on ``cfg_clk``.
      - ``sbd_reset_sync``, three flip-flops
 
 Every crossing and asynchronous input is bounded by ``set_max_delay`` of at most
-1.0 ns with ``set_false_path -hold``.
+800 ps with ``set_false_path -hold``. The bound is the same in both modes and both
+grades. The function constraints take the ``clk`` period from ``CLK_PERIOD_PS``,
+which is 800 in the flow and 1000 in the 1.0 GHz sign-off, and every other figure
+in them is the same for both grades.
 
 Clock gates
 -----------
@@ -753,7 +805,8 @@ Modes
    * - ``func``
      - 0
      - 0
-     - normal operation, ``clk`` at 1.0 GHz and ``cfg_clk`` at 250 MHz
+     - normal operation, ``clk`` at 1.25 GHz or 1.0 GHz by grade and ``cfg_clk``
+       at 250 MHz
    * - ``shift``
      - 1
      - 1
@@ -807,7 +860,7 @@ The handshake outputs ``rf_ready``, ``res_valid`` and ``cfg_ack`` are driven onl
 from registers in their own clock domain and are cleared by stage 2 at edge k+2,
 one edge before the logic enters reset. They are not gated by the reset pins. A
 raw asynchronous reset would switch them at any point of the period, inside the
-setup window of the neighbours' registers, and the 1.0 ns crossing bound cannot
+setup window of the neighbours' registers, and the 800 ps crossing bound cannot
 cover an output with a 1.8 ns budget. A transfer at edge k, k+1 or k+2 may still
 complete, and it belongs to the time before the reset.
 
@@ -818,19 +871,22 @@ A reset must be long enough for its own synchronizer (edges k to k+2), for one
 enabled edge at every clock gate (k+3), and for the handshake with the other
 domain to settle.
 
-* You must hold ``rst_n`` low for at least 16 ``clk`` cycles. An acknowledge that the
-  core raised just before edge k+3 can still be caught by the port, which then
-  needs up to three ``cfg_clk`` cycles (12 ``clk`` cycles) to pulse ``cfg_ack``
-  and drop ``req_level``. The core must still be in reset when that fall arrives,
-  or it would start the access again while the port loads its next request. This
-  gives 3 + 1 + 12 = 16 cycles. The core's own ``req_level`` synchronizer is
-  covered by the release edges j to j+2.
-* You must hold ``cfg_rst_n`` low for at least 8 ``cfg_clk`` cycles. After its own
-  3 + 1 edges, the core must see ``req_level`` low, which takes at most three
-  ``clk`` cycles (under one ``cfg_clk`` cycle), and drop ``ack_level``. The port
-  then needs two edges to see ``ack_level`` low before it takes a new request.
-  One more cycle covers the phase between the clocks, giving 3 + 1 + 1 + 2 + 1 =
-  8 cycles.
+* You must hold ``rst_n`` low for at least 19 ``clk`` cycles in the 1.25 GHz grade
+  and 16 in the 1.0 GHz grade. An acknowledge that the core raised just before
+  edge k+3 can still be caught by the port, which then needs up to three
+  ``cfg_clk`` cycles to pulse ``cfg_ack`` and drop ``req_level``. The core must
+  still be in reset when that fall arrives, or it would start the access again
+  while the port loads its next request. ``cfg_clk`` stays at 4 ns, which is 15
+  ``clk`` cycles at 800 ps and 12 at 1.0 ns, so the minimum is 3 + 1 + 15 = 19
+  cycles (15.2 ns) or 3 + 1 + 12 = 16 cycles (16 ns). A reset of 16 ns covers both
+  grades. The core's own ``req_level`` synchronizer is covered by the release
+  edges j to j+2.
+* You must hold ``cfg_rst_n`` low for at least 8 ``cfg_clk`` cycles in both
+  grades. After its own 3 + 1 edges, the core must see ``req_level`` low, which
+  takes at most three ``clk`` cycles (under one ``cfg_clk`` cycle), and drop
+  ``ack_level``. The port then needs two edges to see ``ack_level`` low before it
+  takes a new request. One more cycle covers the phase between the clocks, giving
+  3 + 1 + 1 + 2 + 1 = 8 cycles.
 
 What each reset clears
 ----------------------
@@ -877,6 +933,8 @@ only the few hundred links between leaves can need a hold buffer.
   driven from a flip-flop that can go metastable in function.
 * Scan shifts at 100 MHz in mode ``shift``, where ``scan_en`` makes every clock
   gate transparent and ``test_mode`` holds the macro enables low.
+* ``u_output.test_mode_held`` is a plain flip-flop on no chain, because it gates
+  the output banks' enables (section Release 1.2 ECO).
 
 Floorplan
 =========
@@ -912,12 +970,14 @@ macro area, over 0.52, and is held at 376 rows from then on.
 After freeze an RTL change needs a reason from a report, a review or a failing
 test.
 
-Release 1.1 keeps the outline and every pin of release 1.0, so that it can
-replace it in the SoC. Its band-serial detection path and fewer hold buffers leave
-less cell area in the same core, about 45% utilization after scan stitching and
-about 48% after routing, so the floorplan check accepts 47% with 3 points either
-side. ``make check-pins`` compares every pin and the die outline of the final
-database with the table generated from release 1.0's final database.
+Release 1.1 keeps the outline and every pin of release 1.0, so that it can replace
+it in the SoC. Its band-serial detection path and fewer hold buffers leave less
+cell area in the same core, about 45% utilization after scan stitching and about
+48% after routing, so the floorplan check accepts 47% with 3 points either side.
+The band moves with the area of each release. Release 1.3 keeps the outline and
+fills the core to @@FIG@@% after scan stitching and @@FIG@@% after routing. ``make
+check-pins`` compares every pin and the die outline of the final database with the
+table generated from release 1.0's final database.
 
 Data flows from west to east:
 
@@ -1138,41 +1198,54 @@ coefficients), then drives every lane with full-scale alternating data and
 coefficients and reads every slot macro in every cycle. It prints
 ``virus_start_ns`` and ``virus_end_ns`` around that window, and sign-off's static
 power and IR analysis averages the activity over it. Section Verification derives
-the window's length.
+the window's length at 1.0 ns. At 800 ps the window is 3,113 cycles, because
+``cfg_clk`` keeps its 4 ns period and the kernel load takes more ``clk`` cycles
+of the same cap.
 
-For IR, each macro is charged a fixed power. If you run a power or IR analysis of
-your own, use the same figures.
+For IR, each macro is charged a fixed power that scales with its access rate, one
+access a cycle, so each grade has its own figures. If you run a power or IR
+analysis of your own, use the figures of its grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 20 25
+   :widths: 28 10 16 16 15 15
 
    * - Macro
      - Count
-     - Each
-     - Total
+     - Each, 1.25 GHz
+     - Total, 1.25 GHz
+     - Each, 1.0 GHz
+     - Total, 1.0 GHz
    * - ``fakeram7_128x64``
      - 6
+     - 3.75 mW
+     - 22.5 mW
      - 3.0 mW
      - 18.0 mW
    * - ``fakeregfile_64x64``
      - 3
+     - 4.375 mW
+     - 13.125 mW
      - 3.5 mW
      - 10.5 mW
    * - ``fakeram7_256x32``
      - 2
+     - 2.5 mW
+     - 5.0 mW
      - 2.0 mW
      - 4.0 mW
    * - All macros
      - 11
      -
+     - 40.625 mW
+     -
      - 32.5 mW
 
 Sign-off adds these figures to what the macro's Liberty charges, and the kit's
-views charge 1.345 pJ per clock edge, about 2.7 mW per clock pin at 1 GHz. To
-avoid counting a macro twice, the sign-off configuration names run-time copies of
-the three macro Liberty files with their power groups removed. Make creates them
-under ``build/``, and they are never committed.
+views charge 1.345 pJ per clock edge, about 2.7 mW per clock pin at 1 GHz and
+3.4 mW at 1.25 GHz. To avoid counting a macro twice, the sign-off configuration
+names run-time copies of the three macro Liberty files with their power groups
+removed. Make creates them under ``build/``, and they are never committed.
 
 Release 1.1 holds the power on the virus window at TT without the macros to at
 most 25.0 mW, against 27.8 mW in release 1.0. ``make power-parts`` splits a
@@ -1181,9 +1254,22 @@ and other logic. The band-serial detection path, the 3,600 fewer hold buffers an
 a clock tree of BUFx6f leaves without dummy loads (section Clock tree) make up
 the difference.
 
+The 1.0 GHz grade keeps the bar of 25.0 mW. The 1.25 GHz grade is held to 36.0 mW
+without the macros at 800 ps, which is 28.8 pJ a cycle against release 1.1's
+24.9 pJ. Frequency alone would take release 1.1 to 31.1 mW, and the bar also
+allows for the cell area that the grade permits and for the carry-save running
+sums, whose flip-flops are clocked in every cycle of an output. ``make
+power-parts`` splits the runs of both grades, each against its own bar. The
+layout draws @@FIG@@ mW without the macros at 800 ps and @@FIG@@ mW at 1,000 ps
+(TT, estimate).
+
 A uniform-sheet estimate puts the grid needed at these loads at about 1.8 ohm per
 square per rail, against about 0.9 for the densest legal M8 and M9 straps, so the
 straps on M5 to M7 and the vias between them must be sized with care.
+
+Both grades are held to 2.4% at their measured virus power. On the release 1.3
+layout the static drop at the 1.25 GHz grade's power is @@FIG@@% on VDD and
+@@FIG@@% on VSS, and @@FIG@@% and @@FIG@@% at 1.25 times that power (estimate).
 
 Budgets
 =======
@@ -1215,32 +1301,42 @@ power.
      - access 218 ps with the 10% derate of a typical-only view (240), wire from
        the bank to the lane (60), one bank-select mux (30), setup (20), local
        clock skew (70), uncertainty (30)
-     - about 450 of 1,000 ps
-   * - Accumulate loop
+     - about 450 of 1,000 ps, and of 800 ps
+   * - Accumulate loop, 1,000 ps
      - clock to Q (60), 2:1 mux (30), 32-bit adder (330), setup (20), 5% OCV
-       (25), uncertainty (30)
-     - about 500 of 1,000 ps
+       (25), uncertainty (30) as first budgeted. The whole path of release 1.1
+       came to about 900 ps.
+     - about 500 of 1,000 ps budgeted, about 900 ps in release 1.1
+   * - Accumulate loop, 800 ps
+     - 800 less clock to Q (60), 2:1 operand gate (30), setup (20), 5% OCV (40),
+       uncertainty (30) and 20 ps kept. The add is now one full-adder level in
+       carry-save form.
+     - 600 ps for the add
    * - RF input, inside
-     - 1,000 - 450 outside - 30 uncertainty, first register at the west edge
-     - 520 ps
+     - period - 450 outside - 30 uncertainty, first register at the west edge
+     - 520 ps at 1,000 ps, 320 ps at 800 ps
    * - Results, inside
-     - 1,000 - 500 outside - 30 uncertainty, output registers at the east edge
-     - 470 ps
+     - period - 500 outside - 30 uncertainty, output registers at the east edge
+     - 470 ps at 1,000 ps, 270 ps at 800 ps
    * - Register port, inside
-     - 4,000 - 1,800 outside - 120 uncertainty
+     - 4,000 - 1,800 outside - 120 uncertainty, ``cfg_clk`` the same in both
+       grades
      - 2,080 ps
    * - Clock insertion
-     - trunk and tree
+     - trunk and tree, at SS, TT and FF
      - 300 ps planned, 350 ps limit
    * - Clock skew
-     - every flip-flop and macro clock pin
+     - every flip-flop and macro clock pin, at SS, TT and FF
      - 80 ps limit
    * - SLVT share of instances
-     - only on paths that miss with LVT
+     - only on paths that miss with LVT, reported by unit
      - 25% planned, 32% limit
-   * - Power-virus power at TT (estimate)
+   * - Power-virus power at TT, 1.0 GHz (estimate)
      - logic and clock, plus 32.5 mW of macros
-     - 30 to 45 mW, plus 32.5 mW
+     - 30 to 45 mW planned, 25.0 mW bar from release 1.1, plus 32.5 mW
+   * - Power-virus power at TT, 1.25 GHz (estimate)
+     - logic and clock at 800 ps, 28.8 pJ a cycle, plus 40.625 mW of macros
+     - 36.0 mW bar, plus 40.625 mW
 
 Port budgets count from the mean clock arrival at the registers. The budgets in
 mode ``shift``, the drivers and the loads are given in Skardu-SBD Interface,
@@ -1248,121 +1344,217 @@ section Port timing.
 
 Flip-flops and clock buffers are LVT. SLVT is used only on paths that miss with
 LVT, and RVT where the slack allows. The 12 by 12 multipliers are split into two
-pipeline stages in the RTL, so the two one-cycle paths above set the clock.
+pipeline stages in the RTL, so the two one-cycle paths above set the clock at
+1.0 GHz. At 800 ps the carry-save accumulate loop kept +240.7 ps of slack before
+repair, and the worst paths are elsewhere (section Release 1.3).
 
 Release 1.2 ECO
 ===============
 
-Release 1.2 is release 1.1 with one functional change, made in the metal and via
-layers alone as it would be after release 1.1's base masks are ordered. In release
-1.1 the output stage goes on reading words from its banks while ``test_mode``
-holds them idle, so a word whose read falls in that time loses its results. In
-release 1.2 the output stage registers ``test_mode`` once (``test_mode_held``),
-adds ``~test_mode_held`` to ``room``, the term of the read decision that comes
-straight from flip-flops, and gives the same copy to its two banks' chip and
-write enables. No read is then issued while the banks are held, and every word
-waits in its bank until ``test_mode`` falls. Skardu-SBD Interface, section Test
-mode, gives the outcome in each cycle of a word's way out.
+In release 1.1 the output stage goes on reading words from its banks while
+``test_mode`` holds them idle, so a word whose read falls in that time loses its
+results. Release 1.2 registers ``test_mode`` once in the output stage
+(``test_mode_held``), adds ``~test_mode_held`` to ``room``, the term of the read
+decision that comes straight from flip-flops, and gives the same copy to the chip
+and write enables of its two banks. No read is then issued while the banks are
+held, and every word waits in its bank until ``test_mode`` falls. Skardu-SBD
+Interface, section Test mode, gives the outcome in each cycle of a word's way out.
 
-The register costs the output stage one cycle of delay on ``test_mode``, and is
-there for timing. ``test_mode`` has a 400 ps input budget, and the read decision
-feeds the credit counters of the sequencer. The first mapping took ``test_mode``
-straight into ``room`` and missed setup at SS by 171.5 ps on the path from
-``test_mode`` to ``word_credits[7]`` (``make check-test-mode``). Of the 488 ps that
-the budget leaves inside on that path, 180 ps go to reaching the output stage from
-the pin on the south edge, and the counters need 315 ps after the read decision,
-so no gate placed in the decision can meet it. From a flip-flop the same term has
-298 ps of slack at SS. ``test_mode_held`` has no reset, because it is loaded from
-the port in every cycle.
+The output stage therefore acts on ``test_mode`` one cycle late, and this still
+holds. The register is there for timing. ``test_mode`` has a 400 ps input budget,
+and the read decision feeds the sequencer's credit counters in the same cycle.
+Taken straight into ``room``, ``test_mode`` missed setup at SS by 171.5 ps at
+1.0 GHz. The banks take the registered copy rather than the port, so a read is
+never issued to a bank that is held. ``test_mode_held`` has no reset, because it
+is loaded from the port in every cycle.
 
-The RTL and bench change is ``eco/release_1_2.patch``. The frozen sources stay as
-they are, and make applies the patch to a copy in ``build/eco/src``, which the
-ECO's sign-off configuration ``signoff/skardu_sbd_eco.toml`` reads. The patched
-RTL is synthesized as the reference for equivalence (``make eco-synth``), but it
-is not placed. The gate change is derived from the RTL change and mapped by hand
-onto spare cells of release 1.1, which the proofs then confirm.
+Release 1.2 was built as a metal-only ECO on spare cells of release 1.1's layout
+(commit 572b6bf). From release 1.3 on, the change is part of the output stage's
+RTL and the layout is built from it.
 
-.. list-table:: Gate change on release 1.1's netlist
+The scan swap leaves ``test_mode_held`` a plain flip-flop on ``clk``, outside the
+scan chains. It gates the output banks' enables, so
+scan data shifted into it would enable the banks during shift. The scan and
+floorplan checks count it as the one flip-flop outside the chains besides the
+spares, and fail if it is stitched. Sign-off times function mode with
+``test_mode`` at 0, so ``make check-test-mode`` times every path from
+``test_mode`` at SS and FF, setup and hold, against its 400 ps budget at 800 ps.
+
+Release 1.3
+===========
+
+Release 1.3 is the 1.25 GHz grade of release 1.2 (section Speed grades). The
+function and the cycle behaviour at the ports are unchanged, and so are the
+outline (207.36 x 103.68 um, 376 rows), the pins, the macros, the three slots,
+the modes and scan. The port budgets are the same delays outside the block as in
+release 1.2, so the time left inside shrinks with the period (section Budgets).
+The clock uncertainty (30 ps for setup, 8 ps for hold) and the on-chip variation
+(5%, and 10% on the typical-only macro views) are the same in both grades.
+
+Trial of release 1.2
+--------------------
+
+Release 1.2's RTL was placed at 800 ps in run r14 and timed before repair, with
+LVT cells only, ideal clocks and placement parasitics. Three path classes missed
+setup:
+
+.. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 48 15 15
 
-   * - Cell
+   * - Class
+     - Worst path
+     - Arrival
+     - Slack
+   * - Accumulate loop
+     - ``product_first`` to ``acc_i[31]``, a 32-bit carry chain through 15 cells
+     - 850.9 ps
+     - -109.5 ps
+   * - Envelope gain stage
+     - ``stage_band[5]`` with a fan-out of 25 into the gain select, then the 9 by
+       8 product and the 18-bit add
+     - 850.8 ps
+     - -109.2 ps
+   * - Sequencer credit counters
+     - the output stage's ``read_pointer`` through the 10-bit subtract
+       ``written_pointer - read_pointer`` and the read decision into
+       ``word_credits``
+     - 799.7 ps
+     - -53.5 ps
+
+Every other class had slack, for example +330.9 ps for the band sum capture and
++448.6 ps for the coefficient read. After the flow's placement repair the trial
+met with 0.0 ps of slack and 0.7% SLVT, and after the clock tree and its repair
+with +9.6 ps and 2.5% SLVT.
+
+RTL changes
+-----------
+
+Release 1.3 moves logic between the existing stages and changes the form of the
+arithmetic, and it adds no cycle between the ports. The locked testbench fixes
+the latency: an idle sample's word is written to its bank 63 cycles after its
+``rf`` handshake, and ``res_valid`` follows 3 cycles later. The changes are in
+commit cab26f2. The gains were measured on the placed build at 800 ps before
+repair, with LVT cells and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Module
      - Change
-   * - ``spare_g53_dff``
-     - D from the buffered ``test_mode`` (``net3051``) instead of its tie. Its QN
-       drives the new net ``u_output.test_mode_held_n``.
-   * - ``spare_g53_buf``
-     - Input from ``u_output.test_mode_held_n``. Its output drives the new net
-       ``u_output.test_mode_held_banks_n``.
-   * - ``u_output.g_bank[0..1].u_bank.cell_1``, ``cell_2``
-     - The AND2 gates of the banks' chip and write enables take
-       ``u_output.test_mode_held_banks_n`` instead of the inverted ``test_mode``.
-       The banks' two inverters are left without load.
-   * - ``spare_g53_nand2``
-     - Inputs from the QN of ``u_output.skid_valid`` and from
-       ``u_output.test_mode_held_n``. The output drives the new net
-       ``u_output.skid_valid_or_test_mode``.
-   * - ``u_output.cell_102``
-     - The AO221 that forms ``~room | conflict`` takes
-       ``u_output.skid_valid_or_test_mode`` on input C instead of ``skid_valid``.
-   * - ``spare_g46_buf``, ``spare_g46_inv0``, ``spare_g46_inv1``
-     - A buffer and an inverter pair in series ahead of the inverter of slot 2's
-       coefficient bank B, on the ``test_mode`` branch that leaves the input
-       buffer straight for it (hold fix, below).
+     - Gain
+   * - ``sbd_mac_lane``
+     - The running sum is kept in carry-save form, a sum word and a carry word
+       per part. The loop holds one full-adder level behind the
+       ``product_first`` gate instead of a 32-bit carry chain. Carries out of
+       bit 31 are dropped, so the pair sums modulo 2\ :sup:`32`.
+     - accumulate loop from -109.5 ps to +240.7 ps
+   * - ``sbd_band_sum``
+     - In the ``sum_valid`` cycle the six words of a band and part (sum and
+       carry words of three slots) are reduced by three full-adder levels to
+       one carry-save pair ahead of the existing capture register. Release 1.2
+       reduced three slot sums with one level. The existing adder stage
+       resolves the pair.
+     - the lanes' pairs resolved with no cycle added
+   * - ``sbd_envelope_log``
+     - Stage 6's band gain is selected one stage early into a register, taken
+       with the log value from the band that stage 5 will hold. The settings
+       latch holds the gain from the capture until the last band has left.
+     - gain stage (-109.2 ps) off the worst list, with the envelope's worst now
+       its magnitude stage at -55.3 ps
+   * - ``sbd_output_stage``
+     - The count of stored words is a register, raised by a bank write and
+       lowered by a read, instead of the difference of the pointers.
+     - credit counters from -53.5 ps to -16.5 ps
 
-Group g53 is the group nearest to ``cell_102`` (its NAND2 1.4 um away, its
-flip-flop 4.1 um) and to the banks' enable gates (its buffer 3.2 um), and its
-flip-flop already hangs on a leaf of the ``clk`` tree. Group g46 is the group
-nearest to the slot's inverter (12.9 um). The script stops if a nearer free spare
-of the same kind exists, or if any cell or net differs from what the change
-assumes. The buffer between the flip-flop and the banks' enables is there for
-hold: straight from the flip-flop, bank 0's macro pins kept 3.0 ps at FF, under
-the 5 ps that the release keeps.
+After the clock tree and its repair the build met with +10.2 ps of slack and
+1.8% SLVT. The testbench passes all 11 runs in RTL at 0.8 ns and at 1.0 ns.
 
-Release 1.1 misses hold at FF on ``test_mode`` by 19.8 ps, at the chip and write
-enables of slot 2's coefficient bank B, because that branch reaches the bank's
-inverter from the input buffer with no other stage (``make check-test-mode`` on
-release 1.1's database). Sign-off holds ``test_mode`` at 0 and does not see it.
-Release 1.2 relies on ``test_mode`` being synchronous to ``clk``, so it puts the
-three spare cells of group g46 on that branch.
+Targets of the grade
+--------------------
 
-The change itself is ``flow/eco_test_mode.tcl``, which names each cell and net
-that it rewires. The ECO is two OpenROAD sessions on release 1.1's final
-database, each of which applies that change. The first
-(``flow/eco_test_mode_route.tcl``) works on a scratch copy with the fill removed.
-It applies the change while the global router is in incremental mode, strips the
-wires of the 15 touched nets, and routes them with the detailed router. The
-second (``flow/eco_test_mode_finish.tcl``) applies the change on release 1.1's
-database and copies only the touched nets' wires from the scratch copy, so every
-other net keeps release 1.1's wires exactly. A plain detailed route on the
-database moved the wires of six clock nets and one signal net far from the
-change, because the router chose other pin access points on some clock buffers.
-The copy leaves those changes behind. Three of the touched nets (the tie net of the
-NAND2's inputs and the outputs of the banks' two inverters) keep one pin and no
-wire. ``make eco-nets`` compares every net's wires with release 1.1's and fails
-on a changed clock net, a changed supply wire or a net with new pins that is not
-one of the rewired ones.
+The table gives the targets of the 1.25 GHz grade and the figures of the final
+layout. Figures that rest on the typical-only macro views are estimates.
 
-The ECO's configuration holds the frozen layout in its ``[frozen]`` table: base
-layers, placement, ports, pins and their order, the outline and the clock tree,
-with no wire or via on V7, M8, V8 and M9 changed, against the rebuilt release 1.1
-database. Its goals are the ECO's targets: no cell added, removed, resized or
-moved. ``make check-base-instances`` compares every instance of the rebuilt base,
-fill included, with the table of release 1.1 in
-``eco/base_release_1_1_instances.csv.gz``, and ``make check-gds-layers`` compares
-the two GDS files layer by layer and fails if any layer below M1 differs.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
 
-The ECO's configuration leaves ``test_mode`` free for equivalence, so the proofs
-see the fix, and holds only ``scan_en``, which the RTL lacks as a function. The
-bench, coverage and mutants run on the patched copy. ``make
-eco-release-1-1-fails`` shows the patched bench failing on release 1.1's RTL,
-and equivalence and gate simulation failing on release 1.1's final netlist.
-Sign-off times function mode with ``test_mode`` at 0, so ``make
-check-test-mode`` times every path from ``test_mode`` on the ECO's database at
-SS and FF, setup and hold, against its 400 ps budget, and ``make signoff``
-fails on a negative slack. With the register, ``test_mode`` reaches the enables
-of the nine slot macros and the spare flip-flop's D input, and the ECO's gate is
-timed from that flip-flop by sign-off.
+   * - Figure
+     - Target
+     - Release 1.3
+   * - Setup at SS, mode ``func``, 800 ps
+     - at least +20 ps
+     - @@FIG@@ ps
+   * - Hold at FF, modes ``func`` and ``shift``
+     - at least +5 ps
+     - @@FIG@@ ps
+   * - Scan shift
+     - 100 MHz
+     - @@FIG@@ ps of setup slack at SS
+   * - Clock insertion at SS, TT and FF
+     - at most 350 ps
+     - @@FIG@@ ps at worst
+   * - Clock skew at SS, TT and FF
+     - at most 80 ps
+     - @@FIG@@ ps at worst
+   * - SLVT share of instances
+     - at most 32%, only on paths that need it
+     - @@FIG@@%
+   * - Cell area without spares
+     - at most 7,000 um\ :sup:`2`
+     - @@FIG@@ um\ :sup:`2`
+   * - Hold buffers
+     - at most 1,500
+     - @@FIG@@
+   * - Spare cells
+     - 1% of the cell area
+     - @@FIG@@ um\ :sup:`2` (@@FIG@@%)
+   * - Virus power without macros at TT, 800 ps (estimate)
+     - at most 36.0 mW
+     - @@FIG@@ mW
+   * - Static IR at the measured virus power (estimate)
+     - at most 2.4% per rail
+     - VDD @@FIG@@%, VSS @@FIG@@%
+   * - Signal routing
+     - M7 and below
+     - top signal layer @@FIG@@
+
+On the final layout at 800 ps, ``make unit-report`` gives the cell area and the
+worst setup slack at SS of each unit, and ``make check-slvt`` its SLVT share:
+
+.. list-table:: Cell area, setup slack and SLVT share per unit, release 1.3
+   :header-rows: 1
+
+   * - Unit
+     - Area
+     - WNS at 800 ps
+     - SLVT share
+   * - Lanes
+     - @@FIG@@ um2
+     - @@FIG@@ ps
+     - @@FIG@@%
+   * - Band sum through compounding
+     - @@FIG@@ um2
+     - @@FIG@@ ps
+     - @@FIG@@%
+   * - Input and output stage
+     - @@FIG@@ um2
+     - @@FIG@@ ps
+     - @@FIG@@%
+   * - Sequencer
+     - @@FIG@@ um2
+     - @@FIG@@ ps
+     - @@FIG@@%
+   * - Register port
+     - @@FIG@@ um2
+     - @@FIG@@ ps
+     - @@FIG@@%
+   * - Added cells
+     - @@FIG@@ um2
+     -
+     - @@FIG@@%
 
 Verification
 ============
@@ -1410,11 +1602,11 @@ The numbers of samples that are taken while results are held are given in
 Skardu-SBD Interface, section Results, and the outcomes while ``test_mode`` is 1
 in its section Test mode.
 
-The table describes the bench of release 1.2, which is the frozen bench of
-release 1.1 with the ECO's patch applied (section Release 1.2 ECO). Release 1.1's
-own bench expects its lost results in ``registers`` and checks only that at least
-17 one-sample lines are taken in ``backpressure``, and it stays as it was so that
-release 1.1 is still signed off against it.
+The table describes the bench of release 1.2, which release 1.3 keeps locked.
+It runs at 0.8 ns (``+period_ns=0.8``) for the 1.25 GHz grade and at 1.0 ns for
+the 1.0 GHz grade. Release 1.1's own bench expects its lost results in
+``registers`` and checks only that at least 17 one-sample lines are taken in
+``backpressure``.
 
 In ``registers``, a word's bank write is placed from the ports. A one-sample line
 taken while the block is idle is written to its bank 63 cycles after its ``rf``
@@ -1510,9 +1702,11 @@ own, wired as in ``skardu_sbd``, against the reference model's ``detect`` and
 ``compound`` functions. It drives the slot accumulators and the register outputs
 directly, so it reaches band sums that no filter gives, and ``make check-detect``
 builds it with Verilator and runs it. The bench splits every band sum over the
-three slots at random and drives random values in every cycle but the capture. It
-requires each result exactly 21 cycles after its capture, with its sample's tag,
-and no result that it does not expect. It runs these parts in turn:
+three slots at random, offers each slot's part as a random carry-save pair whose
+sum modulo 2\ :sup:`32` is that part, and drives random values in every cycle but
+the capture. It requires each band sum to equal the offered sums, each result
+exactly 21 cycles after its capture, with its sample's tag, and no result that
+it does not expect. It runs these parts in turn:
 
 .. list-table::
    :header-rows: 1
@@ -1542,14 +1736,36 @@ The run ends with ``DETECT PASS`` or ``DETECT FAIL`` and a nonzero exit on
 failure. ``make check-detect-fault`` plants ``detect_settings_live`` in a copy of
 the RTL, which feeds the registers' live values past the latch as release 1.0 did,
 and passes only when the bench rejects it. The bench then fails in its settings
-write part.
+write part. ``make check-detect-pair-fault`` leaves slot 2's carry word out of
+the band sum's reduction, and the bench fails on the band sums.
+
+Lane testbench
+--------------
+
+``tb/sbd_lane_tb.sv`` checks one ``sbd_mac_lane`` against a signed 12 by 12
+reference accumulation, and ``make check-lane`` builds it with Verilator and
+runs it. In every cycle, also while no product arrives, the sum and carry words
+of each part must add up modulo 2\ :sup:`32` to the reference sum. It runs 500
+one-product outputs, 4,000 outputs of random length with idle steps that carry
+random operands and first flags, and three runs of 1,100 products that wrap past
+2\ :sup:`32`, and ends with ``LANE PASS`` or ``LANE FAIL``. The clock runs in
+every cycle, which is stricter than the slot's gated lane clock. ``make
+check-lane-fault`` plants a lane whose first product keeps the old carry word,
+and passes only when the bench rejects it.
 
 Mutants
 -------
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. The survivors
-below change nothing that the testbench can see at the ports, and they stay listed
-here with the reason.
+Sign-off draws 30 mutants over all modules and 20 in control logic. The block's
+testbench is fixed, so a survivor in logic that a release adds is caught by one of
+the project's unit testbenches instead. The survivors below change nothing that
+the block's testbench can see at the ports, and they stay listed here with the
+reason. On release 1.3's RTL the draw is 27 of 30 and 18 of 20, as for release
+1.2, with 650 of 654 lines and 273 of 276 branches covered. The four uncovered
+lines are the saturation of -2\ :sup:`31` in the envelope's magnitudes, which no
+filter sum reaches, and the uncovered branch the register block's as before.
+``make check-unit-mutants`` applies the two survivors that a unit testbench
+catches (``tests/faults/mutant_*.patch``) and passes only when each fails.
 
 .. list-table::
    :header-rows: 1
@@ -1572,8 +1788,8 @@ here with the reason.
        holds the right sample from one cycle later on.
    * - ``sbd_mac_lane``, ``product_valid`` stuck at 1
      - An accumulator also loads in cycles without a product. The band sum has
-       taken the sums by then, and the next output's first product replaces the
-       accumulator.
+       taken the sums by then, and the next output's first product replaces
+       both words of the accumulator. The lane testbench fails on it.
    * - ``sbd_envelope_log``, the reset of the valid pipeline lost
      - The seven-stage pipeline shifts in zeros while the core reset is held, and
        a reset of the minimum length holds it for 16 edges, so the pipeline is
