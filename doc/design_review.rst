@@ -10,8 +10,10 @@ the same way. R14 to R18 cover release 1.1, in which the four bands share one
 detection path behind the carry-save capture and the settings are latched once
 per sample. R19 to R24 cover release 1.2, a metal-only ECO in which the output
 stage holds its bank reads while ``test_mode`` is 1. Each takes one cycle of a
-word's way out and gives release 1.1's outcome as the failing case. Testbench runs are selected with ``+test=NAME``, and each is also
-run on the synthesized and final netlists in gatesim.
+word's way out and gives release 1.1's outcome as the failing case. R25 to R29
+cover release 1.3, the 1.25 GHz speed grade, and take the plan of the grade as
+the failing case. Testbench runs are selected with ``+test=NAME``, and each is
+also run on the synthesized and final netlists in gatesim.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +290,76 @@ run on the synthesized and final netlists in gatesim.
        cycle late), and ``res_valid`` rises three cycles after the fall.
      - ``registers``, every fall with words waiting checks ``res_valid``
        exactly three cycles later.
+   * - R25
+     - The limits of the 1.25 GHz grade bound every ``set_max_delay`` at
+       800 ps. The plan changed only the crossings into ``clk`` and kept the
+       shift constraints with 1,000 ps bounds on the resets and on the
+       register-port handshake, above the grade's bound in mode shift.
+     - high
+     - Every ``set_max_delay`` in both constraint files is at most 800 ps: the
+       reset pins and both directions of the handshake, in modes func and
+       shift. The 1.0 GHz grade reads the same files.
+     - Sign-off's SDC and constrained checks of both configurations,
+       ``skardu_sbd_1g25`` and ``skardu_sbd``.
+   * - R26
+     - The plan allowed pipeline stages to be added for 800 ps. The locked
+       testbench fixes the latency: a one-sample line taken while the block is
+       idle is written to its bank 63 cycles after its ``rf`` handshake, and
+       ``res_valid`` follows 3 cycles later. A stage added anywhere between the
+       ports moves both, and ``registers`` fails.
+     - high
+     - No cycle is added. The speed comes from moving logic between stages and
+       from the form of the arithmetic: the lanes keep a carry-save running sum
+       that the band sum resolves in its existing stages, the band gain is
+       selected a stage early, and the stored-word count is a register.
+     - The locked testbench in RTL and gate simulation at 0.8 ns.
+   * - R27
+     - ``cfg_clk`` stays at 4 ns, five ``clk`` periods at 800 ps. An
+       acknowledge raised just before edge k+3 of a 16-cycle core reset needs
+       up to three ``cfg_clk`` cycles, 15 ``clk`` cycles, to complete, so the
+       core can leave reset before ``req_level`` falls and perform the access
+       again. The kernel load of the virus run also takes more ``clk``
+       cycles, which shortens the window.
+     - medium
+     - The interface gives the minimum reset per grade, 19 ``clk`` cycles at
+       1.25 GHz and 16 at 1.0 GHz, with what the testbench's 16-cycle sweeps
+       cover at 800 ps and the case that no run covers. The virus window at
+       800 ps is measured at 3,113 cycles, and the macro read check runs at
+       0.8 ns.
+     - Skardu-SBD Interface, section Resets, and ``make check-virus-reads`` at
+       0.8 ns. No run holds ``rst_n`` for exactly 19 cycles with an acknowledge
+       raised just before edge k+3.
+   * - R28
+     - ``test_mode_held`` made a scan flip-flop passes shift data. It gates the
+       chip and write enables of the output banks, so a 0 shifted into it
+       enables the banks during shift.
+     - high
+     - ``test_mode_held`` stays a plain flip-flop outside the chains. The scan
+       and floorplan checks count it and fail if it is stitched, and the paths
+       from ``test_mode`` are timed at SS and FF.
+     - ``make check-scan-shift`` with its fault ``check-scan-held-fault``, and
+       ``make check-test-mode``.
+   * - R29
+     - The plan's bar of 34.0 mW without the macros at 800 ps did not allow for
+       the cell area that the grade permits. Frequency alone takes release
+       1.1's 24.9 pJ a cycle to 31.1 mW, and the carry-save running sums add
+       flip-flops that are clocked in every cycle of an output.
+     - medium
+     - The bar of the 1.25 GHz grade is 36.0 mW at 800 ps, 28.8 pJ a cycle.
+       The 1.0 GHz grade keeps 25.0 mW.
+     - ``make power-parts`` at 800 ps and at 1,000 ps, each grade against its
+       own bar.
+
+The plan of release 1.3 was also corrected in these points, which had no failing
+case of their own:
+
+* The accumulate loop is budgeted at 800 ps as clock to Q (60 ps), operand gate
+  (30 ps), setup (20 ps), OCV (40 ps), uncertainty (30 ps) and 20 ps kept, which
+  leaves 600 ps for the add. Release 1.1's whole path came to about 900 ps, not
+  the 500 ps first budgeted (Skardu-SBD Specification, section Budgets).
+* The limits of 350 ps of insertion and 80 ps of skew hold at SS, TT and FF.
+* The utilization band of the floorplan check moves with the area of the
+  grade's layout.
+* Tests for mutants that survive go into the project's own unit testbenches,
+  because the block's testbench is locked. The sign-off bars, 85% of the 30
+  drawn mutants and 70% of the 20 in control logic, are the floor.

@@ -4,10 +4,11 @@ Skardu-SBD Integration Notes
 
 Skardu-SBD is one receive slice of the SoC. You place eight copies of the hard
 block ``skardu_sbd`` along the clock spine, one per parallel receive line. Each
-copy is one flat level in ASAP7 with a 1.0 GHz core clock ``clk``, a 250 MHz
-register-port clock ``cfg_clk`` and 11 SRAM macros inside. The ports, handshakes
-and registers are specified in Skardu-SBD Interface. These notes give what you
-need to place, clock, constrain, test and supply the block.
+copy is one flat level in ASAP7 with a core clock ``clk`` of 1.25 GHz or 1.0 GHz
+by speed grade, a 250 MHz register-port clock ``cfg_clk`` and 11 SRAM macros
+inside. The ports, handshakes and registers are specified in Skardu-SBD Interface.
+These notes give what you need to place, clock, constrain, test and supply the
+block.
 
 Every figure names the run it comes from. Run r12 is release 1.1 of the block,
 a build from a clean checkout that ended in SIGNOFF PASS with the project's own
@@ -15,8 +16,9 @@ checks passing. Release 1.0 (commit 5c40d62) came from run r09, built the same
 way. Run r13 is release 1.2, release 1.1's layout with a metal-only ECO, built
 from a clean checkout in the same way. It has the same cells, places, clock tree
 and grid as run r12, so figures named for run r12 hold for release 1.2 unless r13
-gives another. Figures that rest on the typical-only SRAM views are marked as
-estimates (section Estimates).
+gives another. Release 1.3's figures come from its own build (run @@FIG@@).
+Figures that rest on the typical-only SRAM views are marked as estimates (section
+Estimates).
 
 Release 1.1 replaces release 1.0 with the same outline, pins, clocks, modes, bump
 map and power grid, and ``make check-pins`` compares the placed pins and the die
@@ -57,6 +59,34 @@ layers alone (run r13). The output FIFO no longer issues bank reads while
   in release 1.1 (``make check-gds-layers``).
 * Six of the 570 spare cells are in use, three in group g53 beside the output
   stage and three in group g46 near slot 2's coefficient bank B.
+
+Release 1.3 adds a 1.25 GHz speed grade and replaces release 1.2 as a drop-in. It
+is one layout, closed with ``clk`` at 800 ps and signed off twice, as
+``skardu_sbd_1g25`` at 800 ps and as ``skardu_sbd`` at 1,000 ps with release
+1.2's limits. The function and the behaviour at the ports in ``clk`` cycles are
+release 1.2's. For the level above:
+
+* Clock. You run ``clk`` at 800 ps for the 1.25 GHz grade or at 1.0 ns for the
+  1.0 GHz grade, and ``cfg_clk`` at 250 MHz in both. At 1.25 GHz a result takes
+  the same 32 cycles, which is 39.06 MS/s and serves a front end of up to
+  37.5 MS/s (37.9 MS/s with continuous register traffic).
+* Resets. ``rst_n`` must be low for at least 19 ``clk`` cycles at 1.25 GHz and 16
+  at 1.0 GHz, because the register-port handshake counts ``cfg_clk`` cycles. A
+  reset of 16 ns meets both grades. ``cfg_rst_n`` keeps its 8 ``cfg_clk`` cycles
+  (section Resets).
+* Port timing. The outside budgets are release 1.2's delays in ps in both grades,
+  so the logic on your side of the ports keeps its time at 1.25 GHz (section Port
+  timing). The bound from each reset pin to its synchronizer is 800 ps.
+* Timing models. The models are written at 800 ps for SS, TT and FF, each corner
+  in its own session, and give the early and the late clock-to-output of every
+  output with the on-chip variation applied (section Hand-off views).
+* Clock tree and power. The layout has a new clock tree, so you must balance the
+  spine to release 1.3's arrivals (section Clocks). The SRAMs are charged for
+  their higher access rate, and the power and IR figures of the 1.25 GHz grade
+  are in section Power.
+* Unchanged. The outline, the 170 pins in release 1.0's places, the pins and
+  outline of the LEF abstract, the bump map and the routing layers are the same
+  as in release 1.2, and ``make check-pins`` compares them on every build.
 
 Outline and pins
 ================
@@ -226,6 +256,12 @@ from that same arrival, so a slice balanced this way gives the logic on both sid
 of its ports the full budget. The earliest and latest pins differ from the mean by
 at most 26.6 ps at SS.
 
+Release 1.3 has a tree of its own, built for 800 ps, which serves both grades.
+Its mean ``clk`` arrival is @@FIG@@ ps at SS, @@FIG@@ ps at TT and @@FIG@@ ps at
+FF, with a skew of @@FIG@@, @@FIG@@ and @@FIG@@ ps, against the same limits of
+350 ps and 80 ps at every corner. Balance the spine to these figures for
+release 1.3.
+
 Port timing
 ===========
 
@@ -241,7 +277,7 @@ loads are larger, the block was not timed for them.
 
    * - Ports
      - Clock
-     - func (clk 1.0 ns, cfg_clk 4.0 ns)
+     - func, both grades
      - shift (both 10 ns)
    * - ``rf_*``
      - ``clk``
@@ -265,7 +301,7 @@ loads are larger, the block was not timed for them.
      - 4,000 ps
    * - ``rst_n``, ``cfg_rst_n``
      - none
-     - at most 1,000 ps from the pin to the synchronizer, inside the block
+     - at most 800 ps from the pin to the synchronizer, inside the block
      - the same
 
 The clock uncertainty is 30 ps for setup and 8 ps for hold on ``clk``, and 120 ps
@@ -274,7 +310,12 @@ both modes at SS, TT and FF, and the port registers of ``clk`` lay within 13.3 p
 of the mean arrival at SS (limit 50 ps). Sign-off holds ``scan_en`` and
 ``test_mode`` at 0 in function mode, so ``make check-test-mode`` times the paths
 from ``test_mode`` against its budget on its own. In run r13 the worst were
-+187.1 ps of setup at SS and +12.9 ps of hold at FF.
++187.1 ps of setup at SS and +12.9 ps of hold at FF. In release 1.3 the same
+check at 800 ps gives @@FIG@@ ps of setup at SS and @@FIG@@ ps of hold at FF.
+
+The outside budgets hold in both grades, so at 800 ps the block keeps less time
+inside: 320 ps for ``rf_*`` and 270 ps for ``res_*`` (Skardu-SBD Interface,
+section Port timing).
 
 Resets
 ======
@@ -294,19 +335,21 @@ minimum lengths count their edges.
      - Handshake outputs low
      - First transfer after release
    * - ``rst_n``
-     - 16 ``clk`` cycles (16 ns)
+     - 19 ``clk`` cycles at 1.25 GHz (15.2 ns), 16 at 1.0 GHz (16 ns)
      - ``rf_ready`` and ``res_valid`` from edge k+2
      - a sample at edge j+4
    * - ``cfg_rst_n``
-     - 8 ``cfg_clk`` cycles (32 ns)
+     - 8 ``cfg_clk`` cycles (32 ns) in both grades
      - ``cfg_ack`` from edge k+2
      - a new request once the port runs, from edge j+3
 
 Edge k is the first rising edge of the domain's clock that samples the pin low,
-and edge j the first that samples it high. After a core reset you must write
-``CTRL``, ``WEIGHT``, ``GAIN`` and ``OFFSET`` again. The kernel memory keeps its
-contents. The outcome of every transfer that a reset meets is given in Skardu-SBD
-Interface, section Resets.
+and edge j the first that samples it high. The core reset is longer in cycles at
+1.25 GHz because ``cfg_clk`` keeps its 4 ns period, so a reset of 16 ns or more
+serves both grades. After a core reset you must write ``CTRL``, ``WEIGHT``,
+``GAIN`` and ``OFFSET`` again. The kernel memory keeps its contents. The outcome
+of every transfer that a reset meets is given in Skardu-SBD Interface, section
+Resets.
 
 Scan
 ====
@@ -314,6 +357,14 @@ Scan
 The block has eight scan chains, which hold all 5,432 flip-flops of the
 function. A chain never mixes the two clocks. The 57 spare flip-flops are on no
 chain, and their D inputs are tied low.
+
+In release 1.3 the chains hold every function flip-flop but one. The register
+that holds ``test_mode`` for the output stage (``u_output.test_mode_held``) is a
+plain flip-flop on no chain, because it gates the enables of the output SRAMs and
+shifted data in it would enable them during shift. It follows ``test_mode`` one
+cycle later, so with ``test_mode`` high from before ``scan_en`` rises it holds the
+output SRAMs idle for the whole shift. The chain lengths of release 1.3 are
+@@FIG@@ flip-flops on chains 0 to 6 and @@FIG@@ on chain 7.
 
 .. list-table:: Scan chains, run r12
    :header-rows: 1
@@ -461,6 +512,38 @@ share. If you count the block at its measured drop instead, it takes 1.78% on VD
 and 1.63% on VSS at 1.25 times the virus power in run r12, against 2.08% and
 1.78% in release 1.0. Only static drop was analysed.
 
+In release 1.3 each SRAM is charged for its access rate, so the fixed macro power
+is 40.625 mW at 1.25 GHz (3.75 mW for each ``fakeram7_128x64``, 4.375 mW for each
+``fakeregfile_64x64`` and 2.5 mW for each ``fakeram7_256x32``) and 32.5 mW at
+1.0 GHz. At 800 ps the virus window is 3,113 cycles, because the kernel load
+takes more ``clk`` cycles. The figures below are estimates at TT.
+
+.. list-table:: Power and IR drop on the power-virus window, release 1.3 (estimate)
+   :header-rows: 1
+
+   * - Figure
+     - 1.25 GHz grade
+     - 1.0 GHz grade
+   * - Total power
+     - @@FIG@@ mW
+     - @@FIG@@ mW
+   * - Without the SRAM macros
+     - @@FIG@@ mW (bar 36.0 mW)
+     - @@FIG@@ mW (bar 25.0 mW)
+   * - Total at 1.25 times
+     - @@FIG@@ mW
+     - @@FIG@@ mW
+   * - Static IR drop, VDD, at the virus power
+     - @@FIG@@ mV (@@FIG@@%)
+     - @@FIG@@ mV (@@FIG@@%)
+   * - Static IR drop, VSS, at the virus power
+     - @@FIG@@ mV (@@FIG@@%)
+     - @@FIG@@ mV (@@FIG@@%)
+
+The block's share of the SoC's drop stays 3% per rail at 1.25 times the virus
+power, 2.4% at the measured power, in both grades. Budget your supply for the
+1.25 GHz grade's figures if the SoC may run either grade.
+
 Routing layers
 ==============
 
@@ -476,8 +559,9 @@ Estimates
 The kit's SRAM views are typical only, so these figures are estimates:
 
 * The power of the SRAMs, which is the specification's fixed 32.5 mW for the 11
-  macros plus 0.9 mW of pin power from the typical views. The total power and both
-  IR drops rest on it.
+  macros plus 0.9 mW of pin power from the typical views, or 40.625 mW plus the
+  pin power in the 1.25 GHz grade of release 1.3. The total power and both IR
+  drops rest on it.
 * The slack at SS and FF of every path that starts or ends at an SRAM pin, which
   is timed on the typical view with a 10% derate. This covers the coefficient read
   path into the lanes and the clock period check of the SRAMs.
@@ -488,11 +572,11 @@ models passes through an SRAM.
 Hand-off views
 ==============
 
-The views were written by ``make views`` from the final database of run r12,
-into ``build/skardu_sbd/views``. Release 1.2's views come from ``make eco-views``
-on the ECO's database, into ``build/skardu_sbd_eco/views``, and ``make
-eco-check-views`` checks them in the same way. Its LEF abstract is byte for byte
-release 1.1's. None of them is kept in the repository.
+The views are written by ``make views`` from the final database, into
+``build/skardu_sbd/views``. Release 1.3's views come from the layout closed at
+800 ps and serve both grades. Release 1.1's came from run r12, and release 1.2's
+from its ECO database, with a LEF abstract byte for byte release 1.1's. None of
+them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +593,9 @@ release 1.1's. None of them is kept in the repository.
        on M8 and M9, obstructions over the whole outline on M1 to M9
    * - Timing models
      - ``skardu_sbd_ss.lib``, ``skardu_sbd_tt.lib``, ``skardu_sbd_ff.lib``
-     - function mode, one session per corner, no port driver and no output load
+     - function mode at 800 ps, one session per corner, early and late
+       clock-to-output with the on-chip variation, no port driver and no output
+       load
    * - Netlist
      - ``skardu_sbd.v``
      - routed, with the scan chains, taps and fill cells
@@ -522,26 +608,36 @@ release 1.1's. None of them is kept in the repository.
      - both modes as sign-off reads them, with the port driver and loads; the
        port budgets name a register near the mean clock arrival
 
-Each timing model is written with only its own corner loaded, from the
-constraints without ``set_driving_cell`` and with every output load at zero.
-The level above adds its own load, so any load already in the model would be
-counted twice. The models carry no on-chip variation, and their
-clock-to-output is the latest path only, so you must add your own derates,
-and hold margin on the outputs. Paths through the SRAMs rest on their
-typical-only views, so the models are estimates on those paths. The SDC files
-are for timing the block with its netlist and SPEF, not for pasting into the
-top-level constraints. The kit has no layout for the SRAMs, so DRC and LVS
-took them as their LEF pins, and you must merge the SRAM layout at the top.
+Each timing model is written with only its own corner loaded, from the constraints
+without ``set_driving_cell`` and with every output load at zero. The level above
+adds its own load, so any load already in the model would be counted twice. In
+release 1.3 the models are written with ``clk`` at 800 ps and with sign-off's
+on-chip variation applied, 5% on cells and wires and 10% on the SRAMs'
+typical-only views. Every output has an early and a late clock-to-output, taken
+from the earliest and the latest path of the block at each load of the table, so
+you time hold at your receiving registers from the early arc. The models of
+releases 1.1 and 1.2 carried no on-chip variation and gave the latest path only.
+Paths through the SRAMs rest on their typical-only views, so the models are
+estimates on those paths. The SDC files are for timing the block with its netlist
+and SPEF, not for pasting into the top-level constraints. The kit has no layout
+for the SRAMs, so DRC and LVS took them as their LEF pins, and you must merge the
+SRAM layout at the top.
 
 ``make check-views`` checks every view against the final database. The
 abstract's 170 pins and its outline must equal the placed pins and the die.
 The GDS and the netlist must place the same cells (349,739 instances in run
 r12, taps and fill cells among them), the SPEF must equal a fresh extraction,
-and both SDC files must read back without a message. The model's setup, hold
-and latest clock-to-output are compared with the block's own paths at SS and
-FF, on representative ports of the rf, res, cfg and scan interfaces, with
-outputs at 4 fF and 20 fF. All 34 checks passed in run r12, with these
-differences:
+and both SDC files must read back without a message. In release 1.3 the check
+holds each model's early clock-to-output at or below the earliest of the
+database and its late clock-to-output at or above the latest, at SS, TT and FF.
+For release 1.3, @@FIG@@ of @@FIG@@ checks passed, with the early arcs at most
+@@FIG@@ ps below the earliest path and the late arcs at most @@FIG@@ ps above the
+latest.
+
+In run r12 the model's setup, hold and latest clock-to-output were compared with
+the block's own paths at SS and FF, on representative ports of the rf, res, cfg
+and scan interfaces, with outputs at 4 fF and 20 fF. All 34 checks passed, with
+these differences:
 
 .. list-table::
    :header-rows: 1

@@ -4,12 +4,12 @@ Skardu-SBD Interface
 
 ``skardu_sbd`` has three interfaces on two clocks. RF samples arrive on a
 valid/ready input and results leave on a valid/ready output, both on ``clk``
-(1.0 GHz). A request/acknowledge register port runs on ``cfg_clk`` (250 MHz),
-which is asynchronous to ``clk``. Every output is driven directly by a flip-flop
-in its own clock domain (``rf_ready`` and ``res_*`` from ``clk`` registers,
-``cfg_*`` from ``cfg_clk`` registers), and no reset pin reaches an output. The
-function that turns samples into results is defined in Skardu-SBD Specification,
-section Function.
+(1.25 GHz or 1.0 GHz by speed grade). A request/acknowledge register port runs on
+``cfg_clk`` (250 MHz), which is asynchronous to ``clk``. Every output is driven
+directly by a flip-flop in its own clock domain (``rf_ready`` and ``res_*`` from
+``clk`` registers, ``cfg_*`` from ``cfg_clk`` registers), and no reset pin reaches
+an output. The function that turns samples into results is defined in Skardu-SBD
+Specification, section Function.
 
 Ports
 =====
@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.25 GHz or 1.0 GHz by grade
    * - ``rst_n``
      - in
      - 1
@@ -160,38 +160,75 @@ Ports
      - scan chain outputs, tied to 0 in the RTL and driven by the chains after
        insertion
 
-Port timing
------------
+Clocks
+------
 
-Budgets count from the mean clock arrival at the block's registers. The time left
-inside is the period less the outside delay and the setup uncertainty.
+Both speed grades are the same block with the same behaviour in ``clk`` cycles.
+They differ only in the ``clk`` period that they are signed off at.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 20 20 20 20 20
+
+   * - Grade
+     - ``clk``, mode ``func``
+     - ``cfg_clk``, mode ``func``
+     - Both clocks, mode ``shift``
+     - Output rate
+   * - 1.25 GHz
+     - 800 ps
+     - 4.0 ns
+     - 10 ns
+     - 39.06 MS/s
+   * - 1.0 GHz
+     - 1,000 ps
+     - 4.0 ns
+     - 10 ns
+     - 31.25 MS/s
+
+The clock uncertainty is 30 ps for setup and 8 ps for hold on ``clk`` and 120 ps
+and 8 ps on ``cfg_clk``, in both grades.
+
+Port timing
+-----------
+
+Budgets count from the mean clock arrival at the block's registers. The outside
+delays are the same in both grades. The time left inside is the period less the
+outside delay and the setup uncertainty, so it is 200 ps shorter on ``clk`` in
+the 1.25 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
 
    * - Ports
      - Outside, in and out (func)
-     - Inside (func)
+     - Inside at 800 ps
+     - Inside at 1,000 ps
      - Outside (shift, 10 ns)
    * - ``rf_*``
      - 450 ps
+     - 320 ps
      - 520 ps
      - 45% of the period
    * - ``res_*``
      - 500 ps
+     - 270 ps
      - 470 ps
      - 50% of the period
    * - ``cfg_*``
      - 1,800 ps
      - 2,080 ps
+     - 2,080 ps
      - 45% of the period
    * - ``scan_en``, ``test_mode``
      - 400 ps
+     - 370 ps
      - 570 ps
      - 40% of the period
    * - ``scan_in``, ``scan_out``
      - 40% of the period
+     -
      -
      - 40% of the period
 
@@ -304,17 +341,17 @@ Throughput
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 45
 
    * - Condition
      - Cycles per result
      - Rate
    * - Input available, results draining, no register traffic
      - 32
-     - 31.25 MS/s
+     - 39.06 MS/s at 1.25 GHz, 31.25 MS/s at 1.0 GHz
    * - Continuous register-port traffic
      - at most 33
-     - at least 30.3 MS/s
+     - at least 37.9 MS/s at 1.25 GHz, 30.3 MS/s at 1.0 GHz
 
 Only kernel accesses cost cycles. Each inserts at most one bubble per output.
 
@@ -573,17 +610,29 @@ Specification, section Resets.
      - Handshake outputs low
      - Last transfer, first transfer
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 19 ``clk`` cycles at 1.25 GHz, 16 at 1.0 GHz
      - ``rf_ready``, ``res_valid`` from edge k+2
      - edge k+2, then edge j+4
    * - ``cfg_rst_n``
-     - 8 ``cfg_clk`` cycles
+     - 8 ``cfg_clk`` cycles in both grades
      - ``cfg_ack`` from edge k+2
      - edge k+2, then a new request after release
 
 A transfer at edge k, k+1 or k+2 may complete and belongs to the time before the
 reset. No transfer completes from edge k+3 until the reset has ended. The two
 resets can be asserted and released in any order.
+
+A core reset of at least 16 ns meets both grades. The lengths are derived in
+Skardu-SBD Specification, section Minimum reset length.
+
+The locked testbench holds ``rst_n`` low for 16 ``clk`` edges, which is 12.8 ns
+at 800 ps and below the minimum of that grade. Its reset sweeps pass at 800 ps
+with these 16-cycle resets: a core reset in mid-line, with results held, while
+results drain and in every cycle of a kernel write, and a sample and an access in
+the first cycle after the reset. No run holds ``rst_n`` for exactly 19 cycles at
+800 ps with an acknowledge raised just before edge k+3, so that case is not
+covered by simulation. ``reset_port`` holds ``cfg_rst_n`` low for 8 ``cfg_clk``
+edges in both grades.
 
 Core reset alone
 ----------------
@@ -760,5 +809,5 @@ in each of these cycles.
 
 Release 1.1 issues bank reads while ``test_mode`` is 1, so a word whose read falls
 in that time leaves with the data that its bank last returned, and its results
-are lost. Release 1.2 holds the read instead (Skardu-SBD Specification, section
-Release 1.2 ECO).
+are lost. Releases 1.2 and 1.3 hold the read instead (Skardu-SBD Specification,
+section Release 1.2 ECO).
