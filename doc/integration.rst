@@ -529,7 +529,7 @@ takes more ``clk`` cycles. The figures below are estimates at TT.
      - @@FIG@@ mW
    * - Without the SRAM macros
      - @@FIG@@ mW (bar 36.0 mW)
-     - @@FIG@@ mW (bar 25.0 mW)
+     - @@FIG@@ mW (bar 28.8 mW)
    * - Total at 1.25 times
      - @@FIG@@ mW
      - @@FIG@@ mW

@@ -1254,11 +1254,13 @@ and other logic. The band-serial detection path, the 3,600 fewer hold buffers an
 a clock tree of BUFx6f leaves without dummy loads (section Clock tree) make up
 the difference.
 
-The 1.0 GHz grade keeps the bar of 25.0 mW. The 1.25 GHz grade is held to 36.0 mW
-without the macros at 800 ps, which is 28.8 pJ a cycle against release 1.1's
-24.9 pJ. Frequency alone would take release 1.1 to 31.1 mW, and the bar also
-allows for the cell area that the grade permits and for the carry-save running
-sums, whose flip-flops are clocked in every cycle of an output. ``make
+The 1.25 GHz grade is held to 36.0 mW without the macros at 800 ps, which is
+28.8 pJ a cycle against release 1.1's 24.9 pJ. Frequency alone would take
+release 1.1 to 31.1 mW, and the bar also allows for the cell area that the grade
+permits and for the saved carries of the running sums, whose flip-flops are
+clocked in every cycle of an output. The 1.0 GHz grade is the same layout, so it
+is held to the same 28.8 pJ a cycle, 28.8 mW at 1,000 ps. Release 1.1's bar of
+25.0 mW does not allow for the grade's added cells. ``make
 power-parts`` splits the runs of both grades, each against its own bar. The
 layout draws @@FIG@@ mW without the macros at 800 ps and @@FIG@@ mW at 1,000 ps
 (TT, estimate).
@@ -1333,7 +1335,7 @@ power.
      - 25% planned, 32% limit
    * - Power-virus power at TT, 1.0 GHz (estimate)
      - logic and clock, plus 32.5 mW of macros
-     - 30 to 45 mW planned, 25.0 mW bar from release 1.1, plus 32.5 mW
+     - 30 to 45 mW planned, 28.8 mW bar in release 1.3 (25.0 mW in release 1.1), plus 32.5 mW
    * - Power-virus power at TT, 1.25 GHz (estimate)
      - logic and clock at 800 ps, 28.8 pJ a cycle, plus 40.625 mW of macros
      - 36.0 mW bar, plus 40.625 mW
@@ -1761,7 +1763,7 @@ testbench is fixed, so a survivor in logic that a release adds is caught by one 
 the project's unit testbenches instead. The survivors below change nothing that
 the block's testbench can see at the ports, and they stay listed here with the
 reason. On release 1.3's RTL the draw is 27 of 30 and 18 of 20, as for release
-1.2, with 650 of 654 lines and 273 of 276 branches covered. The four uncovered
+1.2, with 649 of 653 lines and 273 of 276 branches covered. The four uncovered
 lines are the saturation of -2\ :sup:`31` in the envelope's magnitudes, which no
 filter sum reaches, and the uncovered branch the register block's as before.
 ``make check-unit-mutants`` applies the two survivors that a unit testbench

@@ -43,7 +43,7 @@ module sbd_mac_lane (
 
   // one multiplier and accumulator per part, 0 for I and 1 for Q
   logic [31:0] acc_sum [2];
-  logic [31:0] acc_carry [2];
+  logic [2:0]  acc_carry [2];
 
   for (genvar part = 0; part < 2; part++) begin : g_part
 
@@ -130,31 +130,51 @@ module sbd_mac_lane (
       product_first <= partial_first;
     end
 
-    // accumulate in carry-save form
-    // The running sum is held as a sum word and a carry word, so the loop
-    // holds one full-adder level behind the operand gate instead of a 32-bit
-    // carry chain. The band sum resolves the pair in its own adder stage.
-    // Carries out of bit 31 are dropped, so the pair still sums modulo 2^32.
+    // accumulate in 8-bit blocks with saved carries
+    // Each block adds its byte of the product to its byte of the running sum
+    // and to the carry that the block below saved in the last cycle, so the
+    // loop holds one 8-bit adder behind the operand gate instead of a 32-bit
+    // carry chain. Only the three carries between blocks are kept, which
+    // costs 3 flip-flops a part where a full carry word would cost 31. The
+    // band sum adds the carries back in its own stages, and the carry out of
+    // the top block is dropped, so sum and carries still add up modulo 2^32.
     logic [31:0] kept_sum;
-    logic [31:0] kept_carry;
+    logic [2:0]  kept_carry;
     logic [31:0] extended;
+    logic [31:0] block_sum;
+    logic [2:0]  block_carry;
 
     assign kept_sum = product_first ? 32'd0 : acc_sum[part];
-    assign kept_carry = product_first ? 32'd0 : acc_carry[part];
+    assign kept_carry = product_first ? 3'd0 : acc_carry[part];
     assign extended = {{8{product[23]}}, product};
+
+    for (genvar block = 0; block < 3; block++) begin : g_block
+      logic [8:0] total;
+
+      if (block == 0) begin : g_first
+        assign total = 9'(kept_sum[7:0]) + 9'(extended[7:0]);
+      end else begin : g_upper
+        assign total = 9'(kept_sum[8*block+:8]) + 9'(extended[8*block+:8]) + 9'(kept_carry[block-1]);
+      end
+
+      assign block_sum[8*block+:8] = total[7:0];
+      assign block_carry[block] = total[8];
+    end
+
+    assign block_sum[31:24] = kept_sum[31:24] + extended[31:24] + 8'(kept_carry[2]);
 
     always_ff @(posedge clk) begin
       if (product_valid) begin
-        acc_sum[part] <= kept_sum ^ kept_carry ^ extended;
-        acc_carry[part] <= {(kept_sum[30:0] & kept_carry[30:0]) | (kept_sum[30:0] & extended[30:0])
-                            | (kept_carry[30:0] & extended[30:0]), 1'b0};
+        acc_sum[part] <= block_sum;
+        acc_carry[part] <= block_carry;
       end
     end
   end
 
+  // carry words with the saved carries at bits 8, 16 and 24
   assign acc_i_sum = acc_sum[0];
-  assign acc_i_carry = acc_carry[0];
+  assign acc_i_carry = {7'd0, acc_carry[0][2], 7'd0, acc_carry[0][1], 7'd0, acc_carry[0][0], 8'd0};
   assign acc_q_sum = acc_sum[1];
-  assign acc_q_carry = acc_carry[1];
+  assign acc_q_carry = {7'd0, acc_carry[1][2], 7'd0, acc_carry[1][1], 7'd0, acc_carry[1][0], 8'd0};
 
 endmodule

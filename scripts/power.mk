@@ -7,10 +7,10 @@ POWER_NAME ?= $(notdir $(POWER_RUN))
 POWER_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # grades with their bars in mW, without the macros, at TT on the virus window
-# The 1.0 GHz grade's bar is the specification's (Skardu-SBD Specification,
-# section Power grid and IR). Each grade's run reads the macro figures of its
-# own limits file, so the split does too.
-POWER_GRADES ?= $(TOP)_1g25:36.0 $(TOP):25.0
+# Both bars are 28.8 pJ a cycle (Skardu-SBD Specification, section Power
+# grid and IR). Each grade's run reads the macro figures of its own limits
+# file, so the split does too.
+POWER_GRADES ?= $(TOP)_1g25:36.0 $(TOP):28.8
 POWER_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
 POWER_CELLS = $(POWER_PARTS_DIR)/$(notdir $(basename $(POWER_DATABASE)))_cells.tsv
 POWER_FAULT_GRADE = $(firstword $(subst :, ,$(firstword $(POWER_GRADES))))

@@ -103,11 +103,25 @@ power-sources: $(BUILD)/6_final.odb
 # fails if any part fails. SIGNOFF_FLAGS passes --record or --release.
 SIGNOFF_FLAGS ?=
 
+# The grades run side by side, each with its log in the sign-off folder, and
+# the own checks follow once both have ended. A recording run takes one grade
+# after the other, because both write runs/signoff.csv.
+SIGNOFF_SIDE_BY_SIDE := $(if $(filter --record,$(SIGNOFF_FLAGS)),,&)
+
 signoff: kit-libs power-sources $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	@passed=""; failed=""; \
-	for part in $(addprefix signoff-,$(SIGNOFF_GRADES)) own-checks; do \
-	  if $(MAKE) $$part; then passed="$$passed $$part"; else failed="$$failed $$part"; fi; \
+	@mkdir -p $(SIGNOFF_OUT)
+	@for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: signoff-$$grade running, log in $(SIGNOFF_OUT)/$$grade.log"; \
+	  ( $(MAKE) signoff-$$grade > $(SIGNOFF_OUT)/$$grade.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$grade.status ) $(SIGNOFF_SIDE_BY_SIDE) \
 	done; \
+	wait
+	@passed=""; failed=""; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)' $(SIGNOFF_OUT)/$$grade.log; \
+	  if [ "$$(cat $(SIGNOFF_OUT)/$$grade.status 2>/dev/null)" = 0 ]; then passed="$$passed signoff-$$grade"; \
+	  else failed="$$failed signoff-$$grade"; fi; \
+	done; \
+	if $(MAKE) own-checks; then passed="$$passed own-checks"; else failed="$$failed own-checks"; fi; \
 	echo "signoff: passed:$${passed:- none}"; \
 	echo "signoff: failed:$${failed:- none}"; \
 	test -z "$$failed"
