@@ -345,8 +345,10 @@ also run on the synthesized and final netlists in gatesim.
        1.1's 24.9 pJ a cycle to 31.1 mW, and the carry-save running sums add
        flip-flops that are clocked in every cycle of an output.
      - medium
-     - The bar of the 1.25 GHz grade is 36.0 mW at 800 ps, 28.8 pJ a cycle.
-       The 1.0 GHz grade keeps 25.0 mW.
+     - The bar of the 1.25 GHz grade is 36.0 mW at 800 ps, 28.8 pJ a cycle,
+       and the 1.0 GHz grade, the same layout, is held to the same energy,
+       28.8 mW. A full carry word in each lane took the first routed build to
+       36.54 mW, so the lanes keep only the three carries between 8-bit blocks.
      - ``make power-parts`` at 800 ps and at 1,000 ps, each grade against its
        own bar.
 

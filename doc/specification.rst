@@ -210,7 +210,7 @@ output FIFO on the east edge.
      - 29,800 for the 12 lanes
      - three columns
    * - MAC lane (12-bit real sample by 12-bit complex coefficient, two
-       accumulators of a 32-bit sum word and carry word each)
+       accumulators of a 32-bit sum and three saved carries each)
      - ``sbd_mac_lane``
      - about 2,500 each
      - beside its bank
@@ -362,16 +362,18 @@ counts the cycles of one step from its issue in cycle C0.
      - Second multiply stage, 24-bit products.
    * - C6
      - ``sbd_mac_lane``
-     - Accumulate in carry-save form. The first product of an output is loaded
-       with a zero carry word, and every later one is added by one full-adder
-       level into the sum and carry words.
+     - Accumulate in four 8-bit blocks. The first product of an output is
+       loaded with no saved carries, and every later one is added block by
+       block, each block taking the carry that the block below saved in the
+       last cycle.
 
 A valid bit and a last-step bit travel with every step. Steps 0 to 31 of an output
 are issued in cycles ``t`` to ``t+31``, and the accumulators hold the final sum
-and carry words in cycle ``t+37``, the C6 cycle of step 31, which ``sum_valid``
+and saved carries in cycle ``t+37``, the C6 cycle of step 31, which ``sum_valid``
 marks. The next output's first product reaches the accumulator one cycle later at
 the earliest, so the words are always held for at least one cycle. The band sum
-reduces the six words of each band and part (sum and carry words of three slots)
+reduces the six words of each band and part (the sum word of each of three
+slots, and its carry word, which holds the saved carries at bits 8, 16 and 24)
 to one carry-save pair in that cycle and captures it, and its adder resolves the
 pair modulo 2\ :sup:`32`. Detection, compounding and packing follow with fixed
 latencies (section Detection path). No stall can occur once an output has started,
@@ -380,10 +382,14 @@ so every pipeline drains on its own when the input pauses.
 A kernel read returns the selected bank's word registered, 3 cycles after the
 sequencer's kernel-operation cycle.
 
-The accumulate loop is one full-adder level behind a 2:1 operand gate, which
-clears the kept sum and carry words for an output's first product. No carry runs
-along the word in the loop. Carries out of bit 31 are dropped, so the pair still
-sums modulo 2\ :sup:`32`, as the single 32-bit sum of release 1.2 did. The
+The accumulate loop is one 8-bit adder behind a 2:1 operand gate, which clears
+the kept sum and carries for an output's first product. No carry runs further
+than one block in the loop, and the carries between blocks wait a cycle in three
+flip-flops. The carry out of the top block is dropped, so sum and carries still
+add up modulo 2\ :sup:`32`, as the single 32-bit sum of release 1.2 did. A full
+carry word, one full-adder level in the loop, was built first (run r15) and met
+timing, but its 31 flip-flops a part, clocked in every cycle of an output, took
+the virus power over its bar. The
 coefficient read data is registered at the lane after the macro's access, the wire
 and at most one bank-select mux. Both paths are fixed at one cycle and are
 budgeted in section Budgets.
@@ -1311,8 +1317,8 @@ power.
      - about 500 of 1,000 ps budgeted, about 900 ps in release 1.1
    * - Accumulate loop, 800 ps
      - 800 less clock to Q (60), 2:1 operand gate (30), setup (20), 5% OCV (40),
-       uncertainty (30) and 20 ps kept. The add is now one full-adder level in
-       carry-save form.
+       uncertainty (30) and 20 ps kept. The add is now one 8-bit block with a
+       saved carry.
      - 600 ps for the add
    * - RF input, inside
      - period - 450 outside - 30 uncertainty, first register at the west edge
@@ -1347,8 +1353,8 @@ section Port timing.
 Flip-flops and clock buffers are LVT. SLVT is used only on paths that miss with
 LVT, and RVT where the slack allows. The 12 by 12 multipliers are split into two
 pipeline stages in the RTL, so the two one-cycle paths above set the clock at
-1.0 GHz. At 800 ps the carry-save accumulate loop kept +240.7 ps of slack before
-repair, and the worst paths are elsewhere (section Release 1.3).
+1.0 GHz. At 800 ps the accumulate loop in carry-save form kept +240.7 ps of slack
+before repair, and the worst paths are elsewhere (section Release 1.3).
 
 Release 1.2 ECO
 ===============
@@ -1450,7 +1456,9 @@ repair, with LVT cells and ideal clocks.
      - The running sum is kept in carry-save form, a sum word and a carry word
        per part. The loop holds one full-adder level behind the
        ``product_first`` gate instead of a 32-bit carry chain. Carries out of
-       bit 31 are dropped, so the pair sums modulo 2\ :sup:`32`.
+       bit 31 are dropped, so the pair sums modulo 2\ :sup:`32`. In commit
+       aa90560 the carry word keeps only the carries between 8-bit blocks, so
+       the loop holds one 8-bit adder (see below).
      - accumulate loop from -109.5 ps to +240.7 ps
    * - ``sbd_band_sum``
      - In the ``sum_valid`` cycle the six words of a band and part (sum and
@@ -1472,6 +1480,17 @@ repair, with LVT cells and ideal clocks.
 
 After the clock tree and its repair the build met with +10.2 ps of slack and
 1.8% SLVT. The testbench passes all 11 runs in RTL at 0.8 ns and at 1.0 ns.
+
+Routed and signed off (run r15), this build met every check of both grades but
+two targets of its own. Setup at SS was +11.7 ps, on ``res_ready`` into
+``res_data``, where a hold buffer sat on the shared part of the fan-out, and the
+virus power without the macros was 36.54 mW at 800 ps against the bar of 36.0
+mW, of which 9.8 mW at 1,000 ps came from flip-flops. The flow now repairs setup
+to 25 ps and keeps that margin in hold repair, and the lanes save only the three
+carries between their 8-bit blocks instead of a 31-bit carry word. That removes
+672 flip-flops clocked in every cycle of an output, and the loop keeps one 8-bit
+adder. The lane testbench and the detection path testbench check the new form
+unchanged, because the carry word still reaches the band sum as a 32-bit word.
 
 Targets of the grade
 --------------------
@@ -1752,7 +1771,7 @@ one-product outputs, 4,000 outputs of random length with idle steps that carry
 random operands and first flags, and three runs of 1,100 products that wrap past
 2\ :sup:`32`, and ends with ``LANE PASS`` or ``LANE FAIL``. The clock runs in
 every cycle, which is stricter than the slot's gated lane clock. ``make
-check-lane-fault`` plants a lane whose first product keeps the old carry word,
+check-lane-fault`` plants a lane whose first product keeps the old carries,
 and passes only when the bench rejects it.
 
 Mutants
