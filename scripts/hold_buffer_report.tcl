@@ -32,13 +32,14 @@ set block [ord::get_db_block]
 # find the hold buffers
 # Hold repair names each buffer that it inserts hold<N> and marks it as a
 # timing repair cell. A cell with the name but without the mark, or that is
-# not a buffer, stops the report, because the count would then be wrong.
+# neither a buffer nor one of the kit's HB delay cells, which the macro inputs
+# take, stops the report, because the count would then be wrong.
 set hold_buffers {}
 set masters {}
 foreach inst [$block getInsts] {
   if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
   set master [[$inst getMaster] getName]
-  if {[$inst getSourceType] ne "TIMING" || ![string match BUF* $master]} {
+  if {[$inst getSourceType] ne "TIMING" || !([string match BUF* $master] || [string match HB*xp67_* $master])} {
     error "hold_buffer_report: [$inst getName] ($master, source [$inst getSourceType]) is named as a hold buffer but is not one"
   }
   lappend hold_buffers [$inst getName]
