@@ -319,14 +319,31 @@ foreach end $ends {
 }
 puts "hold_buffer_report: [dict size $records] endpoints have hold buffers on their worst hold path"
 
-set alone 0
-foreach name $hold_buffers {
-  if {[dict exists $buffer_paths $name]} continue
+# The flow repairs the paths from test_mode like any input's, but the mode
+# holds test_mode constant, so a buffer on them is followed with test_mode
+# free. A buffer on no path even then stops the report.
+proc worst_through {name} {
   set worst_facts ""
   foreach end [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1] {
     set facts [path_facts $end]
     if {$worst_facts eq "" || [dict get $facts slack] < [dict get $worst_facts slack]} {
       set worst_facts $facts
+    }
+  }
+  return $worst_facts
+}
+
+set alone 0
+set on_test_mode 0
+foreach name $hold_buffers {
+  if {[dict exists $buffer_paths $name]} continue
+  set worst_facts [worst_through $name]
+  if {$worst_facts eq ""} {
+    unset_case_analysis [get_ports test_mode]
+    set worst_facts [worst_through $name]
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+    if {$worst_facts ne ""} {
+      incr on_test_mode
     }
   }
   if {$worst_facts eq ""} {
@@ -340,7 +357,7 @@ foreach name $hold_buffers {
   }
   incr alone
 }
-puts "hold_buffer_report: $alone buffers followed alone, [dict size $records] endpoints in all"
+puts "hold_buffer_report: $alone buffers followed alone, $on_test_mode of them on paths from test_mode, [dict size $records] endpoints in all"
 
 # classify the paths
 dict for {name facts} $records {
