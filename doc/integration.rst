@@ -16,7 +16,7 @@ checks passing. Release 1.0 (commit 5c40d62) came from run r09, built the same
 way. Run r13 is release 1.2, release 1.1's layout with a metal-only ECO, built
 from a clean checkout in the same way. It has the same cells, places, clock tree
 and grid as run r12, so figures named for run r12 hold for release 1.2 unless r13
-gives another. Release 1.3's figures come from its own build (run @@FIG@@).
+gives another. Release 1.3's figures come from its own build (run r16).
 Figures that rest on the typical-only SRAM views are marked as estimates (section
 Estimates).
 
@@ -84,6 +84,8 @@ release 1.2's. For the level above:
   spine to release 1.3's arrivals (section Clocks). The SRAMs are charged for
   their higher access rate, and the power and IR figures of the 1.25 GHz grade
   are in section Power.
+* The spare cells are placed anew: 620 cells in 62 groups (63.3 um\ :sup:`2`,
+  run r16), with 62 flip-flops on ``clk`` and on no scan chain.
 * Unchanged. The outline, the 170 pins in release 1.0's places, the pins and
   outline of the LEF abstract, the bump map and the routing layers are the same
   as in release 1.2, and ``make check-pins`` compares them on every build.
@@ -257,8 +259,8 @@ of its ports the full budget. The earliest and latest pins differ from the mean 
 at most 26.6 ps at SS.
 
 Release 1.3 has a tree of its own, built for 800 ps, which serves both grades.
-Its mean ``clk`` arrival is @@FIG@@ ps at SS, @@FIG@@ ps at TT and @@FIG@@ ps at
-FF, with a skew of @@FIG@@, @@FIG@@ and @@FIG@@ ps, against the same limits of
+Its mean ``clk`` arrival is 269.4 ps at SS, 211.8 ps at TT and 182.1 ps at
+FF, with a skew of 45.0, 36.8 and 33.2 ps, against the same limits of
 350 ps and 80 ps at every corner. Balance the spine to these figures for
 release 1.3.
 
@@ -311,7 +313,7 @@ of the mean arrival at SS (limit 50 ps). Sign-off holds ``scan_en`` and
 ``test_mode`` at 0 in function mode, so ``make check-test-mode`` times the paths
 from ``test_mode`` against its budget on its own. In run r13 the worst were
 +187.1 ps of setup at SS and +12.9 ps of hold at FF. In release 1.3 the same
-check at 800 ps gives @@FIG@@ ps of setup at SS and @@FIG@@ ps of hold at FF.
+check at 800 ps gives +73.5 ps of setup at SS and +8.6 ps of hold at FF.
 
 The outside budgets hold in both grades, so at 800 ps the block keeps less time
 inside: 320 ps for ``rf_*`` and 270 ps for ``res_*`` (Skardu-SBD Interface,
@@ -364,7 +366,7 @@ plain flip-flop on no chain, because it gates the enables of the output SRAMs an
 shifted data in it would enable them during shift. It follows ``test_mode`` one
 cycle later, so with ``test_mode`` high from before ``scan_en`` rises it holds the
 output SRAMs idle for the whole shift. The chain lengths of release 1.3 are
-@@FIG@@ flip-flops on chains 0 to 6 and @@FIG@@ on chain 7.
+776 flip-flops on chains 0 to 3, 775 on chains 4 to 6 and 84 on chain 7.
 
 .. list-table:: Scan chains, run r12
    :header-rows: 1
@@ -525,20 +527,20 @@ takes more ``clk`` cycles. The figures below are estimates at TT.
      - 1.25 GHz grade
      - 1.0 GHz grade
    * - Total power
-     - @@FIG@@ mW
-     - @@FIG@@ mW
+     - 74.17 mW
+     - 59.37 mW
    * - Without the SRAM macros
-     - @@FIG@@ mW (bar 36.0 mW)
-     - @@FIG@@ mW (bar 28.8 mW)
+     - 32.32 mW (bar 36.0 mW)
+     - 25.89 mW (bar 28.8 mW)
    * - Total at 1.25 times
-     - @@FIG@@ mW
-     - @@FIG@@ mW
+     - 92.71 mW
+     - 74.21 mW
    * - Static IR drop, VDD, at the virus power
-     - @@FIG@@ mV (@@FIG@@%)
-     - @@FIG@@ mV (@@FIG@@%)
+     - 14.3 mV (2.04%)
+     - 11.4 mV (1.63%)
    * - Static IR drop, VSS, at the virus power
-     - @@FIG@@ mV (@@FIG@@%)
-     - @@FIG@@ mV (@@FIG@@%)
+     - 12.8 mV (1.83%)
+     - 10.3 mV (1.47%)
 
 The block's share of the SoC's drop stays 3% per rail at 1.25 times the virus
 power, 2.4% at the measured power, in both grades. Budget your supply for the
@@ -630,9 +632,10 @@ r12, taps and fill cells among them), the SPEF must equal a fresh extraction,
 and both SDC files must read back without a message. In release 1.3 the check
 holds each model's early clock-to-output at or below the earliest of the
 database and its late clock-to-output at or above the latest, at SS, TT and FF.
-For release 1.3, @@FIG@@ of @@FIG@@ checks passed, with the early arcs at most
-@@FIG@@ ps below the earliest path and the late arcs at most @@FIG@@ ps above the
-latest.
+For release 1.3, 67 of 67 checks passed (run r16), with the early arcs 0.79 to
+2.07 ps below the earliest path and the late arcs 0.89 to 1.71 ps above the
+latest, over every output at 4 fF and 20 fF. The 1 ps of that is a guard that the
+models add for the bend of the arrival between the table's loads.
 
 In run r12 the model's setup, hold and latest clock-to-output were compared with
 the block's own paths at SS and FF, on representative ports of the rf, res, cfg

@@ -981,7 +981,7 @@ it in the SoC. Its band-serial detection path and fewer hold buffers leave less
 cell area in the same core, about 45% utilization after scan stitching and about
 48% after routing, so the floorplan check accepts 47% with 3 points either side.
 The band moves with the area of each release. Release 1.3 keeps the outline and
-fills the core to @@FIG@@% after scan stitching and @@FIG@@% after routing. ``make
+fills the core to 47.7% after scan stitching and 49.3% after routing (run r16). ``make
 check-pins`` compares every pin and the die outline of the final database with the
 table generated from release 1.0's final database.
 
@@ -1138,12 +1138,20 @@ Hold repair
 
 Hold is repaired after the tree and again after global routing, at SS and FF, with
 the scan controls free so that the shift paths into the scan inputs are repaired
-with the rest. Every path is first repaired to a margin of 9 ps on top of the 8 ps
-hold uncertainty. Then the scan links within one leaf are hidden by a hold
+with the rest. The macro inputs are repaired first, in a pass of their own in
+which the kit's HB delay cells are offered and every other endpoint is hidden by
+a hold exception. One HB4xp67 does the work of about two BUFx2 there (run r15a:
+1,009 hold cells after the tree against 1,332, and 13% less hold cell area), and
+the platform bars the delay cells everywhere else. Every path is then repaired
+to a margin of 9 ps on top of the 8 ps hold uncertainty. Then the scan links within one leaf are hidden by a hold
 exception, and every other path is repaired to 18 ps after the tree and 14 ps after
 global routing. OpenSTA keeps the hold checks of the SDFH scan input even with
 ``scan_en`` held at 0, so the exception is the only way to give the scan links a
-margin of their own.
+margin of their own. Every hold pass keeps the setup margin of 25 ps to which
+setup is repaired at the same stage, so that no hold buffer slows a setup path
+below it. In run r15 one hold buffer on the fan-out of ``res_ready`` cost that
+path 44 ps of setup. ``test_mode`` is timed in both repairs, like any input,
+while ``scan_en`` is kept out of hold repair.
 
 The margins come from the hold slack that release 1.0 lost between each repair
 stage and its routed, extracted database, measured on the endpoints that had hold
@@ -1268,7 +1276,7 @@ clocked in every cycle of an output. The 1.0 GHz grade is the same layout, so it
 is held to the same 28.8 pJ a cycle, 28.8 mW at 1,000 ps. Release 1.1's bar of
 25.0 mW does not allow for the grade's added cells. ``make
 power-parts`` splits the runs of both grades, each against its own bar. The
-layout draws @@FIG@@ mW without the macros at 800 ps and @@FIG@@ mW at 1,000 ps
+layout draws 32.32 mW without the macros at 800 ps and 25.89 mW at 1,000 ps
 (TT, estimate).
 
 A uniform-sheet estimate puts the grid needed at these loads at about 1.8 ohm per
@@ -1276,8 +1284,8 @@ square per rail, against about 0.9 for the densest legal M8 and M9 straps, so th
 straps on M5 to M7 and the vias between them must be sized with care.
 
 Both grades are held to 2.4% at their measured virus power. On the release 1.3
-layout the static drop at the 1.25 GHz grade's power is @@FIG@@% on VDD and
-@@FIG@@% on VSS, and @@FIG@@% and @@FIG@@% at 1.25 times that power (estimate).
+layout the static drop at the 1.25 GHz grade's power is 2.04% on VDD and
+1.83% on VSS, and 2.55% and 2.29% at 1.25 times that power (estimate, run r16).
 
 Budgets
 =======
@@ -1507,43 +1515,47 @@ layout. Figures that rest on the typical-only macro views are estimates.
      - Release 1.3
    * - Setup at SS, mode ``func``, 800 ps
      - at least +20 ps
-     - @@FIG@@ ps
+     - +37.7 ps
    * - Hold at FF, modes ``func`` and ``shift``
      - at least +5 ps
-     - @@FIG@@ ps
+     - +8.7 ps
    * - Scan shift
      - 100 MHz
-     - @@FIG@@ ps of setup slack at SS
+     - +561.3 ps of setup slack at SS
    * - Clock insertion at SS, TT and FF
      - at most 350 ps
-     - @@FIG@@ ps at worst
+     - 294.8 ps at worst (SS)
    * - Clock skew at SS, TT and FF
      - at most 80 ps
-     - @@FIG@@ ps at worst
+     - 45.0 ps at worst (SS)
    * - SLVT share of instances
      - at most 32%, only on paths that need it
-     - @@FIG@@%
+     - 2.2%
    * - Cell area without spares
      - at most 7,000 um\ :sup:`2`
-     - @@FIG@@ um\ :sup:`2`
+     - 6,449.7 um\ :sup:`2`
    * - Hold buffers
      - at most 1,500
-     - @@FIG@@
+     - 1,016 (351 HB4xp67)
    * - Spare cells
      - 1% of the cell area
-     - @@FIG@@ um\ :sup:`2` (@@FIG@@%)
+     - 63.3 um\ :sup:`2` (0.98%), 62 groups
    * - Virus power without macros at TT, 800 ps (estimate)
      - at most 36.0 mW
-     - @@FIG@@ mW
+     - 32.32 mW
    * - Static IR at the measured virus power (estimate)
      - at most 2.4% per rail
-     - VDD @@FIG@@%, VSS @@FIG@@%
+     - VDD 2.04%, VSS 1.83%
    * - Signal routing
      - M7 and below
-     - top signal layer @@FIG@@
+     - top signal layer M7
 
-On the final layout at 800 ps, ``make unit-report`` gives the cell area and the
-worst setup slack at SS of each unit, and ``make check-slvt`` its SLVT share:
+On the final layout at 800 ps (run r16), ``make unit-report`` gives the cell area
+and the worst setup slack at SS of each unit, timed by OpenSTA in the flow with
+the routed SPEF, and ``make check-slvt`` its SLVT share. Sign-off extracts the
+layout again and gives +37.7 ps as the worst, so the unit figures are the
+flow's own view. Most SLVT cells are repair and clock buffers, which carry no
+unit's name:
 
 .. list-table:: Cell area, setup slack and SLVT share per unit, release 1.3
    :header-rows: 1
@@ -1553,29 +1565,29 @@ worst setup slack at SS of each unit, and ``make check-slvt`` its SLVT share:
      - WNS at 800 ps
      - SLVT share
    * - Lanes
-     - @@FIG@@ um2
-     - @@FIG@@ ps
-     - @@FIG@@%
+     - 4,125.3 um2
+     - +63.2 ps
+     - 0.0%
    * - Band sum through compounding
-     - @@FIG@@ um2
-     - @@FIG@@ ps
-     - @@FIG@@%
+     - 1,171.6 um2
+     - +40.6 ps
+     - 1.6%
    * - Input and output stage
-     - @@FIG@@ um2
-     - @@FIG@@ ps
-     - @@FIG@@%
+     - 344.9 um2
+     - +30.9 ps
+     - 5.6%
    * - Sequencer
-     - @@FIG@@ um2
-     - @@FIG@@ ps
-     - @@FIG@@%
+     - 98.8 um2
+     - +71.4 ps
+     - 1.0%
    * - Register port
-     - @@FIG@@ um2
-     - @@FIG@@ ps
-     - @@FIG@@%
+     - 260.1 um2
+     - +66.5 ps
+     - 0.2%
    * - Added cells
-     - @@FIG@@ um2
+     - 459.9 um2
      -
-     - @@FIG@@%
+     - 18.6%
 
 Verification
 ============

@@ -148,3 +148,33 @@ table.
      - 0 router, 0 deck
      - 6,055.8 um2, no cell added
      - r13_release_1_2.rst
+   * - r14
+     - dcf08ef
+     - tree stage, release 1.2's RTL at 800 ps
+     - -109.5 ps before repair, +9.6 ps after the tree (placement wires)
+     - 0 after repair
+     - +9.1 ps
+     - not run
+     - not run
+     -
+     - r14_trial_800ps.rst
+   * - r15
+     - cab26f2
+     - GDS at 800 ps, both grades signed off (record not written), side runs of the tree stage
+     - +11.7 ps at 800 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0 router, 0 deck
+     - 6,808.0 um2
+     - r15_first_800ps.rst
+   * - r16
+     - aa90560, 4392496
+     - GDS at 800 ps from a clean checkout, both grades recorded and released, views
+     - +37.7 ps at 800 ps, +237.7 ps at 1,000 ps
+     - 0
+     - +8.7 ps
+     - 0
+     - 0 router, 0 deck
+     - 6,513.0 um2
+     - r16_release_1_3.rst

@@ -5,202 +5,186 @@ It takes one beamformed RF line as 16-bit samples, compresses the chirp echo
 with four subband mismatched filters of 96 complex taps, detects and
 log-compresses each band, and compounds the four bands into one 8-bit result
 per input sample. The block is one flat level, `skardu_sbd`, built in ASAP7
-for a 1.0 GHz core clock, with 11 SRAM macros and about 44,000 placed
-instances.
+with 11 SRAM macros and about 48,400 placed instances. One layout serves two
+speed grades: it is closed at 1.25 GHz (800 ps), for front ends of up to
+37.5 MS/s, and it also signs off at the mission's 1.0 GHz.
 
-![Routed layout, run r13, with the spare cells in use framed in red](runs/r13_routed_spares_small.png)
+![Routed layout, run r16](runs/r16_routed_small.png)
 
-This is release 1.2, from commit 572b6bf; later commits add only run records,
-documents, the output folder of one check and an install line of CI. It is release 1.1 (commit a12e24c) with one functional fix made
-in the metal and via layers alone: the output stage no longer loses results when
-its FIFO is read while `test_mode` is 1. Release 1.1 and release 1.0 (commit
-5c40d62) stay buildable from their commits. The frozen sources are release
-1.1's, the change is a patch in `eco/` that make applies to a copy, and the ECO
-is a script on release 1.1's final database that rewires six spare cells. No
-cell is added, removed, moved or resized. Run r13, a `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout with an empty `build/`, rebuilt
-release 1.1's database, applied the ECO and ended in **SIGNOFF PASS** for both
-configurations, `skardu_sbd` (release 1.1) and `skardu_sbd_eco` (release 1.2),
-with the project's own checks passing. `signoff run signoff/skardu_sbd_eco.toml
---release` on the same build ended in `SIGNOFF PASS skardu_sbd_eco: 30 passed;
-not applicable: antenna, rebuilt, levels, faults`. `signoff/pending` is
-empty.
+This is release 1.3, from commit 4392496; later commits add only run
+records and documents. It is release 1.2's function and cycle behaviour at the
+ports in the same outline, with the same 170 pins at release 1.0's places, the
+same 11 macros, modes and scan, so that it can replace release 1.2 in the SoC.
+Run r16, a `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+aa90560 with an empty `build/`, built the layout once and signed it off twice.
+Its own checks stopped in the hold report, which did not yet know the delay
+cells and the hold buffers on `test_mode`'s paths. The later commits change only
+that report, documents and run records, and `make signoff
+SIGNOFF_FLAGS=--release` at 4392496 on the same build, with no stage rebuilt,
+passed both grades and every own check:
+
+```
+make signoff SIGNOFF_FLAGS=--record at aa90560:
+SIGNOFF PASS skardu_sbd_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+SIGNOFF PASS skardu_sbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+make signoff SIGNOFF_FLAGS=--release at 4392496, same build:
+SIGNOFF PASS skardu_sbd_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+signoff: passed: signoff-skardu_sbd_1g25 signoff-skardu_sbd own-checks
+```
+
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from run r13 (release 1.2) in both modes at every corner, unless
-another source is named. Figures that touch the SRAMs rest on their typical-only views and are
-estimates.
+Figures are from run r16 at 800 ps in both modes at every corner, unless another
+source is named. Figures that touch the SRAMs rest on their typical-only views
+and are estimates.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, setup | 1.0 ns, 30 ps uncertainty, 5% OCV; the releases keep +20 ps | +34.4 ps WNS, TNS 0 | r13 |
-| Hold at FF and SS, both modes | 8 ps uncertainty; the releases keep +5 ps at FF | +9.6 ps WNS (FF) | r13 |
-| Scan shift at 100 MHz, setup | 10 ns | +756.1 ps | r13 |
-| Register-port clock, 250 MHz, asynchronous | 4.0 ns, 120 ps uncertainty | met (slack check, 36 items) | r13 |
-| Port budgets (RF 450 ps, results 500 ps, register port 1.8 ns) | from the mean clock arrival | met (sdc and clocks checks), port skew 13.3 ps | r13 |
-| `test_mode` paths, 400 ps budget, SS and FF | no negative slack (own check, sign-off holds `test_mode` at 0) | setup +187.1 ps at SS, hold +12.9 ps at FF; release 1.1 missed hold by 19.8 ps | r13 |
-| Core clock insertion delay | at most 350 ps | 279.0 ps at SS to the latest pin (own check); 258.3 ps mean (sign-off) | r13 |
-| Core clock skew | at most 80 ps | 47.3 ps at SS, 36.5 ps at TT, 30.7 ps at FF (own check, flip-flops and macro pins); 35.7 ps (sign-off) | r13 |
-| Static IR drop at the power-virus power | at most 2.4% (3% at 1.25 times) | VDD 1.42%, VSS 1.31%; 1.78% and 1.63% at 1.25 times (estimate) | r13 |
-| Power on the virus window at TT without the macros | at most 25.0 mW | 24.91 mW; 58.32 mW with the macros (estimate) | r13 |
-| Cell area without the spare cells | at most 6,500 um2 | 5,997.6 um2 (6,055.8 um2 with 58.2 um2 of spares, six of them in use) | r13 |
-| Band sum through compounding | at most 6,600 synthesized instances | 5,016 | r12 |
-| Hold buffers | at most 1,500 | 1,324 | r12 |
-| SLVT share of instances | at most 32% | 1.6% | r13 |
-| Outline and pins | release 1.0's: 207.36 x 103.68 um, 376 rows, every pin in place | unchanged (`make check-pins`: 170 pins and the die match); 47.1% utilization after routing | r13 |
-| ECO in metal only | no cell added, removed, resized or moved; base layers, M8 and M9 and the clock tree unchanged | 0, 0, 0, 0; 15 nets rewired; 9 metal and via layers from M1 to M5 differ, none below M1 | r13 |
-| Signal layers | M7 and below | no signal wire on M8 or M9 | r13 |
-| Router and deck DRC | none | 0 router markers, 0 deck markers | r13 |
-| LVS, equivalence, RTL match, crossings | pass | pass | r13 |
-| Throughput | at least 30 MS/s | 31.25 MS/s; 30.27 MS/s with continuous kernel writes | r13 bench |
-| Power-virus run | at most 20,000 cycles | 19,982 cycles, window 5,666 cycles | r13 bench |
-| Coverage | 90% lines and branches; release 1.2 at least release 1.1's | 99.4% lines (629 of 633), 98.6% branches (272 of 276) | r13 |
-| Mutants | 26 of 30, 14 of 20 control; release 1.2 at least release 1.1's | 27 of 30, 18 of 20 | r13 |
+| Core clock at SS, 0.63 V, 100 C, setup | 800 ps, 30 ps uncertainty, 5% OCV; the releases keep +20 ps | +37.7 ps WNS, TNS 0 | r16 |
+| Hold at FF and SS, both modes | 8 ps uncertainty; the releases keep +5 ps at FF | +8.7 ps WNS (FF) | r16 |
+| Scan shift at 100 MHz, setup | 10 ns | +561.3 ps | r16 |
+| Register-port clock, 250 MHz, asynchronous | 4.0 ns, 120 ps uncertainty | met (slack check) | r16 |
+| Port budgets (RF 450 ps, results 500 ps, register port 1.8 ns outside) | from the mean clock arrival; 320 ps and 270 ps left inside at 800 ps | met (sdc and clocks checks), port skew 22.9 ps | r16 |
+| Every `set_max_delay`, both modes | at most 800 ps | 800 ps (resets and both handshake directions) | r16 |
+| `test_mode` paths, 400 ps budget, SS and FF | no negative slack (own check, sign-off holds `test_mode` at 0) | setup +73.5 ps at SS, hold +8.6 ps at FF | r16 |
+| Core clock insertion at SS, TT, FF | at most 350 ps | 294.8, 232.8, 201.1 ps to the latest pin (own check); 269.4 ps mean at SS (sign-off) | r16 |
+| Core clock skew at SS, TT, FF | at most 80 ps | 45.0, 36.8, 33.2 ps (own check, flip-flops and macro pins) | r16 |
+| Static IR drop at the power-virus power | at most 2.4% (3% at 1.25 times) | VDD 2.04%, VSS 1.83%; 2.55% and 2.29% at 1.25 times (estimate) | r16 |
+| Power on the virus window at TT without the macros | at most 36.0 mW at 800 ps | 32.32 mW; 74.17 mW with the macros (estimate) | r16 |
+| Cell area without the spare cells | at most 7,000 um2 | 6,449.7 um2 (6,513.0 um2 with 63.3 um2 of spares in 62 groups, 0.98%) | r16 |
+| Hold buffers | at most 1,500 | 1,016, of them 351 HB4xp67 delay cells on macro inputs | r16 |
+| SLVT share of instances | at most 32%, by unit | 2.2% (lanes 0.0%, band sum through compounding 1.6%, input and output stage 5.6%, repair and clock buffers 18.6%) | r16 |
+| Outline and pins | release 1.0's: 207.36 x 103.68 um, 376 rows, every pin in place | unchanged (`make check-pins`: 170 pins and the die match); 49.3% utilization after routing | r16 |
+| Signal layers | M7 and below | no signal wire on M8 or M9 | r16 |
+| Router and deck DRC | none | 0 router markers, 0 deck markers | r16 |
+| LVS, equivalence, RTL match, crossings, gate simulation at 800 ps | pass | pass | r16 |
+| Throughput | at least 37.5 MS/s | 39.06 MS/s; 38.22 MS/s with continuous kernel writes | r16 bench |
+| Power-virus run | at most 20,000 cycles | 19,982 cycles, window 3,113 cycles | r16 bench |
+| Coverage | 90% lines and branches; at least release 1.2's 99.4% and 98.6% | 99.4% lines (649 of 653), 98.9% branches (273 of 276) | r16 |
+| Mutants | 85% of 30, 70% of 20; release 1.2 had 27 of 30 and 18 of 20 | 27 of 30, 18 of 20; survivors 32 and 101 fail unit testbenches (`make check-unit-mutants`) | r16 |
+| Timing models | early and late clock-to-output with OCV at SS, TT, FF | `make check-views`: 67 of 67, early arcs 0.8 to 2.1 ps below the earliest path, late arcs 0.9 to 1.7 ps above the latest | r16 |
 
-The outline was sized at 52% utilization for release 1.0 and is kept, so the
-smaller release 1.1 fills it to 47%. The floorplan check's band is restated to
-47% +- 3 for that reason (Skardu-SBD Specification, section Floorplan).
+The 1.0 GHz grade is the same layout, signed off as `skardu_sbd` with the
+mission's limits:
 
-## Release 1.1 against release 1.2
-
-| Figure | Release 1.1 (r12) | Release 1.2 (r13) |
+| Target | Limit | Measured at 1,000 ps |
 | --- | --- | --- |
-| Words read from the output FIFO while `test_mode` is 1 | their results are lost | held in the banks until `test_mode` falls, none lost |
-| `test_mode` in the output stage | used directly | registered once, so the output stage acts one cycle late |
-| `test_mode` paths, worst hold at FF (own check) | -19.8 ps | +12.9 ps |
-| Spare cells in use | none of 570 | 6 of 570 (groups g53 and g46) |
-| Cells and places | 44,139 cells, 6,055.8 um2 | the same cells in the same places |
-| Masks that differ from release 1.1 | none | M1 to M5 and V1 to V4, on 15 nets; none below M1 |
-| Setup at SS, hold at FF | +34.4 ps, +9.6 ps | +34.4 ps, +9.6 ps |
-| Power, virus window at TT (estimate) | 58.3206 mW | 58.3207 mW |
-| Power without the macros | 24.91 mW | 24.91 mW |
-| IR drop VDD / VSS (estimate) | 1.42% / 1.31% | 1.42% / 1.31% |
-| Synthesized instances, input and output stage | 2,400 | 2,411 (reference netlist for equivalence) |
-| One-sample lines taken while results are held (bench) | at least 17 checked | exactly 22 checked |
-| LEF abstract | written from r12's database | the same file |
+| Setup at SS / hold at FF | +20 ps / +5 ps kept | +237.7 ps / +8.7 ps |
+| Throughput | at least 30 MS/s | 31.25 MS/s; 30.27 MS/s with continuous kernel writes |
+| Power on the virus window at TT without the macros | at most 28.8 mW (28.8 pJ a cycle, as at 800 ps) | 25.89 mW; 59.37 mW with the macros (estimate) |
+| Static IR drop | at most 2.4% (3% at 1.25 times) | VDD 1.63%, VSS 1.47%; 2.04% and 1.83% at 1.25 times (estimate) |
+| Power-virus run | at most 20,000 cycles | 19,982 cycles, window 5,666 cycles |
+| Every other target | as above | the same layout, tree and checks |
 
-The records are `runs/r12_release_1_1.rst` and `runs/r13_release_1_2.rst`.
+## Release 1.2 against release 1.3
 
-## Release 1.0 against release 1.1
+| Figure | Release 1.2 (r13), 1,000 ps | Release 1.3 (r16), 800 ps | Release 1.3 (r16), 1,000 ps |
+| --- | --- | --- | --- |
+| Setup at SS | +34.4 ps | +37.7 ps | +237.7 ps |
+| Hold at FF | +9.6 ps | +8.7 ps | +8.7 ps |
+| Throughput | 31.25 MS/s | 39.06 MS/s | 31.25 MS/s |
+| Virus power without the macros (bar) | 24.91 mW (25.0) | 32.32 mW (36.0) | 25.89 mW (28.8) |
+| Virus power with the macros | 58.32 mW | 74.17 mW | 59.37 mW |
+| IR drop VDD / VSS | 1.42% / 1.31% | 2.04% / 1.83% | 1.63% / 1.47% |
+| Insertion / skew at SS (own check) | 279.0 / 47.3 ps | 294.8 / 45.0 ps | the same tree |
+| Cell area | 6,055.8 um2 | 6,513.0 um2 | the same layout |
+| Registers | 5,432 | 5,514 | |
+| Hold buffers | 1,324 | 1,016 | |
+| SLVT share | 1.6% | 2.2% | |
+| `test_mode` paths, setup SS / hold FF | +187.1 / +12.9 ps | +73.5 / +8.6 ps | |
+| Coverage, lines / branches | 629 of 633 / 272 of 276 | 649 of 653 / 273 of 276 | 649 of 653 / 272 of 276 |
+| Mutants | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| Pins, outline, LEF pins | release 1.0's | unchanged | unchanged |
 
-| Figure | Release 1.0 (r09) | Release 1.1 (r12) |
-| --- | --- | --- |
-| Cell area | 7,401.2 um2 | 6,055.8 um2, of which spares 58.2 um2 |
-| Placed instances | 55,219 | 44,139 |
-| Synthesized instances, lanes | 31,649 | 31,790 |
-| Synthesized instances, band sum through compounding | 13,242 | 5,016 |
-| Synthesized instances, input and output stage | 2,397 | 2,400 |
-| Synthesized instances, sequencer | 748 | 729 |
-| Synthesized instances, register port | 2,065 | 2,065 |
-| Hold buffers | 4,933 | 1,324 |
-| Spare cells | none | 570 in 57 groups |
-| Power, macros | 33.38 mW | 33.41 mW |
-| Power, clock tree | 7.32 mW | 5.09 mW |
-| Power, flip-flops | 7.80 mW | 7.81 mW |
-| Power, hold buffers | 0.53 mW | 0.09 mW |
-| Power, spare cells | none | 0.07 mW |
-| Power, other logic | 12.17 mW | 11.84 mW |
-| Power without the macros, virus window | 27.83 mW | 24.91 mW |
-| Power, ordinary line stream | 56.08 mW | 53.52 mW |
-| IR drop VDD / VSS at the measured power | 1.67% / 1.42% | 1.42% / 1.31% |
-| IR drop VDD / VSS at 1.25 times | 2.08% / 1.78% | 1.78% / 1.63% |
-| Setup at SS | +24.2 ps | +34.4 ps |
-| Hold at FF | +7.1 ps | +9.6 ps |
-| Insertion at SS, own check | 316.2 ps | 279.0 ps |
-| Skew at SS / TT / FF, own check | 55.5 / 49.8 / 47.9 ps | 47.3 / 36.5 / 30.7 ps |
-
-Power is at TT on the power-virus window from `make power-parts`, and the line
-stream from `make gate-power`, both estimates. The records are
-`runs/r10_hold_restitch.rst` (hold buffers of release 1.0 by class, and the
-restitched chains), `runs/r11_release_1_1_trial.rst` (the first build, its
-equivalence failure and the clock tree's power) and
-`runs/r12_release_1_1.rst` (the release).
+Release 1.3 keeps release 1.2's function and cycle behaviour at the ports. The
+lanes keep their running sums with the carries between 8-bit blocks saved, the
+band sum adds them back ahead of its existing capture, the envelope selects a
+band's gain a stage early and the output stage counts its stored words in a
+register (Skardu-SBD Specification, section Release 1.3). No cycle is added
+between the ports. The records are `runs/r14_trial_800ps.rst` (release 1.2's
+RTL placed at 800 ps), `runs/r15_first_800ps.rst` (the first routed builds)
+and `runs/r16_release_1_3.rst` (the release).
 
 ## Status
 
-Release 1.2 fixes these items of release 1.1:
-
-- Words read from the output FIFO while `test_mode` was 1 lost their results.
-  The output stage now holds its bank reads while `test_mode` is 1, so every
-  word leaves with its own results once it falls (Skardu-SBD Interface, section
-  Test mode).
-- `test_mode` missed hold at FF by 19.8 ps at slot 2's coefficient bank B, which
-  sign-off did not time because it holds `test_mode` at 0. `make
-  check-test-mode` now times every path from `test_mode` at SS and FF, and
-  release 1.2 meets it.
-- The backpressure test's case of one-sample lines checked that at least 17
-  lines were taken while results were held. Release 1.2's bench checks exactly
-  22 (Skardu-SBD Specification, section Flow control and credits). Release
-  1.1's configuration keeps release 1.1's bench, which is frozen with it.
-
 Open, and not a sign-off item:
 
+- No test holds `rst_n` for exactly the 19-cycle minimum of the 1.25 GHz grade
+  with an acknowledge raised just before the reset's fourth edge. The locked
+  bench's resets are 16 `clk` cycles, below that minimum at 800 ps, and pass
+  (Skardu-SBD Interface, section Resets).
 - The output FIFO acts on `test_mode` one cycle late, because a register was
   needed to meet its 400 ps budget. `test_mode` must rise at least one cycle
   before `scan_en` for the output banks to be idle from the first shift.
-- The bench cannot see the output banks' `test_mode` input alone tied to 0,
-  because the data of a word whose write should be held is undefined. Sign-off
-  set the matching mutant aside as touching only a RAM's idle pins.
-- Given the whole database, the detailed router chose other pin access points
-  on some clock buffers and moved six clock nets. The ECO therefore copies only
-  the rewired nets' wires from a scratch copy, and `make eco-nets` checks that
-  no other wire changed.
-- The skew aim of 40 ps or less at SS is not met: 47.3 ps on the own check,
-  after three tree settings were tried (`runs/r10_hold_restitch.rst`,
-  `runs/r11_release_1_1_trial.rst`). Four macro clock pins, fed a stage early
-  on purpose to spare hold buffers on the macro inputs, set the earliest
-  arrivals; over the flip-flops alone the skew at SS is 35.7 ps. TT and FF are
-  within 40 ps, and the limit of 80 ps holds at every corner.
-- The power target is met by 0.09 mW (24.91 mW on the virus window without the
-  macros, an estimate on the typical-only SRAM views). The flip-flops draw as
-  much as in release 1.0, because the lanes are clocked in every cycle of the
-  window.
-- Five mutants survive because they change nothing at the ports; the
-  specification's Verification section gives each reason.
-- The clock buffers of coefficient bank B in slots 0, 1 and 2 (near y =
-  22.5 um) find no site 4 um clear of other clock drivers and stay at their
-  first site. In release 1.0 one clock driver's padding was also not met by
-  legalization; in release 1.1 every padding is met.
-- The timing models carry no on-chip variation and only the latest
-  clock-to-output (`doc/integration.rst`, Hand-off views).
-- The SRAM views are typical only, so power, IR drop and the SRAM paths are
-  estimates, and the kit has no SRAM layout for DRC and LVS.
-- The deck check samples the die: the release run's draw covers 47 of 231
-  windows, so part of the layout went through no deck.
+  `u_output.test_mode_held` is on no scan chain.
+- The bench cannot see the output banks' `test_mode` input alone tied to 0;
+  sign-off sets the matching mutant aside.
+- Five mutants survive the block's bench because they change nothing at the
+  ports; two of them (32 and 101) fail the project's unit testbenches, and the
+  specification's Mutants section gives the reason for each.
+- Hold at FF is +8.7 ps, 3.7 ps above the +5 ps kept, from `scan_in[2]` into
+  the first flip-flop of chain 2. Setup at SS is +37.7 ps, from `res_ready`
+  into `res_keep[2]`; the port paths of `res_ready` set the clock at 800 ps.
+- Power, IR drop and the SRAM paths rest on typical-only SRAM views and are
+  estimates, and the kit has no SRAM layout for DRC and LVS. The deck check
+  samples the die.
+- The timing models carry the block's 5% OCV in their clock-to-output arcs
+  (the level above must not derate them again) and add 1 ps for the bend of the
+  arrival between table loads. Their setup, hold and clock-latency arcs carry no
+  derate. The early arc has its own `sdf_cond`, which an SDF written at the top
+  may carry.
+- `make checks-faults` and `make gate-power` were not run on the release build;
+  `make gate-power` still splits the 1.0 GHz run only.
+- Each release before 1.3 builds from its commit, but its `signoff run` compares
+  the lock with today's, which holds release 1.3's testbench and limits, so the
+  lock check of an earlier release fails on those files.
 - The read counts of the nine slot macros in the power-virus window come from
-  the project's own check (`make check-virus-reads`), because sign-off rejects a
-  testbench that reaches inside the design.
-- The detection path's unit testbench (`make check-detect`) runs in the own
-  checks, not in sign-off, whose bench has one top.
+  the project's own check (`make check-virus-reads`, at 0.8 ns), because
+  sign-off rejects a testbench that reaches inside the design.
+- The detection path and MAC lane testbenches (`make check-detect`, `make
+  check-lane`) run in the own checks, not in sign-off, whose bench has one top.
+- The clock buffers of coefficient bank B in slots 0, 1 and 2 find no site 4 um
+  clear of other clock drivers and stay at their first site.
+
+## Earlier releases
+
+Each release builds from its own commit with the tools named below. Check out
+the commit in a clean clone, make `build/` empty (or a link to an empty
+folder) and run the command.
+
+| Release | Commit | Command | What it builds |
+| --- | --- | --- | --- |
+| 1.0 | 5c40d62 | `make signoff` | the 1.0 GHz layout with a band sum and detection path per band |
+| 1.1 | a12e24c | `make signoff` | the 1.0 GHz layout with the band-serial detection path |
+| 1.2 | 572b6bf | `make signoff` | release 1.1's layout, then the metal-only ECO of `eco/release_1_2.patch` on it (`make signoff-base` and `make signoff-eco` run one release) |
+| 1.3 | 4392496 | `make signoff` | this release |
 
 ## Using the repository
 
 The design is described in `doc/specification.rst` (function, pipeline,
-floorplan, clocking, power grid, budgets) and `doc/interface.rst` (ports,
-handshakes, registers, reset behaviour). `doc/integration.rst` covers the
-hand-off views and what the level above must provide, and
-`doc/design_review.rst` lists the faults found in the plan and the tests that cover them. Run records are in
-`runs/`.
+floorplan, clocking, power grid, budgets, the speed grades) and
+`doc/interface.rst` (ports, handshakes, registers, reset behaviour per grade).
+`doc/integration.rst` covers the hand-off views and what the level above must
+provide, and `doc/design_review.rst` lists the faults found in the plan and the
+tests that cover them. Run records are in `runs/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its setup checks, the early sign-off and the floorplan check, and the lock, design and bench of release 1.2 on its patched copy |
-| `make place` | RTL to detailed placement (`build/skardu_sbd/5_place.odb`) |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants at 800 ps, of design and bench at 1,000 ps, the flow through global placement with its setup checks, the early sign-off and the floorplan check |
+| `make place` | RTL to detailed placement (`build/skardu_sbd/5_place.odb`), at 800 ps |
 | `make gds` | clock tree, routing, router ECO, fill, final database, SPEF, netlist and GDS |
-| `make signoff` | rebuilds release 1.1 to GDS, runs its full sign-off and own checks, applies the ECO and runs release 1.2's sign-off and own checks; `SIGNOFF_FLAGS=--record` or `--release` passes that flag to the command (`make signoff-base` and `make signoff-eco` run one release) |
-| `make eco-source eco-synth eco-route eco-gds` | release 1.2 step by step: the patched copy of the RTL and bench in `build/eco/src`, its synthesized reference netlist, the ECO on release 1.1's final database and its GDS, in `build/skardu_sbd_eco` |
-| `make check-base-instances check-gds-layers check-test-mode eco-nets eco-spare-report eco-picture` | release 1.2's own checks: every instance of the rebuilt base against `eco/base_release_1_1_instances.csv.gz`, the GDS layers against release 1.1's, the paths from `test_mode`, the wires of every net against release 1.1's, the spares in use and the layout picture with them marked |
-| `make eco-views eco-check-views` | release 1.2's hand-off views and their check; the LEF abstract must equal release 1.1's |
-| `make eco-release-1-1-fails` | shows release 1.2's bench failing on release 1.1's RTL, and equivalence and gate simulation failing on release 1.1's final netlist |
-| `make views` | the hand-off views from the final database, in `build/skardu_sbd/views`: GDS, LEF abstract, timing models at SS, TT and FF (function mode), netlist, SPEF per corner, and the SDC of the func and shift modes |
-| `make check-views` | each view against the final database (pins and outline, cell counts, SPEF, SDC read-back, model setup, hold and clock-to-output at SS and FF); figures in `build/skardu_sbd/views_check/` |
-| `make ir-report IR_RUN=build/signoff/skardu_sbd` | the IR tables and maps of a sign-off folder, in `build/checks/ir/` (`IR_BEFORE=` adds a before-and-after table) |
-| `make check-reset-x check-scan-shift check-slvt check-clock-tree check-floorplan check-virus-reads check-detect check-pins` | the project's own checks of targets that sign-off does not measure, among them the detection path's unit testbench and the pins and outline against release 1.0 (`constraints/pins_release_1_0.csv`) |
-| `make power-parts` | the power of a sign-off run by part (macros, clock tree, flip-flops, hold buffers, spares, other logic), in `build/power_parts/` |
-| `make gate-power` | the same split for the virus window and the ordinary line stream, from a gate-level run of the final netlist; fails if the virus window differs from sign-off's total by more than 0.5% |
-| `make hold-report spare-report unit-report` | hold buffers by path class and tree position, the spare cells with their locations, and area and setup slack per unit |
-| `make checks-faults check-clock-tree-fault check-views-fault` | shows each own check failing on a bad input |
+| `make signoff` | builds the layout once, signs it off as `skardu_sbd_1g25` (800 ps) and `skardu_sbd` (1,000 ps) side by side, and runs the own checks; `SIGNOFF_FLAGS=--record` or `--release` passes that flag to the command (a recording run takes one grade after the other); `make signoff-skardu_sbd_1g25` or `signoff-skardu_sbd` runs one grade |
+| `make views` | the hand-off views from the final database, in `build/skardu_sbd/views`: GDS, LEF abstract, timing models at SS, TT and FF at 800 ps with early and late clock-to-output, netlist, SPEF per corner, and the SDC of func at 800 and 1,000 ps and of shift |
+| `make check-views` | each view against the final database: pins and outline, cell counts, SPEF, SDC read-back, and each model's early clock-to-output at or below the database's earliest and its late at or above the latest; figures in `build/skardu_sbd/views_check/` |
+| `make ir-report IR_RUN=build/signoff/skardu_sbd_1g25` | the IR tables and maps of a sign-off folder, in `build/checks/ir/` (`IR_BEFORE=` adds a before-and-after table) |
+| `make check-reset-x check-scan-shift check-slvt check-clock-tree check-floorplan check-virus-reads check-detect check-lane check-pins check-test-mode` | the project's own checks of targets that sign-off does not measure, among them the unit testbenches of the detection path and the MAC lane, the `test_mode` paths at SS and FF, and the pins and outline against release 1.0 (`constraints/pins_release_1_0.csv`) |
+| `make power-parts` | the power of both grades' sign-off runs by part (macros, clock tree, flip-flops, hold buffers, spares, other logic), each against its bar, in `build/power_parts/` |
+| `make hold-report spare-report unit-report` | hold buffers by path class and tree position (at most 1,500), the spare cells with their locations, and area and setup slack per unit |
+| `make check-eco-nets check-base-instances check-gds-layers eco-spare-report eco-picture` | comparisons for a later metal-only ECO on this layout: net wiring, instances, GDS layers against a base build, and the spares in use |
+| `make checks-faults check-clock-tree-fault check-views-fault check-unit-mutants` | shows each own check failing on a bad input, and the unit testbenches failing on the surviving mutants that they catch |
 
 `build/` holds every generated file. It can be a link to a cache folder.
 
