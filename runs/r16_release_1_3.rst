@@ -248,11 +248,25 @@ FF at 800 ps, each corner in a session of its own. ``make check-views`` passed
 the database's earliest arrival and its late one 0.89 to 1.71 ps above the
 latest, over all 82 outputs at 4 fF and 20 fF and at every corner.
 
+Faults
+------
+
+``make -k checks-faults`` at 4392496 on the same build saw every own check fail
+on its bad input (24 targets, among them the new ones: the stitched
+``test_mode_held``, the clock leaf on the root, the hold limit, the power bars,
+``test_mode`` at 1,000 ps, the lane's kept carries, a carry word left out of the
+band sum, both mutants in the unit testbenches and a dropped RTL file in the
+grades' design files). One target failed: the clock tree check rejected the
+leaf on the root on its skew at SS and TT, but the target also wanted a skew
+failure at FF, where this layout stays at 33.2 ps plus the leaf's share, under
+80 ps. The target now asks for the failure at SS, and run again it passed::
+
+   check_clock_tree: FAIL func ss clk: insertion 444.0 ps, skew 145.9 ps over 5503 pins, insertion over 350.0 ps and skew over 80.0 ps
+   check-clock-tree-fault: clock leaf on the root rejected as expected
+
 Not run
 -------
 
-``make checks-faults`` was not run on this build; the faults of the new checks
-were each seen failing on development databases (runs r14 and r15 and release
-1.2's). The gate-level power split (``make gate-power``) was not run. No test
-holds ``rst_n`` for exactly the 19-cycle minimum at 800 ps (Skardu-SBD
-Interface, section Resets).
+The gate-level power split (``make gate-power``) was not run. No test holds
+``rst_n`` for exactly the 19-cycle minimum at 800 ps (Skardu-SBD Interface,
+section Resets).

@@ -136,8 +136,9 @@ Open, and not a sign-off item:
   arrival between table loads. Their setup, hold and clock-latency arcs carry no
   derate. The early arc has its own `sdf_cond`, which an SDF written at the top
   may carry.
-- `make checks-faults` and `make gate-power` were not run on the release build;
-  `make gate-power` still splits the 1.0 GHz run only.
+- `make gate-power` was not run on the release build and still splits the
+  1.0 GHz run only. `make checks-faults` passed on it once the clock tree
+  fault target asked for the skew failure at SS only (`runs/r16_release_1_3.rst`).
 - Each release before 1.3 builds from its commit, but its `signoff run` compares
   the lock with today's, which holds release 1.3's testbench and limits, so the
   lock check of an earlier release fails on those files.
