@@ -14,7 +14,9 @@ word's way out and gives release 1.1's outcome as the failing case. R25 to R29
 cover release 1.3, the 1.25 GHz speed grade, and take the plan of the grade as
 the failing case. R30 to R32 cover release 1.4, the four-slot derivative
 ``skardu_sbd4``, and take the three-slot rules applied to four slots as the
-failing case. Testbench runs are selected with ``+test=NAME``, and each is
+failing case. N1 to N3 cover release 1.5, in which a metal-only ECO gives the
+derivative its own ``ID``, and take release 1.4's base and model as the failing
+case. Testbench runs are selected with ``+test=NAME``, and each is
 also run on the synthesized and final netlists in gatesim.
 
 .. list-table::
@@ -391,6 +393,41 @@ also run on the synthesized and final netlists in gatesim.
      - Run r17 (grid trials) and the routed IR analysis of run r18: 1.92% on
        VSS at 1.25 times against 3%, worst at the north-east corner, with no
        20 um square over 75% of the limit.
+   * - N1
+     - A summary of the base written from the rebuild that it checks would match
+       any rebuild whose instances and figures stay within tolerance, even with
+       some nets routed on other tracks. The GDS comparison would then list only
+       the layers that differ from that rebuild, while the SoC reuses release
+       1.4's other metal masks, which the new vias may not meet.
+     - high
+     - The base is held to release 1.4 itself by a committed digest of the
+       derivative's synthesized netlist, final DEF with its nets and wires, and
+       the shapes of every GDS layer. The digest was taken from the build of run
+       r19 and agrees with the SHA-256 sums of an independent rebuild of release
+       1.4 from a clean checkout. Make checks the rebuilt base against it before
+       the ECO and fails on any difference. The stage scripts of the base are
+       unchanged.
+     - ``make check-base-digest`` for both blocks in ``make signoff``, its fault
+       ``make check-base-digest-fault`` (one wire and one cell moved in a copy
+       of the base), and run r21, the release build.
+   * - N2
+     - The reference model returns ``0x5BD0_0003`` for address 0 and takes no
+       slot count, so after the ECO it disagrees with the derivative.
+     - medium
+     - The model is part of the release 1.5 patch. It takes the slot count and
+       gives ``ID`` from it.
+     - ``make model-selftest`` at three and four slots, in CI, and
+       ``make model-selftest-fault``.
+   * - N3
+     - Release 1.4's four-slot parts read ``0x5BD0_0003``, which the field rule
+       takes for three slots, so a driver would size the kernel-write wait and
+       the rate for a three-slot block.
+     - medium
+     - Skardu-SBD Interface gives ``ID`` by block and release and states that
+       release 1.4 four-slot parts must be known from the SoC.
+     - None can be run against a part. The patched bench expects each block's
+       value at the ``ID`` read (``registers``), and release 1.4's derivative
+       fails it (``make eco-base-fails``).
 
 The plan of release 1.3 was also corrected in these points, which had no failing
 case of their own:

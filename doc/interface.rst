@@ -16,10 +16,12 @@ at 1.0 GHz. Its top module and its cell are both named ``skardu_sbd4``. It has t
 same ports and 170 pins on the same edges, the same clocks, modes, scan ports and
 register map, and the same function, so this document applies to both blocks. They
 differ only in the cycle figures that depend on the slot count, such as the
-throughput, the latency and the time a kernel access waits, and in the place where
-a tap is stored. Where a figure differs, the derivative's value is given next to
-the three-slot one. ``ID`` reads ``0x5BD0_0003`` in both blocks, so software cannot
-tell them apart from the ID and must know which block the SoC holds.
+throughput, the latency and the time a kernel access waits, in the place where a
+tap is stored and, from release 1.5, in the value read from ``ID``. Where a figure
+differs, the derivative's value is given next to the three-slot one. From release
+1.5 ``ID`` gives the number of tap slots, so you can tell the blocks apart by
+reading it. Release 1.4 four-slot parts read the three-slot value and must be
+known from the SoC (section Register map).
 
 Ports
 =====
@@ -449,7 +451,7 @@ Register map
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``[31:0]`` reads ``0x5BD0_0003``
+     - ``[31:16]`` block, ``[7:0]`` slots, see below
      -
    * - ``0x0001``
      - ``CTRL``
@@ -493,6 +495,12 @@ is ignored without an error. ``b`` is the band, 0 to 3.
    * - Field
      - Bit
      - Meaning
+   * - ``ID``
+     - 31:16
+     - ``0x5BD0``, names the block
+   * - ``ID``
+     - 7:0
+     - number of tap slots
    * - ``CTRL.MODE``
      - 0
      - 0 weighted average of the bands, 1 band minimum
@@ -508,6 +516,32 @@ is ignored without an error. ``b`` is the band, 0 to 3.
 
 After a core reset, and before a sample is accepted, ``STATUS`` reads
 ``0x0000_0003``.
+
+``ID`` is a constant of the block. Its fields hold for the three-slot block in
+every release and for the four-slot block from release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Block
+     - Release
+     - ``ID``
+   * - ``skardu_sbd``
+     - every release
+     - ``0x5BD0_0003``
+   * - ``skardu_sbd4``
+     - 1.4
+     - ``0x5BD0_0003``
+   * - ``skardu_sbd4``
+     - 1.5 and later
+     - ``0x5BD0_0004``
+
+By the fields, a release 1.4 ``skardu_sbd4`` reads as a three-slot block. A driver
+that sized itself from ``ID`` would then allow a kernel write 70 ``clk`` cycles
+instead of 102 (section Register port) and expect the three-slot rate, 31.25 MS/s
+instead of 41.67 MS/s. You must therefore identify release 1.4 four-slot parts
+from the SoC's identification of the block it holds, not from ``ID``.
 
 Unmapped addresses
 ------------------

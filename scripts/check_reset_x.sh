@@ -5,6 +5,7 @@ set -euo pipefail
 
 target=${1:-netlist}
 design_file=${DESIGN:-}
+id=${ID:-}
 netlist=${NETLIST:-}
 rtl_dir=${RTL_DIR:-rtl}
 cells=${CELLS:-}
@@ -17,7 +18,7 @@ stop() {
 }
 
 # read the top and its RTL from the design file
-for name in DESIGN CELLS WORK; do
+for name in DESIGN ID CELLS WORK; do
   [[ -n ${!name:-} ]] || stop "$name is not set"
 done
 [[ -f $design_file ]] || stop "missing $design_file"
@@ -61,7 +62,7 @@ echo "check_reset_x: $target of $top from ${design[0]}$([[ $target == rtl ]] && 
 
 # compile
 start=$SECONDS
-if ! iverilog -g2012 -s check_reset_x_tb -o "$work/bench.vvp" -DSBD_TOP="$top" "${includes[@]}" \
+if ! iverilog -g2012 -s check_reset_x_tb -o "$work/bench.vvp" -DSBD_TOP="$top" -DSBD_ID="32'h$id" "${includes[@]}" \
     scripts/check_reset_x.sv "${design[@]}" sim/macros/*.sv "$cells" \
     > "$work/compile.log" 2>&1; then
   grep -v "warning" "$work/compile.log" | head -20

@@ -8,7 +8,7 @@ module check_reset_x_tb;
   localparam int PORT_RESET_CYCLES = 8;
   localparam int WINDOW = 200;
   localparam int FIRST_CHECKED_EDGE = 3;
-  localparam logic [31:0] ID_VALUE = 32'h5BD0_0003;
+  localparam logic [31:0] ID_VALUE = `SBD_ID;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;

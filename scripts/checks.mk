@@ -9,6 +9,7 @@
 # the top is not judged at.
 ifeq ($(TOP),skardu_sbd)
 CHECK_DESIGN := design_1g25.json
+CHECK_ID := 5BD00003
 CHECK_PERIOD_PS := 800
 TEST_MODE_FAULT_PERIOD_PS := 1000
 VIRUS_PERIOD_NS := 0.8
@@ -21,6 +22,7 @@ SPARE_SHARE_PCT := 1.0
 CHECK_FOLDER :=
 else ifeq ($(TOP),skardu_sbd4)
 CHECK_DESIGN := design_sbd4.json
+CHECK_ID := 5BD00003
 CHECK_PERIOD_PS := 1000
 TEST_MODE_FAULT_PERIOD_PS := 800
 VIRUS_PERIOD_NS := 1.0
@@ -78,11 +80,11 @@ $(CHECK_CELLS): $(KIT_CELL_FILES) scripts/checks.mk
 
 # no unknown control output after reset
 check-reset-x: $(CHECK_CELLS) $(BUILD)/1_synth.v
-	NETLIST=$(BUILD)/1_synth.v DESIGN=$(CHECK_DESIGN) CELLS=$(CHECK_CELLS) WORK=$(CHECKS_DIR)/reset_x_netlist \
+	NETLIST=$(BUILD)/1_synth.v DESIGN=$(CHECK_DESIGN) ID=$(CHECK_ID) CELLS=$(CHECK_CELLS) WORK=$(CHECKS_DIR)/reset_x_netlist \
 	  scripts/check_reset_x.sh netlist
 
 check-reset-x-rtl: $(CHECK_CELLS)
-	DESIGN=$(CHECK_DESIGN) CELLS=$(CHECK_CELLS) WORK=$(CHECKS_DIR)/reset_x_rtl scripts/check_reset_x.sh rtl
+	DESIGN=$(CHECK_DESIGN) ID=$(CHECK_ID) CELLS=$(CHECK_CELLS) WORK=$(CHECKS_DIR)/reset_x_rtl scripts/check_reset_x.sh rtl
 
 # scan shift through every chain
 # The chains are stitched again after the clock tree, so a database from the
@@ -104,17 +106,18 @@ OWN_CHECKS := check-floorplan check-slvt check-clock-tree check-reset-x check-sc
 # faults that each check must reject
 # Each target passes only when its check fails on the bad input.
 checks-faults: check-reset-x-fault check-scan-shift-fault check-scan-held-fault check-slvt-fault \
-  check-clock-tree-fault check-ir-report-fault check-virus-reads-fault \
+  check-clock-tree-fault check-ir-report-fault check-ir-limit-fault check-virus-reads-fault \
   check-detect-fault check-pins-fault check-spare-flops-fault spare-share-fault hold-report-fault hold-limit-fault \
   power-parts-fault power-bar-fault check-test-mode-period-fault \
   check-restitch-fault check-base-instances-fault check-gds-layers-fault check-test-mode-fault eco-nets-fault \
-  check-lane-fault check-detect-pair-fault check-unit-mutants check-grades-fault
+  check-lane-fault check-detect-pair-fault check-unit-mutants check-grades-fault \
+  check-base-digest-fault model-selftest-fault
 
 check-reset-x-fault: $(CHECK_CELLS)
 	@rm -rf $(CHECKS_DIR)/fault_reset/rtl && mkdir -p $(CHECKS_DIR)/fault_reset
 	@cp -r rtl $(CHECKS_DIR)/fault_reset/rtl
 	sed -i -f tests/faults/input_count_no_reset.sed $(CHECKS_DIR)/fault_reset/rtl/sbd_input_stage.sv
-	@if RTL_DIR=$(CHECKS_DIR)/fault_reset/rtl DESIGN=$(CHECK_DESIGN) CELLS=$(CHECK_CELLS) \
+	@if RTL_DIR=$(CHECKS_DIR)/fault_reset/rtl DESIGN=$(CHECK_DESIGN) ID=$(CHECK_ID) CELLS=$(CHECK_CELLS) \
 	    WORK=$(CHECKS_DIR)/fault_reset/run scripts/check_reset_x.sh rtl; then \
 	  echo "check-reset-x-fault: the check passed a bad input"; exit 1; \
 	else echo "check-reset-x-fault: rejected as expected"; fi
@@ -188,20 +191,44 @@ check-test-mode-period-fault: $(LIB_STAMP)
 	@echo "check-test-mode-period-fault: $(TEST_MODE_FAULT_PERIOD_PS) ps clk rejected as expected"
 
 # IR report tables and maps from a sign-off run
-IR_RUN ?= $(SIGNOFF_OUT)/$(TOP)
+# The drop limit comes from the limits file of the released grade's
+# configuration, and its run is the default.
+IR_RUN ?= $(SIGNOFF_OUT)/$(RELEASE_NAME)
+IR_CONFIG ?= $(RELEASE_CONFIG)
 IR_BEFORE ?=
 IR_NAME ?= final
 
 ir-report:
 	@mkdir -p $(CHECKS_DIR)/ir
-	python3 scripts/ir_report.py $(IR_RUN) $(IR_BEFORE) --name $(IR_NAME) \
+	python3 scripts/ir_report.py $(IR_RUN) $(IR_BEFORE) --config $(IR_CONFIG) --name $(IR_NAME) \
 	  --maps $(CHECKS_DIR)/ir --out $(CHECKS_DIR)/ir/$(IR_NAME).rst
 
+# truncated voltage file
+# The target passes only when the report stops on the cut line.
 check-ir-report-fault:
 	@mkdir -p $(CHECKS_DIR)/fault_ir
-	@if python3 scripts/ir_report.py tests/faults/ir_truncated_csv --maps $(CHECKS_DIR)/fault_ir; then \
-	  echo "check-ir-report-fault: the report passed a truncated voltage file"; exit 1; \
-	else echo "check-ir-report-fault: rejected as expected"; fi
+	@if python3 scripts/ir_report.py tests/faults/ir_truncated_csv --config $(IR_CONFIG) --maps $(CHECKS_DIR)/fault_ir \
+	    > $(CHECKS_DIR)/fault_ir/report.log 2>&1; then \
+	  cat $(CHECKS_DIR)/fault_ir/report.log; echo "check-ir-report-fault: the report passed a truncated voltage file"; exit 1; fi
+	@grep FAIL $(CHECKS_DIR)/fault_ir/report.log
+	@grep -q 'FAIL: .*VDD.voltage.csv:5: unparsed line' $(CHECKS_DIR)/fault_ir/report.log \
+	  || { echo "check-ir-report-fault: failed, but not on the cut line, see $(CHECKS_DIR)/fault_ir/report.log"; exit 1; }
+	@echo "check-ir-report-fault: rejected as expected"
+
+# limits file without the drop limit
+# The target passes only when the report stops on the missing ir_drop_pct,
+# before it reads the run.
+.PHONY: check-ir-limit-fault
+
+check-ir-limit-fault:
+	@mkdir -p $(CHECKS_DIR)/fault_ir_limit
+	@if python3 scripts/ir_report.py tests/faults/ir_truncated_csv --config tests/faults/ir_limit_missing.toml \
+	    --maps $(CHECKS_DIR)/fault_ir_limit > $(CHECKS_DIR)/fault_ir_limit/report.log 2>&1; then \
+	  cat $(CHECKS_DIR)/fault_ir_limit/report.log; echo "check-ir-limit-fault: the report ran without a drop limit"; exit 1; fi
+	@grep FAIL $(CHECKS_DIR)/fault_ir_limit/report.log
+	@grep -q 'FAIL: tests/faults/ir_limit_missing.limits.toml has no ir_drop_pct' $(CHECKS_DIR)/fault_ir_limit/report.log \
+	  || { echo "check-ir-limit-fault: failed, but not on ir_drop_pct, see $(CHECKS_DIR)/fault_ir_limit/report.log"; exit 1; }
+	@echo "check-ir-limit-fault: rejected as expected"
 
 # slot macro reads in the power-virus window, at the judged grade's period
 check-virus-reads:

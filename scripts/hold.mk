@@ -1,7 +1,8 @@
 # Hold buffer report
 
-# databases of one build, and the report folder
+# repair stages and routed layout, and the report folder
 HOLD_BUILD ?= $(BUILD)
+HOLD_FINAL_BUILD ?= $(HOLD_BUILD)
 HOLD_DIR ?= $(CHECKS_DIR)/hold
 HOLD_SCRIPT := scripts/hold_buffer_report.tcl
 HOLD_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -18,10 +19,10 @@ hold-report:
 	  $(HOLD_OPENROAD) -log $(HOLD_DIR)/cts.log $(HOLD_SCRIPT)
 	DATABASE=$(HOLD_BUILD)/6_2_grt.odb ESTIMATE=global_routing SLACKS=$(HOLD_DIR)/grt_slacks.txt \
 	  $(HOLD_OPENROAD) -log $(HOLD_DIR)/grt.log $(HOLD_SCRIPT)
-	DATABASE=$(HOLD_BUILD)/6_final.odb SPEF=$(HOLD_BUILD)/6_final.spef MODE=shift \
+	DATABASE=$(HOLD_FINAL_BUILD)/6_final.odb SPEF=$(HOLD_FINAL_BUILD)/6_final.spef MODE=shift \
 	  SLACKS=$(HOLD_DIR)/shift_slacks.txt \
 	  $(HOLD_OPENROAD) -log $(HOLD_DIR)/shift.log $(HOLD_SCRIPT)
-	DATABASE=$(HOLD_BUILD)/6_final.odb SPEF=$(HOLD_BUILD)/6_final.spef MODE=func \
+	DATABASE=$(HOLD_FINAL_BUILD)/6_final.odb SPEF=$(HOLD_FINAL_BUILD)/6_final.spef MODE=func \
 	  SLACKS=$(HOLD_DIR)/func_slacks.txt SHIFT=$(HOLD_DIR)/shift_slacks.txt \
 	  STAGES="cts $(HOLD_DIR)/cts_slacks.txt grt $(HOLD_DIR)/grt_slacks.txt" \
 	  REPORT=$(HOLD_DIR)/hold_buffers.rst \

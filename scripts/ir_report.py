@@ -9,6 +9,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 RAILS = ("VDD", "VSS")
 SQUARE_UM = 20.0
@@ -37,6 +38,45 @@ def need_file(path):
 
 def unparsed(path, line_number, text):
     raise ReportError(f"{path}:{line_number}: unparsed line: {text.rstrip()[:120]}")
+
+
+# load one TOML file
+def read_toml(path):
+    try:
+        with open(need_file(path), "rb") as handle:
+            return tomllib.load(handle)
+    except tomllib.TOMLDecodeError as error:
+        raise ReportError(f"{path}: unparsed TOML ({error})") from None
+
+
+# find the limits file that a sign-off configuration includes
+# Sign-off reads include paths from its working folder, so they are read
+# here the same way, from the top of the repository.
+def limits_file(config):
+    included = read_toml(config).get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    if not isinstance(included, list):
+        raise ReportError(f"{config}: include is neither a path nor a list of paths")
+    names = [name for name in included if isinstance(name, str) and name.endswith(".limits.toml")]
+    if len(names) != 1:
+        raise ReportError(f"{config} includes {len(names)} limits files, one expected")
+    if not os.path.isfile(names[0]):
+        raise ReportError(f"{config} includes {names[0]}, which does not exist under {os.getcwd()}")
+    return names[0]
+
+
+# read the drop limit at the measured power
+def read_limit(path):
+    limits = read_toml(path).get("limits")
+    if not isinstance(limits, dict):
+        raise ReportError(f"{path} has no [limits] table")
+    if "ir_drop_pct" not in limits:
+        raise ReportError(f"{path} has no ir_drop_pct in its [limits] table")
+    value = limits["ir_drop_pct"]
+    if isinstance(value, bool) or not isinstance(value, (int, float)) or not 0 < value < 100:
+        raise ReportError(f"{path}: ir_drop_pct = {value!r} is not a percentage")
+    return float(value)
 
 
 # read one rail's analysis log
@@ -170,6 +210,7 @@ def analyse(folder, supply, hot_mv):
     progress(f"{len(cells)} instances in the power table")
     run = {
         "folder": folder,
+        "config": report.get("name"),
         "figures": figures,
         "ir_status": checks["ir"].get("status", "unknown"),
         "ir_items": [f"{item['name']}: {item['text']}" for item in checks["ir"].get("items", [])],
@@ -348,7 +389,10 @@ def main():
     parser.add_argument("--name", help="run name in the tables (default: the folder's name)")
     parser.add_argument("--before-name", help="earlier run's name (default: its folder's name)")
     parser.add_argument("--supply", type=float, default=0.7, help="supply in V (default 0.7)")
-    parser.add_argument("--limit-pct", type=float, default=2.4, help="drop limit at the measured power (default 2.4)")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--config", help="sign-off configuration whose limits file gives ir_drop_pct "
+                                         "(default: signoff/NAME.toml, NAME being the run folder's name)")
+    source.add_argument("--limits", help="limits file that gives ir_drop_pct, instead of a configuration's")
     parser.add_argument("--scale-mv", type=float, default=21.4,
                         help="red end of the maps, the first IR report's worst drop (default 21.4)")
     parser.add_argument("--maps", default="build/ir_report", help="folder for the maps (default build/ir_report)")
@@ -357,12 +401,21 @@ def main():
 
     name = options.name or os.path.basename(os.path.normpath(options.run))
     before_name = options.before_name or (options.before and os.path.basename(os.path.normpath(options.before)))
-    hot_mv = HOT_SHARE * 10 * options.supply * options.limit_pct
     try:
+        # read the limit from the configuration's limits file
+        config = options.config or os.path.join("signoff", os.path.basename(os.path.normpath(options.run)) + ".toml")
+        limits = options.limits or limits_file(config)
+        limit_pct = read_limit(limits)
+        progress(f"drop limit {limit_pct:g}% from {limits}")
+        hot_mv = HOT_SHARE * 10 * options.supply * limit_pct
+
         run = analyse(options.run, options.supply, hot_mv)
+        if not options.limits and run["config"] and run["config"] != os.path.splitext(os.path.basename(config))[0]:
+            progress(f"note: {options.run} was signed off with configuration {run['config']}, "
+                     f"and the limit is taken from {config}")
         before = analyse(options.before, options.supply, hot_mv) if options.before else None
         maps = draw_maps(run, name, options.maps, options.supply, options.scale_mv)
-        text = write_report(run, name, before, before_name, options.supply, options.limit_pct, options.scale_mv, maps)
+        text = write_report(run, name, before, before_name, options.supply, limit_pct, options.scale_mv, maps)
     except (ReportError, OSError) as error:
         print(f"ir_report: FAIL: {error}", file=sys.stderr)
         return 1

@@ -2,7 +2,7 @@
 
 # The three-slot block must synthesize to release 1.3's netlist, cell for cell
 # and name for name, while the derivative shares its units.
-NETLIST_DIR ?= build/checks/netlist
+NETLIST_DIR ?= $(CHECKS_DIR)/netlist
 NETLIST ?= build/skardu_sbd/1_synth.v
 RELEASE_NETLIST_SUMMARY := tests/cases/netlist_release_1_3.txt
 

@@ -2,7 +2,7 @@
 
 # The three-slot block is held to release 1.0's pins and a derivative to the
 # table that its settings name.
-PINS_DIR ?= build/checks/pins
+PINS_DIR ?= $(CHECKS_DIR)/pins
 RELEASE_PINS := constraints/pins_release_1_0.csv
 PINS_REFERENCE := $(or $(PIN_TABLE),$(RELEASE_PINS))
 PINS_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)

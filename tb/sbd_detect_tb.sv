@@ -12,6 +12,7 @@ module sbd_detect_tb
   localparam int RANDOM_SAMPLES = 3000;
   localparam int PACED_SAMPLES = 200;
   localparam int WATCHDOG_CYCLES = 400000;
+  localparam int FOUR_SLOT_STEPS = TAPS / 4;
 
   typedef struct {
     logic        mode;
@@ -471,7 +472,7 @@ module sbd_detect_tb
     report("random sums and settings");
   endtask
 
-  // back-to-back samples at the fastest rate, and one cycle slower
+  // back-to-back samples at one spacing
   task automatic test_paced(int spacing);
     phase = $sformatf("paced %0d", spacing);
     for (int n = 0; n < PACED_SAMPLES; n++) begin
@@ -558,6 +559,14 @@ module sbd_detect_tb
     test_random();
     test_paced(32);
     test_paced(33);
+
+    // pace at the four-slot rate in every build
+    // The band sum holds its settings until the next capture whatever its
+    // slot count, and results stay right down to 20 cycles apart, so the
+    // three-slot build is also paced at the derivative's 24 cycles.
+    test_paced(FOUR_SLOT_STEPS);
+    test_paced(FOUR_SLOT_STEPS + 1);
+
     test_settings_write();
     test_reset();
 
