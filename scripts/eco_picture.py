@@ -22,14 +22,14 @@ MARKER_LINE_UM = 0.6
 
 
 def used_spares(table):
-    # a spare is in use when its output drives a net, tie cells aside
+    # the spare report marks each spare in use
     spares = []
     with open(table) as handle:
         rows = csv.DictReader(line for line in handle if not line.startswith("#"))
         for row in rows:
-            if "output_net" not in row:
-                sys.exit(f"eco_picture: FAIL {table} has no output_net column")
-            if row["output_net"] and not row["master"].startswith("TIE"):
+            if row.get("in_use") not in ("0", "1"):
+                sys.exit(f"eco_picture: FAIL {table} has no in_use value for {row.get('instance')}")
+            if row["in_use"] == "1":
                 spares.append((row["instance"], float(row["x_um"]), float(row["y_um"])))
     return spares
 

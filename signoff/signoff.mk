@@ -151,13 +151,16 @@ layout: kit-libs $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds po
 # Both layouts are built side by side, each at THREADS threads, and each
 # configuration is signed off on its block's layout. The own checks then run
 # once on each layout. Every part runs whatever the others gave, and the
-# target fails if any part fails. SIGNOFF_FLAGS passes --record or --release.
+# target fails if any part fails. SIGNOFF_FLAGS passes --record or --release
+# to every configuration, and SIGNOFF_RECORD names configurations that alone
+# record their figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?=
 
 # The configurations run side by side, each with its log in the sign-off
-# folder. A recording run takes one after the other, because each writes
-# runs/signoff.csv.
-SIGNOFF_SIDE_BY_SIDE := $(if $(filter --record,$(SIGNOFF_FLAGS)),,&)
+# folder. A run in which more than one configuration records takes one after
+# the other, because each writes runs/signoff.csv.
+SIGNOFF_SIDE_BY_SIDE := $(if $(filter --record,$(SIGNOFF_FLAGS))$(word 2,$(SIGNOFF_RECORD)),,&)
 SIGNOFF_BLOCKS ?= $(BLOCKS)
 
 signoff: kit-libs
@@ -212,10 +215,12 @@ SIGNOFF_GRADE_TARGETS := $(addprefix signoff-,$(filter-out $(ECO_CONFIGS),$(SIGN
 
 .PHONY: $(SIGNOFF_GRADE_TARGETS) signoff-$(ECO_TOP)_eco
 $(SIGNOFF_GRADE_TARGETS): signoff-%: kit-libs $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS)
+	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS) \
+	  $(if $(filter $*,$(SIGNOFF_RECORD)),--record)
 
 signoff-$(ECO_TOP)_eco: kit-libs $(ECO_STAMP) $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_TOP)_eco $(SIGNOFF_FLAGS)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_TOP)_eco $(SIGNOFF_FLAGS) \
+	  $(if $(filter $(ECO_TOP)_eco,$(SIGNOFF_RECORD)),--record)
 
 # own checks on the final database
 # scripts/checks.mk may set OWN_CHECKS with = or := to replace this list.
