@@ -258,6 +258,51 @@ run r18, its first full pass, which met every target. For the level above:
   ``skardu_sbd4``, into ``build/skardu_sbd4/views``, with the timing models at
   1.0 ns and the SDC of func and shift (section Hand-off views).
 
+Release 1.5 of the derivative
+-----------------------------
+
+Release 1.5 changes only the value that ``skardu_sbd4`` reads from ``ID``, from
+``0x5BD0_0003`` to ``0x5BD0_0004``, so that software can tell the two blocks
+apart (Skardu-SBD Interface, section Register map). The three-slot block reads
+``0x5BD0_0003`` in every release. Release 1.4's four-slot parts also read
+``0x5BD0_0003``, so a driver must learn from the SoC which block it has when the
+part may be of release 1.4.
+
+The change is a metal-only ECO on release 1.4's derivative. Every device layer
+and every layer below M1 is unchanged, as are the outline, pins, abstract, clock
+tree and the M6 to M9 grid, so the timing models, LEF and figures above still
+hold. Against release 1.4's GDS, these layers change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mask
+     - GDS layer
+   * - M1
+     - 19/0
+   * - V1
+     - 21/0
+   * - M2
+     - 20/0
+   * - V2
+     - 25/0
+   * - M3
+     - 30/0
+   * - V3
+     - 35/0
+   * - M4
+     - 40/0
+   * - V4
+     - 45/0
+   * - M5
+     - 50/0
+
+Every other layer, V0 and below, the threshold and trench masks and V5 to M9
+among them, is the same shape for shape. You order new masks for these nine
+layers and keep release 1.4's for the rest. ``make eco-views``
+writes release 1.5's views into ``build/skardu_sbd4_eco/views``, under the cell
+name ``skardu_sbd4``, with a LEF abstract byte-identical to release 1.4's.
+
 Clocks
 ======
 

@@ -1897,6 +1897,131 @@ target without an ECO, and the derivative's RTL was frozen at it (commit
    * - Scan chains
      - seven on ``clk`` of 938 or 939 flip-flops, one on ``cfg_clk`` of 84
 
+Release 1.5: the derivative's own ID
+====================================
+
+Release 1.4's two blocks both read ``0x5BD0_0003`` from ``ID``. From release 1.5
+``ID`` is defined by field: ``[31:16]`` is ``0x5BD0`` and names the block,
+``[15:8]`` is 0 and ``[7:0]`` is the number of tap slots. The three-slot block
+already reads so. The derivative reads ``0x5BD0_0004``, which changes three bits
+of the register read data: bits 0 and 1 lose the ``ID`` term and bit 2 gains it.
+Skardu-SBD Interface, section Register map, gives ``ID`` by block and release.
+
+The derivative's base layers count as released, so the change is made in metal
+alone on release 1.4's final ``skardu_sbd4`` database, as release 1.2 was on
+release 1.1's. The frozen design stays at its release 1.4 state: the RTL of both
+blocks, the top-level testbench and its model, the reference model, the
+constraints, the derivative's pin table and design file, and the stage scripts
+that build them. make therefore rebuilds release 1.4 from the checkout.
+
+Base
+----
+
+The rebuilt base is held to release 1.4 itself, not to another rebuild.
+``eco/base_release_1_4.txt`` holds the SHA-256 of each block's synthesized
+netlist, final DEF (with every net and wire) and final netlist, and for every
+GDS layer and datatype the count of shapes and a SHA-256 of the shapes flattened
+to the top cell, so that the date in the GDS file plays no part. It was written
+from run r19's build by ``make base-digest`` and its file sums agree with those
+of an independent clean-checkout rebuild of release 1.4 on another machine.
+``make check-base-digest`` compares a block's build with it item by item, and the
+ECO starts only once the derivative has passed. ``make signoff`` runs the check
+on both blocks, so the three-slot layout is also held to release 1.3, whose
+layout release 1.4 kept. ``make check-base-digest-fault`` moves one signal wire
+and one cell in copies of the DEF and the GDS and must see the check fail on the
+DEF and on exactly the layers that the moves change.
+
+Patch
+-----
+
+``eco/release_1_5.patch`` is applied by ``make eco-source`` to a copy of the
+frozen sources in ``build/eco/src``, with design files that name the patched
+files. It changes four files and the vector generator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Change
+   * - ``rtl/sbd_pkg.sv``, ``rtl/sbd_cfg_regs.sv``
+     - ``ID_VALUE`` gives way to ``ID_BLOCK`` (``0x5BD0``), and the register block
+       reads ``{ID_BLOCK, 8'd0, 8'(SLOTS)}``.
+   * - ``tb/sbd_tb_model.sv``
+     - The bench expects ``ID`` from ``SBD_SLOTS``.
+   * - ``model/sbd_model.py``
+     - The model takes the slot count, reads ``ID`` from it, and its self-test
+       checks the field rule at three and four slots.
+   * - ``tests/cases/make_vectors.py``
+     - Passes three slots to the model. The result words do not depend on the
+       slot count, and the vectors come out byte-identical.
+
+Applied to the three-slot block the patch changes nothing, and ``make
+eco-netlist-three`` checks that the three-slot netlist synthesized from the copy
+is byte-identical to release 1.3's. ``make model-selftest`` runs the model's
+self-test at three and four slots.
+
+Gate change
+-----------
+
+In release 1.4's netlist the ``ID`` term reaches the three bits at three gates of
+the register block. ``select_id``, the decode of address 0, is exclusive of every
+other register and of the kernel window, so each change acts only in a read of
+``ID``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Bit
+     - Release 1.4
+     - Release 1.5
+   * - 0
+     - AO32 ``u_cfg_regs.cell_1434`` ANDs the decode of address 0 on its input A3
+       into the bit's read value.
+     - A3 is tied low by the TIELO of spare group 65.
+   * - 1
+     - AO21 ``u_cfg_regs.cell_1420`` ORs ``select_id`` (AND4
+       ``u_cfg_regs.cell_1285``) in on input B.
+     - B is tied low by the same TIELO.
+   * - 2
+     - AO22 ``u_cfg_regs.cell_1415`` takes the bit's register value on input B2.
+     - B2 takes that value OR ``select_id``, through the NOR2 and an inverter of
+       spare group 63.
+
+The cells were found by simulating the D functions of the ``core_rdata`` flip-flops
+of release 1.4's final netlist and of the patched netlist over the same random
+register states. The patched function of each of the three bits equals release
+1.4's XOR the loading of an ``ID`` read, and pinning one input of the gates above
+reproduces it, so the change needs no new decode. Equivalence with the patched
+netlist is the proof.
+
+``flow/eco_id.tcl`` checks every cell, pin and net that it assumes, takes the
+nearest free spare of each role and stops if that is not the one it names.
+``flow/eco_id_route.tcl`` makes the change on a scratch copy without fill, routes
+the seven rewired nets and leaves no router marker, and ``flow/eco_id_finish.tcl``
+makes the same change on the base and copies only those nets' wires from the
+scratch copy. No cell is added, removed, moved or resized. The read data is
+registered in the core domain and crosses to ``cfg_clk`` as before.
+
+Sign-off
+--------
+
+Configuration ``skardu_sbd4_eco`` includes the derivative's limits, names the
+patched design and the ECO's netlist and layout, and holds the base layers,
+placement, ports, pins, outline, clock tree and the M8 and M9 grid to the rebuilt
+base in its ``[frozen]`` table, with no cell added, removed, resized or moved.
+``skardu_sbd4`` still signs off the rebuilt base, and both three-slot
+configurations stay as they are, so every sign-off of release 1.4 still holds.
+
+``make eco-base-fails`` shows the release 1.5 bench failing on release 1.4's RTL
+at the ``ID`` read, and equivalence and gate simulation failing on release 1.4's
+final netlist, equivalence at the three ``ID`` bits. ``make check-eco-nets``
+fails on any changed net but the rewired ones, on a changed clock net and on
+changed supply wiring, and ``make check-gds-layers`` lists the masks that change
+and fails on any layer below M1. The masks for the SoC's order are in Skardu-SBD
+Integration Notes, section Four-slot derivative.
+
 Verification
 ============
 

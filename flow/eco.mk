@@ -126,10 +126,14 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/1_synth.v
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+# A make that is pointed at the ECO's folder as its build, as the ECO's own
+# checks are, leaves the netlist to the flow's rule, which it never runs.
+ifneq ($(BUILD),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_NETLIST): $(ECO_STAMP) flow/synth.tcl $(LIB_STAMP)
 	@mkdir -p $(ECO_SYNTH_DIR)/logs $(ECO_SYNTH_DIR)/reports
 	cd $(ECO_SRC) && BUILD=$(abspath $(ECO_SYNTH_DIR)) LIB_DIR=$(abspath $(LIB_DIR)) TMPDIR=/tmp \
 	  yosys -q -c $(abspath flow/synth.tcl) -l $(abspath $(ECO_SYNTH_DIR))/logs/1_synth.log
+endif
 
 # the patched three-slot netlist against release 1.3's
 # The patch must change nothing in the three-slot block, so its netlist must
@@ -165,6 +169,9 @@ $(ECO_DIGEST_STAMP): $(ECO_BASE)/1_synth.v $(ECO_BASE)/6_final.def $(ECO_BASE)/6
     $(BASE_DIGEST) scripts/base_digest.py
 	$(MAKE) TOP=$(ECO_TOP) check-base-digest
 
+# A make pointed at the ECO's folder as its build, as the ECO's own checks
+# and views are, leaves these files to the flow's rules, which it never runs.
+ifneq ($(BUILD),$(ECO_DIR))
 $(ECO_DIR)/6_5_id_routed.odb: $(ECO_BASE)/6_final.odb $(ECO_DIGEST_STAMP) flow/eco_id_route.tcl $(ECO_SCRIPTS)
 	$(ECO_ONLY)
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
@@ -178,6 +185,7 @@ $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef: $(ECO_DIR)/
 
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py $(ECO_DIR)/6_final.def $@ $(ECO_DIR)/reports/routed.png
+endif
 
 # nets and masks that the ECO changes
 # The rewired nets are named in the ECO's log. Any other net whose wires
@@ -199,12 +207,13 @@ eco-layers: $(ECO_DIR)/6_final.gds
 # are not touched by the ECO, so the scan shift check holds the ECO's database
 # to release 1.4's chains, and the hold buffers are counted on the ECO's
 # routed database against release 1.4's repair stages.
+ECO_OLD_FILES := -o $(ECO_DIR)/1_synth.v -o $(ECO_DIR)/6_final.odb -o $(ECO_DIR)/6_final.gds
 ECO_CHECKS_MAKE = $(MAKE) TOP=$(ECO_TOP) BUILD=$(ECO_DIR) LIB_DIR=$(ECO_BASE)/lib CHECK_FOLDER=/$(ECO_TOP)_eco \
-  CHECK_DESIGN=$(ECO_SRC)/design_sbd4.json CHECK_ID=5BD00004 -o $(ECO_DIR)/1_synth.v -o $(ECO_DIR)/6_final.odb
+  CHECK_DESIGN=$(ECO_SRC)/design_sbd4.json CHECK_ID=5BD00004 $(ECO_OLD_FILES) OWN_CHECKS_FLAGS="$(ECO_OLD_FILES)"
 
 eco-own-checks:
 	$(ECO_CHECKS_MAKE) own-checks OWN_CHECKS="check-floorplan check-slvt check-clock-tree check-reset-x check-virus-reads \
-	  check-detect check-pins spare-report check-test-mode"
+	  check-detect check-lane check-pins spare-report check-test-mode"
 	$(ECO_CHECKS_MAKE) check-scan-shift SCAN_DATABASE=$(ECO_DIR)/6_final.odb SCAN_CHAINS=$(ECO_BASE)/reports/scan_chains_cts.txt
 	$(ECO_CHECKS_MAKE) power-parts POWER_GRADES=$(ECO_TOP)_eco:35.5
 	$(MAKE) eco-hold-report

@@ -225,7 +225,9 @@ signoff-$(ECO_TOP)_eco: kit-libs $(ECO_STAMP) $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_
 # own checks on the final database
 # scripts/checks.mk may set OWN_CHECKS with = or := to replace this list.
 # Each check is handed the final database, whatever newer file the build
-# folder holds, and a failing check does not stop the next.
+# folder holds, and a failing check does not stop the next. OWN_CHECKS_FLAGS
+# goes to each check's make, which does not inherit -o.
+OWN_CHECKS_FLAGS ?=
 OWN_CHECKS ?= check-floorplan check-slvt check-clock-tree check-reset-x check-scan-shift check-virus-reads \
   check-detect check-pins power-parts spare-report hold-report check-test-mode
 OWN_CHECKS_DATABASE := $(BUILD)/6_final.odb
@@ -235,7 +237,7 @@ own-checks: $(OWN_CHECKS_DATABASE)
 	@test -n "$(strip $(OWN_CHECKS))" || { echo "own-checks: OWN_CHECKS is empty"; exit 1; }
 	@passed=""; failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) $$check DATABASE=$(OWN_CHECKS_DATABASE) CHECK_DATABASE=$(OWN_CHECKS_DATABASE); \
+	  if $(MAKE) $$check $(OWN_CHECKS_FLAGS) DATABASE=$(OWN_CHECKS_DATABASE) CHECK_DATABASE=$(OWN_CHECKS_DATABASE); \
 	  then passed="$$passed $$check"; else failed="$$failed $$check"; fi; \
 	done; \
 	echo "own-checks: passed:$${passed:- none}"; \
