@@ -157,9 +157,11 @@ layout: kit-libs $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds po
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?=
 
-# The configurations run side by side, each with its log in the sign-off
-# folder. A run in which more than one configuration records takes one after
-# the other, because each writes runs/signoff.csv.
+# The configurations of a block run side by side, each with its log in the
+# sign-off folder, and the blocks one after the other, so that at most two
+# runs share 48 GB of memory (five side by side ran out). A run in which more
+# than one configuration records takes one after the other, because each
+# writes runs/signoff.csv.
 SIGNOFF_SIDE_BY_SIDE := $(if $(filter --record,$(SIGNOFF_FLAGS))$(word 2,$(SIGNOFF_RECORD)),,&)
 SIGNOFF_BLOCKS ?= $(BLOCKS)
 
@@ -182,8 +184,8 @@ signoff: kit-libs
 	    ( $(MAKE) TOP=$$block signoff-$$config > $(SIGNOFF_OUT)/$$config.log 2>&1; \
 	      echo $$? > $(SIGNOFF_OUT)/$$config.status ) $(SIGNOFF_SIDE_BY_SIDE) \
 	  done; \
-	done; \
-	wait
+	  wait; \
+	done
 	@passed=""; failed=""; \
 	for block in $(SIGNOFF_BLOCKS); do \
 	  if [ "$$(cat $(SIGNOFF_OUT)/layout_$$block.status)" != 0 ]; then failed="$$failed layout-$$block"; continue; fi; \
