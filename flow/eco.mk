@@ -159,7 +159,7 @@ ECO_DIGEST_STAMP := build/checks/$(ECO_TOP)/base_digest/passed
 ECO_ONLY = @test "$(TOP)" = "$(ECO_TOP)" || { echo "$@: run with TOP=$(ECO_TOP)"; exit 1; }
 
 .PHONY: eco-route eco-final eco-gds eco-nets eco-layers eco-own-checks eco-base-fails
-.PHONY: eco-hold-report eco-views eco-check-views
+.PHONY: eco-scan-shift eco-power-parts eco-hold-report eco-views eco-check-views
 
 eco-route: $(ECO_DIR)/6_5_id_routed.odb
 eco-final: $(ECO_DIR)/6_final.odb
@@ -214,16 +214,20 @@ ECO_CHECKS_MAKE = $(MAKE) TOP=$(ECO_TOP) BUILD=$(ECO_DIR) LIB_DIR=$(ECO_BASE)/li
 eco-own-checks:
 	$(ECO_CHECKS_MAKE) own-checks OWN_CHECKS="check-floorplan check-slvt check-clock-tree check-reset-x check-virus-reads \
 	  check-detect check-lane check-pins spare-report check-test-mode"
+
+eco-scan-shift:
 	$(ECO_CHECKS_MAKE) check-scan-shift SCAN_DATABASE=$(ECO_DIR)/6_final.odb SCAN_CHAINS=$(ECO_BASE)/reports/scan_chains_cts.txt
+
+eco-power-parts:
 	$(ECO_CHECKS_MAKE) power-parts POWER_GRADES=$(ECO_TOP)_eco:35.5
-	$(MAKE) eco-hold-report
 
 eco-hold-report:
 	$(ECO_CHECKS_MAKE) hold-report HOLD_BUILD=$(ECO_BASE) HOLD_FINAL_BUILD=$(ECO_DIR)
 
 
 # every ECO check, past any failure
-ECO_ALL_CHECKS := model-selftest eco-netlist-three eco-nets eco-layers eco-own-checks eco-spare-report eco-picture
+ECO_ALL_CHECKS := model-selftest eco-netlist-three eco-nets eco-layers eco-own-checks eco-scan-shift eco-power-parts \
+  eco-hold-report eco-spare-report eco-picture
 
 .PHONY: eco-all-checks
 eco-all-checks:
