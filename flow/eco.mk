@@ -196,7 +196,7 @@ ECO_LAYER_TABLE := $(ECO_DIR)/reports/gds_layers.csv
 
 eco-nets: $(ECO_DIR)/6_final.def
 	$(MAKE) check-eco-nets BASE_DEF=$(ECO_BASE)/6_final.def ECO_DEF=$(ECO_DIR)/6_final.def ECO_BUILD=$(ECO_DIR) \
-	  ECO_NETS="$$(sed -n 's/^eco: rewired net //p' $(ECO_DIR)/logs/6_final.log)"
+	  ECO_NETS="$$(sed -n 's/^eco: rewired net //p' $(ECO_DIR)/logs/6_final.log | tr '\n' ' ')"
 
 eco-layers: $(ECO_DIR)/6_final.gds
 	$(MAKE) check-gds-layers BASE_GDS=$(ECO_BASE)/6_final.gds ECO_GDS=$(ECO_DIR)/6_final.gds TABLE=$(ECO_LAYER_TABLE)
