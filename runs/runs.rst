@@ -208,3 +208,23 @@ table.
      - 0 router, 0 deck
      - 6,513.0 and 8,267.1 um2
      - r19_release_1_4.rst
+   * - r20
+     - 62b0d45 and ``eco/release_1_5.patch``
+     - release 1.5 ECO on run r19's ``skardu_sbd4`` database, trial; sign-off stopped by lack of memory after 26 checks passed
+     - +49.8 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0 router, 0 deck
+     - 8,267.1 um2 (no cell added)
+     - r20_trial_release_1_5.rst
+   * - r21
+     - 62b0d45 and ``eco/release_1_5.patch``, 9c84590 and a010728
+     - both layouts from a clean checkout, the ECO, four configurations signed off and released, ECO views
+     - +37.7 ps at 800 ps, +237.7 ps at 1,000 ps, +49.8 ps for ``skardu_sbd4`` and ``skardu_sbd4_eco``
+     - 0
+     - +8.7 ps, +9.1 ps for both derivative configurations
+     - 0
+     - 0 router, 0 deck
+     - 6,513.0 and 8,267.1 um2
+     - r21_release_1_5.rst

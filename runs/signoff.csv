@@ -49,6 +49,31 @@ skardu_sbd4,setup_slack_ns,0.049756
 skardu_sbd4,synth_cells,59395
 skardu_sbd4,timed_endpoints,28328
 skardu_sbd4,wire_length_um,354170
+skardu_sbd4_eco,bench_cycles,25616
+skardu_sbd4_eco,bench_kernel_read_msps,40.8
+skardu_sbd4_eco,bench_kernel_write_msps,40.78
+skardu_sbd4_eco,bench_stream_end_ns,25616.5
+skardu_sbd4_eco,bench_stream_start_ns,13997.4
+skardu_sbd4_eco,bench_throughput_msps,41.67
+skardu_sbd4_eco,bench_virus_cycles,19982
+skardu_sbd4_eco,bench_virus_end_ns,19980.5
+skardu_sbd4_eco,bench_virus_issue_cycles,5674
+skardu_sbd4_eco,bench_virus_load_cycles,14133
+skardu_sbd4_eco,bench_virus_start_ns,14306.5
+skardu_sbd4_eco,bench_virus_window_cycles,5674
+skardu_sbd4_eco,cell_area_um2,8267.14
+skardu_sbd4_eco,core_area_um2,24748.7
+skardu_sbd4_eco,die_area_um2,25719.1
+skardu_sbd4_eco,excepted_endpoints,312
+skardu_sbd4_eco,exceptions,28
+skardu_sbd4_eco,hold_slack_ns,0.009075
+skardu_sbd4_eco,max_delays_ns,0.8
+skardu_sbd4_eco,period_ns,1
+skardu_sbd4_eco,power_mw,77.9194
+skardu_sbd4_eco,setup_slack_ns,0.049756
+skardu_sbd4_eco,synth_cells,59397
+skardu_sbd4_eco,timed_endpoints,28328
+skardu_sbd4_eco,wire_length_um,354212
 skardu_sbd_1g25,bench_cycles,31024
 skardu_sbd_1g25,bench_kernel_read_msps,38.44
 skardu_sbd_1g25,bench_kernel_write_msps,38.22

@@ -12,41 +12,59 @@ ports, clocks, modes and register map:
   (800 ps), for front ends of up to 37.5 MS/s, and it also signs off at the
   mission's 1.0 GHz for 30 MS/s.
 - `skardu_sbd4`, the four-slot derivative, 16 lanes and 14 SRAM macros, about
-  61,600 placed instances, at 1.0 GHz for a 40 MS/s front end.
+  61,600 placed instances, at 1.0 GHz for a 40 MS/s front end. From release
+  1.5 it reads `0x5BD0_0004` from `ID`, the three-slot block `0x5BD0_0003`.
 
-![Routed layout of skardu_sbd4, run r18](runs/r18_routed.png)
+![Routed layout of skardu_sbd4 after the release 1.5 ECO, spares in use framed, run r21](runs/r21_routed_spares.png)
 
-This is release 1.4, from commit bd72bac; later commits add only run records
-and documents. It adds `skardu_sbd4` and
-keeps `skardu_sbd` at release 1.3: the three-slot block's synthesized netlist
-is byte-identical to release 1.3's (`make check-netlist`), and its layout
-signs off in both grades with release 1.3's figures. Run r19, a `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 62fe3b2 with an empty
-`build/`, built both layouts side by side and signed off all three
-configurations. The clone was brought to d41cb9a, whose own checks serve either
-block, before its own checks ran, and to bd72bac for `--release` on the same
-build, with no stage rebuilt. The three-slot layout's final DEF is byte-identical
-to release 1.3's (run r16):
+This is release 1.5, from commit 04398f6; later commits add only run records
+and documents. It gives `skardu_sbd4` its own `ID`, `0x5BD0_0004`, by a
+metal-only ECO on release 1.4's final derivative database, and keeps everything
+else of release 1.4. The frozen RTL, benches, models, constraints and stage
+scripts rebuild release 1.4's two layouts, which must match the committed digest
+of run r19's build (`eco/base_release_1_4.txt`: synthesized netlist, final DEF
+and netlist, and the shapes of every GDS layer) before the ECO runs. The RTL,
+bench and model change is `eco/release_1_5.patch`, applied to a copy. The ECO
+ties two inputs of the register block low and ORs the address decode into a
+third through a spare NOR2 and inverter, with no cell added, removed, moved or
+resized. Only seven nets take new wires, and only M1 to M5 and V1 to V4 change.
+
+Run r21 built both layouts from an empty `build/` at commit 9c84590, whose stage
+inputs are release 1.4's, and both came out byte-identical to run r19's and to
+the sums of an independent rebuild. The clone was then brought to a010728, with
+no base stage rebuilt, for `make signoff SIGNOFF_RECORD=skardu_sbd4_eco`, which
+checked both digests, built the ECO and signed off four configurations, the
+ECO's recording its figures. Its ECO checks failed on `make eco-nets`, whose
+list of rewired nets reached the comparison one net long. Commit 04398f6 fixes
+that target alone, and `make eco-all-checks` passed at it on the same build.
+`signoff run --release` ran at a010728, whose sign-off inputs are 04398f6's:
 
 ```
-make signoff SIGNOFF_FLAGS=--record:
-SIGNOFF PASS skardu_sbd_1g25: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-SIGNOFF PASS skardu_sbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-SIGNOFF PASS skardu_sbd4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-signoff: passed: signoff-skardu_sbd_1g25 signoff-skardu_sbd own-checks-skardu_sbd signoff-skardu_sbd4 own-checks-skardu_sbd4
-signoff run --release at bd72bac, same build:
+make signoff SIGNOFF_RECORD=skardu_sbd4_eco:
+base_digest: 49 items of skardu_sbd equal the digest, checked in 23 s
+base_digest: 49 items of skardu_sbd4 equal the digest, checked in 27 s
 SIGNOFF PASS skardu_sbd_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 SIGNOFF PASS skardu_sbd4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-make views check-views: 88 passed (skardu_sbd), 85 passed (skardu_sbd4)
+SIGNOFF PASS skardu_sbd4_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+signoff: passed: signoff-skardu_sbd_1g25 signoff-skardu_sbd own-checks-skardu_sbd signoff-skardu_sbd4 signoff-skardu_sbd4_eco own-checks-skardu_sbd4
+signoff: failed: eco-checks-skardu_sbd4 (eco-nets, fixed at 04398f6, below)
+make eco-all-checks at 04398f6, same build:
+eco-all-checks: passed: model-selftest eco-netlist-three eco-nets eco-layers eco-own-checks eco-scan-shift eco-power-parts eco-hold-report eco-spare-report eco-picture
+signoff run --release, same build:
+SIGNOFF PASS skardu_sbd_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS skardu_sbd4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS skardu_sbd4_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+make eco-check-views: 85 passed (release 1.5's views of skardu_sbd4, LEF equal to release 1.4's)
 ```
 
 `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from run r16 at 800 ps in both modes at every corner, which run r19
-rebuilt cell for cell, unless another
+Figures are from run r16 at 800 ps in both modes at every corner, which runs r19
+and r21 rebuilt cell for cell, unless another
 source is named. Figures that touch the SRAMs rest on their typical-only views
 and are estimates.
 
@@ -89,7 +107,8 @@ mission's limits:
 | Every other target | as above | the same layout, tree and checks |
 
 The four-slot derivative is signed off as `skardu_sbd4` with the mission's
-limits at 1.0 GHz and its own throughput, die and cell limits:
+limits at 1.0 GHz and its own throughput, die and cell limits. Its figures are
+from run r18, whose layout runs r19 and r21 rebuilt byte for byte:
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -111,6 +130,24 @@ limits at 1.0 GHz and its own throughput, die and cell limits:
 | Power-virus run | at most 20,000 cycles, all 12 slot macros read in every window cycle | 19,982 cycles, window 5,674 cycles, 12 of 12 macros (`make check-virus-reads TOP=skardu_sbd4`) | r18 bench |
 | Coverage | 90% of lines and branches | 99.4% lines (656 of 660), 99.3% branches (276 of 278) | r18 |
 | Mutants | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | r18 |
+
+Release 1.5's ECO is signed off as `skardu_sbd4_eco` with the derivative's
+limits, a `[frozen]` table against the rebuilt release 1.4 layout and targets of
+its own. Every figure of the derivative above holds for it unchanged, within
+0.3 ps of setup in shift mode (run r21):
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Cells added, removed, resized, moved | none | 0, 0, 0, 0; base layers, placement, ports, pins, outline, clock tree and V7 to M9 unchanged (`[frozen]`) | r21 |
+| Nets with new wires | only the rewired ones, no clock or supply net | 7, all rewired by the ECO (`make eco-nets`) | r21 |
+| Masks that change | metal and via layers only | M1, V1, M2, V2, M3, V3, M4, V4, M5; V0 and below, SDT, SLVT, LVT and V5 to M9 unchanged (`make eco-layers`) | r21 |
+| Spares | the nearest to the register block's read data | NOR2 and inverter of group 63, TIELO of group 65; 787 of 790 left | r21 |
+| Equivalence with the patched RTL | pass; release 1.4's netlist fails at the `ID` bits | pass; release 1.4's fails at `core_rdata[0]` to `[2]` alone (`make eco-base-fails`) | r21 |
+| `ID` read in gate simulation at 1.0 ns | `0x5BD0_0004` | pass, 24 of 24; release 1.4's final netlist fails the `registers` and `reset_minimum` runs | r21 |
+| Setup at SS / hold at FF, both modes | +20 ps / +5 ps kept | +49.8 ps / +9.1 ps, as release 1.4; the three `ID` bits +161.5 ps or more at SS | r21 |
+| `test_mode` paths | no negative slack (own check) | setup +135.9 ps at SS, hold +22.9 ps at FF | r21 |
+| Power, IR drop, insertion, skew, SLVT share, hold buffers | within rounding of release 1.4's | 34.38 mW without the macros, VDD 1.44% and VSS 1.54%, 303.2 / 61.8 ps at SS, 1.4%, 1,182: equal | r21 |
+| Hand-off views | `make check-views` passes | 85 of 85, LEF abstract byte-identical to release 1.4's | r21 |
 
 ## Three-slot block against the derivative
 
@@ -168,7 +205,15 @@ Open, and not a sign-off item:
 - The placer does not keep the derivative's standard cells to the column plan:
   slot 3's lanes spread into the east strip and the sequencer sits west of the
   band sum. Timing is met, so no region was added.
-- Both blocks read `0x5BD0_0003` from `ID`, so software cannot tell them apart.
+- Release 1.4's four-slot parts read `0x5BD0_0003` from `ID`, the three-slot
+  value, so a driver must learn from the SoC which block it has when the part
+  may be of release 1.4 (Skardu-SBD Interface, section Register map).
+- The ECO's gates were found by simulating the register block's next-state
+  functions over random states; equivalence with the patched netlist is the
+  proof, and `make eco-base-fails` shows it failing on release 1.4's netlist at
+  the three `ID` bits alone.
+- `make signoff` signs off one block's configurations at a time, because five
+  sign-off runs side by side ran the 48 GB machine out of memory (run r20).
 - `make gate-power` was not run on the release build and still splits the
   three-slot block's 1.0 GHz run only.
 - Each release before 1.4 builds from its commit, but its `signoff run` compares
@@ -195,7 +240,8 @@ folder) and run the command.
 | 1.1 | a12e24c | `make signoff` | the 1.0 GHz layout with the band-serial detection path |
 | 1.2 | 572b6bf | `make signoff` | release 1.1's layout, then the metal-only ECO of `eco/release_1_2.patch` on it (`make signoff-base` and `make signoff-eco` run one release) |
 | 1.3 | 4392496 | `make signoff` | the three-slot layout at 800 ps, signed off at 1.25 GHz and 1.0 GHz |
-| 1.4 | bd72bac | `make signoff` | this release: both layouts side by side, three configurations and both blocks' own checks |
+| 1.4 | bd72bac | `make signoff` | both layouts side by side, three configurations and both blocks' own checks |
+| 1.5 | 04398f6 | `make signoff` | this release: release 1.4's layouts, held to its digest, and the ECO on the derivative's; four configurations, the own checks of both blocks and the ECO's checks |
 
 ## Using the repository
 
@@ -208,19 +254,23 @@ tests that cover them. Run records are in `runs/`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: for the three-slot block, sign-off of lock, design, bench, coverage and mutants at 800 ps, of design and bench at 1,000 ps, the flow through global placement with its setup checks, the early sign-off and the floorplan check, and its synthesized netlist against release 1.3's; the same for the derivative at 1,000 ps but the netlist |
+| `make ci` | the test command: for the three-slot block, sign-off of lock, design, bench, coverage and mutants at 800 ps, of design and bench at 1,000 ps, the flow through global placement with its setup checks, the early sign-off and the floorplan check, and its synthesized netlist against release 1.3's; the same for the derivative at 1,000 ps but the netlist; and for release 1.5 the patch applied to a copy, the source checks of `skardu_sbd4_eco` (lock, design, bench, coverage, mutants), the patched bench on the three-slot RTL at 800 ps and the model's self-test at three and four slots (`ci-eco`) |
 | `make place` | RTL to detailed placement (`build/skardu_sbd/5_place.odb`), at 800 ps; with `TOP=skardu_sbd4` the derivative in `build/skardu_sbd4` at 1,000 ps (every flow and check target takes `TOP`) |
 | `make gds` | clock tree, routing, router ECO, fill, final database, SPEF, netlist and GDS |
-| `make signoff` | builds both layouts side by side at eight threads each (their detailed routers take turns), signs off `skardu_sbd_1g25` (800 ps), `skardu_sbd` (1,000 ps) and `skardu_sbd4` (1,000 ps) side by side, and runs the own checks of both layouts; `SIGNOFF_FLAGS=--record` or `--release` passes that flag to the command (a recording run takes one configuration after the other); `make block-signoff TOP=skardu_sbd4` does the same for one block, and `make signoff-skardu_sbd4 TOP=skardu_sbd4` runs one configuration |
+| `make signoff` | builds both layouts side by side at eight threads each (their detailed routers take turns), checks each against release 1.4's digest, builds the release 1.5 ECO on the derivative's, signs off `skardu_sbd_1g25` (800 ps) and `skardu_sbd` (1,000 ps) side by side and then `skardu_sbd4` and `skardu_sbd4_eco` (1,000 ps), and runs the own checks of both layouts and the ECO's checks; `SIGNOFF_FLAGS=--record` or `--release` passes that flag to the command (a run in which several configurations record takes one after the other), and `SIGNOFF_RECORD=skardu_sbd4_eco` records that configuration alone; `make block-signoff TOP=skardu_sbd4` does the same for one block, and `make signoff-skardu_sbd4_eco TOP=skardu_sbd4` runs one configuration |
 | `make views` | the hand-off views from the final database, in `build/skardu_sbd/views`: GDS, LEF abstract, timing models at SS, TT and FF at 800 ps with early and late clock-to-output and the OCV on every arc, netlist, SPEF per corner, and the SDC of func at 800 and 1,000 ps and of shift; with `TOP=skardu_sbd4` the derivative's, named `skardu_sbd4`, at 1,000 ps with the SDC of func and shift |
 | `make check-views` | each view against the final database: pins and outline, cell counts, SPEF, SDC read-back, each model's early clock-to-output at or below the database's earliest and its late at or above the latest, each input's setup and hold at or above the database's requirement, and the clock insertion; figures in `build/skardu_sbd/views_check/` |
-| `make ir-report IR_RUN=build/signoff/skardu_sbd_1g25` | the IR tables and maps of a sign-off folder, in `build/checks/ir/` (`IR_BEFORE=` adds a before-and-after table) |
+| `make ir-report IR_RUN=build/signoff/skardu_sbd_1g25` | the IR tables and maps of a sign-off folder, in `build/checks/ir/`, judged against the drop limit of the configuration's limits file (`IR_CONFIG=signoff/NAME.toml`, the block's released grade by default; `IR_BEFORE=` adds a before-and-after table) |
 | `make check-reset-x check-scan-shift check-slvt check-clock-tree check-floorplan check-virus-reads check-detect check-lane check-pins check-test-mode` | the project's own checks of targets that sign-off does not measure, among them the unit testbenches of the detection path and the MAC lane, the `test_mode` paths at SS and FF, and the pins and outline against each block's pin table (`constraints/pins_release_1_0.csv`, `constraints/pins_skardu_sbd4.csv`) |
 | `make check-netlist` | the three-slot block's synthesized netlist against release 1.3's cell counts by type and instance names (`tests/cases/netlist_release_1_3.txt`) |
 | `make congestion-map` | demand over capacity by gcell at global routing, as a picture and a summary by layer, in `build/skardu_sbd/reports/` |
 | `make power-parts` | the power of each configuration's sign-off run by part (macros, clock tree, flip-flops, hold buffers, spares, other logic), each against its bar, in `build/power_parts/` |
 | `make hold-report spare-report unit-report` | hold buffers by path class and tree position (at most 1,500 in the three-slot block and 2,000 in the derivative), the spare cells with their locations, and area and setup slack per unit |
-| `make check-eco-nets check-base-instances check-gds-layers eco-spare-report eco-picture` | comparisons for a later metal-only ECO on this layout: net wiring, instances, GDS layers against a base build, and the spares in use |
+| `make check-base-digest` | the block's rebuilt synthesized netlist, final DEF and netlist and the flat shapes of every GDS layer against `eco/base_release_1_4.txt`, taken from release 1.4's build (`make base-digest BASE_DIGEST_SOURCE=...` writes it) |
+| `make eco-source model-selftest eco-netlist-three` | release 1.5's patch applied to a copy in `build/eco/src`, the reference model's self-test at three and four slots, and the patched three-slot netlist against release 1.3's |
+| `make TOP=skardu_sbd4 eco-final eco-gds eco-all-checks` | the release 1.5 ECO on the derivative's final database (`build/skardu_sbd4_eco`) and its checks: rewired nets (`eco-nets`), GDS layers (`eco-layers`), the own checks on the ECO's database, spares in use and the picture |
+| `make TOP=skardu_sbd4 eco-views eco-check-views eco-base-fails` | release 1.5's hand-off views from the ECO's database and their check, and the patched bench, equivalence and gate simulation failing on release 1.4's derivative |
+| `make check-eco-nets check-base-instances check-gds-layers eco-spare-report eco-picture` | comparisons for a metal-only ECO: net wiring, instances, GDS layers against a base build, and the spares in use |
 | `make checks-faults check-clock-tree-fault check-views-fault check-unit-mutants` | shows each own check failing on a bad input, and the unit testbenches failing on the surviving mutants that they catch |
 
 `build/` holds every generated file. It can be a link to a cache folder.
