@@ -1948,7 +1948,9 @@ files. It changes four files and the vector generator:
      - ``ID_VALUE`` gives way to ``ID_BLOCK`` (``0x5BD0``), and the register block
        reads ``{ID_BLOCK, 8'd0, 8'(SLOTS)}``.
    * - ``tb/sbd_tb_model.sv``
-     - The bench expects ``ID`` from ``SBD_SLOTS``.
+     - The bench model gives ``ID_VALUE`` from ``SBD_SLOTS``. The top-level
+       testbench expects ``ID_VALUE`` at every ``ID`` read, so its own file is
+       unchanged.
    * - ``model/sbd_model.py``
      - The model takes the slot count, reads ``ID`` from it, and its self-test
        checks the field rule at three and four slots.

@@ -185,5 +185,18 @@ final netlist:
    differs registers u_cfg_regs.core_rdata[1]
    differs registers u_cfg_regs.core_rdata[2]
 
-Not run on this build: ``make gate-power``, the three-slot block's views and
-``make checks-faults TOP=skardu_sbd`` but for ``check-base-digest-fault``.
+``make -k checks-faults TOP=skardu_sbd4`` on the same build ended with exit 0:
+every own check of the derivative was rejected on its bad input, the new
+``check-base-digest-fault``, ``check-ir-limit-fault`` and
+``model-selftest-fault`` among them, and ``eco-nets-fault``,
+``check-gds-layers-fault`` and ``check-base-instances-fault`` on the derivative's
+base. ``make check-base-digest-fault TOP=skardu_sbd`` rejected its copy on the
+same 18 layers and the DEF.
+
+CI (``.ci/run`` in a clean clone of ba8a5d9 with an empty ``HOME``) passed its 9
+steps, ``ci-eco`` among them, in 18 minutes 49 seconds while the machine also ran
+the fault targets above.
+
+Not run on this build: ``make gate-power``, the three-slot block's views,
+``check-views-fault`` on release 1.5's views, and ``make checks-faults
+TOP=skardu_sbd`` but for ``check-base-digest-fault``.
