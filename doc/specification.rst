@@ -2020,7 +2020,8 @@ In run r21 every figure of the derivative came out as in release 1.4, but 0.3 ps
 of setup in shift mode: setup +49.8 ps at SS, hold +9.1 ps at FF, 34.38 mW
 without the macros, 1.54% of drop, 303.2 and 61.8 ps of insertion and skew at
 SS, 1.4% SLVT and 1,182 hold buffers. The slowest of the three bits, bit 2, has
-+161.5 ps of setup at SS, and seven nets took 42 um of new wire and 35 vias.
++161.5 ps of setup at SS. With the seven nets rewired, the signal wire grew by
+42 um and 35 vias.
 
 ``make eco-base-fails`` shows the release 1.5 bench failing on release 1.4's RTL
 at the ``ID`` read, and equivalence and gate simulation failing on release 1.4's

@@ -197,6 +197,8 @@ CI (``.ci/run`` in a clean clone of ba8a5d9 with an empty ``HOME``) passed its 9
 steps, ``ci-eco`` among them, in 18 minutes 49 seconds while the machine also ran
 the fault targets above.
 
-Not run on this build: ``make gate-power``, the three-slot block's views,
-``check-views-fault`` on release 1.5's views, and ``make checks-faults
-TOP=skardu_sbd`` but for ``check-base-digest-fault``.
+``make check-views-fault`` on release 1.5's views rejected the moved clock pin,
+the fast model under the slow name, the late early arc and the lowered setup.
+
+Not run on this build: ``make gate-power``, the three-slot block's views and
+``make checks-faults TOP=skardu_sbd`` but for ``check-base-digest-fault``.
