@@ -3,8 +3,8 @@ Release 1.5 build
 
 Run r21 is the release build of release 1.5, in a clean clone with an empty
 ``build/``. ``make signoff`` at commit 9c84590, whose stage inputs are release
-1.4's, built both layouts side by side, and the run was stopped once they were
-built. The clone was then brought to a010728 and ``make signoff
+1.4's, built both layouts side by side, and the run was stopped during the
+sign-off that followed, whose results were not used. The clone was then brought to a010728 and ``make signoff
 SIGNOFF_RECORD=skardu_sbd4_eco`` ran on the same build, with no base stage
 rebuilt: it checked both layouts against release 1.4's digest, built the ECO,
 signed off the four configurations and ran the own checks of both blocks and the
@@ -166,6 +166,26 @@ is unchanged, V0 and below, SDT, SLVT and LVT among them
      - 41.67, 40.78 MS/s
      - 41.67, 40.78 MS/s
 
+Second pass
+-----------
+
+A plain ``make signoff`` ran once more on the same build at ba8a5d9, whose code
+is 04398f6's. The digest check rewrites the stamp that the ECO depends on, so it
+routed the ECO again (1,024 s, no marker), and the final DEF came out
+byte-identical a third time. Every part passed:
+
+::
+
+   base_digest: 49 items of skardu_sbd equal the digest, checked in 17 s
+   base_digest: 49 items of skardu_sbd4 equal the digest, checked in 20 s
+   SIGNOFF PASS skardu_sbd_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS skardu_sbd4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS skardu_sbd4_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   eco-all-checks: passed: model-selftest eco-netlist-three eco-nets eco-layers eco-own-checks eco-scan-shift eco-power-parts eco-hold-report eco-spare-report eco-picture
+   signoff: passed: signoff-skardu_sbd_1g25 signoff-skardu_sbd own-checks-skardu_sbd signoff-skardu_sbd4 signoff-skardu_sbd4_eco own-checks-skardu_sbd4 eco-checks-skardu_sbd4
+   signoff: failed: none
+
 Views and faults
 ----------------
 
@@ -191,7 +211,8 @@ every own check of the derivative was rejected on its bad input, the new
 ``model-selftest-fault`` among them, and ``eco-nets-fault``,
 ``check-gds-layers-fault`` and ``check-base-instances-fault`` on the derivative's
 base. ``make check-base-digest-fault TOP=skardu_sbd`` rejected its copy on the
-same 18 layers and the DEF.
+same 18 layers and the DEF, and ``make -k checks-faults TOP=skardu_sbd`` also
+ended with exit 0.
 
 CI (``.ci/run`` in a clean clone of ba8a5d9 with an empty ``HOME``) passed its 9
 steps, ``ci-eco`` among them, in 18 minutes 49 seconds while the machine also ran
@@ -200,5 +221,4 @@ the fault targets above.
 ``make check-views-fault`` on release 1.5's views rejected the moved clock pin,
 the fast model under the slow name, the late early arc and the lowered setup.
 
-Not run on this build: ``make gate-power``, the three-slot block's views and
-``make checks-faults TOP=skardu_sbd`` but for ``check-base-digest-fault``.
+Not run on this build: ``make gate-power`` and the three-slot block's views.

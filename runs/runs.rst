@@ -219,7 +219,7 @@ table.
      - 8,267.1 um2 (no cell added)
      - r20_trial_release_1_5.rst
    * - r21
-     - 62b0d45 and ``eco/release_1_5.patch``, 9c84590 and a010728
+     - 62b0d45 and ``eco/release_1_5.patch``; 9c84590, a010728, 04398f6 and ba8a5d9
      - both layouts from a clean checkout, the ECO, four configurations signed off and released, ECO views
      - +37.7 ps at 800 ps, +237.7 ps at 1,000 ps, +49.8 ps for ``skardu_sbd4`` and ``skardu_sbd4_eco``
      - 0

@@ -37,7 +37,11 @@ checked both digests, built the ECO and signed off four configurations, the
 ECO's recording its figures. Its ECO checks failed on `make eco-nets`, whose
 list of rewired nets reached the comparison one net long. Commit 04398f6 fixes
 that target alone, and `make eco-all-checks` passed at it on the same build.
-`signoff run --release` ran at a010728, whose sign-off inputs are 04398f6's:
+`signoff run --release` ran at a010728, whose sign-off inputs are 04398f6's. A
+plain `make signoff` then ran once more on the same build at ba8a5d9, whose
+code is 04398f6's. It checked both digests, routed the ECO again to a
+byte-identical DEF, signed off all four configurations against their recorded
+figures and passed every own check and ECO check:
 
 ```
 make signoff SIGNOFF_RECORD=skardu_sbd4_eco:
@@ -57,6 +61,15 @@ SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt, le
 SIGNOFF PASS skardu_sbd4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 SIGNOFF PASS skardu_sbd4_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 make eco-check-views: 85 passed (release 1.5's views of skardu_sbd4, LEF equal to release 1.4's)
+make signoff at ba8a5d9, same build:
+base_digest: 49 items of skardu_sbd equal the digest, checked in 17 s
+base_digest: 49 items of skardu_sbd4 equal the digest, checked in 20 s
+SIGNOFF PASS skardu_sbd_1g25: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS skardu_sbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS skardu_sbd4: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS skardu_sbd4_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+signoff: passed: signoff-skardu_sbd_1g25 signoff-skardu_sbd own-checks-skardu_sbd signoff-skardu_sbd4 signoff-skardu_sbd4_eco own-checks-skardu_sbd4 eco-checks-skardu_sbd4
+signoff: failed: none
 ```
 
 `signoff/pending` is empty.
