@@ -227,6 +227,10 @@ Open, and not a sign-off item:
   the three `ID` bits alone.
 - `make signoff` signs off one block's configurations at a time, because five
   sign-off runs side by side ran the 48 GB machine out of memory (run r20).
+- `make signoff` routes the ECO again after every digest check, because the
+  check rewrites the stamp that the ECO depends on. That costs about 20 minutes
+  a run; the route is deterministic, and its DEF came out byte-identical in all
+  three routes of runs r20 and r21.
 - `make gate-power` was not run on the release build and still splits the
   three-slot block's 1.0 GHz run only.
 - Each release before 1.4 builds from its commit, but its `signoff run` compares
