@@ -115,7 +115,8 @@ inverters and 78 TIELO among them. The seven rewired nets are ``_47628_`` (bit
 instead of ``cell_1420``), ``_47639_`` (now to the NOR2 instead of
 ``cell_1415``), ``spare_g65_low`` (two loads more), ``spare_g63_low`` (three
 loads fewer) and the new ``u_cfg_regs.id_bit2_n`` and ``u_cfg_regs.id_bit2``
-(``runs/r21_eco_nets.csv``). ``runs/r21_spares.csv`` lists every spare, and
+(``runs/r21_eco_nets.csv``). ``runs/r21_spares.csv`` lists every spare, ``runs/r21_spares.txt`` sums them up
+with those in use, and
 ``runs/r21_routed_spares.png`` frames the three in use.
 
 The layers that change are M1 to M5 and V1 to V4; every other of the 45 layers
