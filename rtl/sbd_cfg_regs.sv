@@ -121,7 +121,7 @@ module sbd_cfg_regs
   always_comb begin
     register_rdata = 32'd0;
     if (select_id) begin
-      register_rdata = ID_VALUE;
+      register_rdata = {ID_BLOCK, 8'd0, 8'(SLOTS)};
     end else if (select_ctrl) begin
       register_rdata = {31'd0, mode};
     end else if (select_status) begin

@@ -19,7 +19,9 @@ package sbd_pkg;
   parameter int LINE_RECORDS = 16;
 
   // register map
-  parameter logic [31:0] ID_VALUE = 32'h5BD0_0003;
+  // ID reads by field: [31:16] ID_BLOCK names the block, [15:8] is 0 and
+  // [7:0] is the number of tap slots (Skardu-SBD Interface, register map).
+  parameter logic [15:0] ID_BLOCK = 16'h5BD0;
   parameter logic [15:0] ADDR_ID = 16'h0000;
   parameter logic [15:0] ADDR_CTRL = 16'h0001;
   parameter logic [15:0] ADDR_STATUS = 16'h0002;

@@ -6,6 +6,7 @@ module sbd_sequencer
   parameter int SLOTS = sbd_pkg::SLOTS
 ) (
   input  logic                    clk,
+  input  logic                    hold,
   input  logic                    reset,
   input  logic                    head_valid,
   input  logic [SAMPLE_WIDTH-1:0] head_sample,
@@ -75,14 +76,17 @@ module sbd_sequencer
   // choose the next cycle
   // A waiting kernel operation gets the first bubble after an output, and an
   // output that is ready goes first after any bubble, so an output is delayed
-  // by at most one cycle.
+  // by at most one cycle. No kernel operation is granted while hold is
+  // asserted, because the register block acknowledges a kernel write at its
+  // grant and the reset that follows would clear the write on its way to the
+  // bank. The access is then performed again after the reset.
   assign boundary = ~iss_valid | iss_last;
   assign continue_output = iss_valid & ~iss_last;
   assign need_word = head_first | (byte_position == 2'd3);
   assign need_record = head_first;
   assign credit_ok = (~need_word | (word_credits != 10'd0)) & (~need_record | (record_credits != 5'd0));
   assign start_ready = head_valid & credit_ok;
-  assign do_kop = boundary & kop_request & (~start_ready | ~bubble_used);
+  assign do_kop = boundary & kop_request & ~hold & (~start_ready | ~bubble_used);
   assign do_start = boundary & start_ready & ~do_kop;
   assign pop = do_start;
   assign kop_grant = do_kop;

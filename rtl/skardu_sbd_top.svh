@@ -107,6 +107,7 @@
     .SLOTS (SLOTS)
   ) u_sequencer (
     .clk               (clk),
+    .hold              (hold),
     .reset             (reset),
     .head_valid        (head_valid),
     .head_sample       (head_sample),

@@ -33,7 +33,8 @@ package sbd_tb_model;
   // STEPS + 31 cycles after its handshake.
   localparam int WRITE_DELAY = STEPS + 31;
 
-  localparam logic [31:0] ID_VALUE = 32'h5BD0_0003;
+  // ID by field: block, 0, tap slots
+  localparam logic [31:0] ID_VALUE = {16'h5BD0, 8'h00, 8'(SLOTS)};
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CTRL = 16'h0001;
   localparam logic [15:0] ADDR_STATUS = 16'h0002;

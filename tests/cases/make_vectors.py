@@ -34,7 +34,9 @@ def word_record(data, first, last, keep):
 class Case:
     def __init__(self, seed):
         self.rng = random.Random(seed)
-        self.detector = model.Detector()
+        # The result words do not depend on the slot count, so one file
+        # serves both blocks.
+        self.detector = model.Detector(3)
         self.stimulus = []
         self.words = []
         self.samples = 0
