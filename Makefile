@@ -13,7 +13,7 @@ include flow/eco.mk
 include signoff/signoff.mk
 
 .PHONY: ci
-ci: ci-signoff ci-flow ci-early ci-floorplan ci-netlist ci-sbd4-signoff ci-sbd4-flow ci-eco
+ci: ci-signoff ci-flow ci-early ci-floorplan ci-netlist ci-sbd4-signoff ci-sbd4-flow ci-model
 
 include flow/route.mk
 include flow/views.mk
@@ -25,6 +25,5 @@ include scripts/hold.mk
 include scripts/power.mk
 include scripts/pins.mk
 include scripts/eco_checks.mk
-include scripts/base_digest.mk
 include scripts/netlist.mk
 include scripts/congestion.mk

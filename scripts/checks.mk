@@ -22,7 +22,7 @@ SPARE_SHARE_PCT := 1.0
 CHECK_FOLDER :=
 else ifeq ($(TOP),skardu_sbd4)
 CHECK_DESIGN := design_sbd4.json
-CHECK_ID := 5BD00003
+CHECK_ID := 5BD00004
 CHECK_PERIOD_PS := 1000
 TEST_MODE_FAULT_PERIOD_PS := 800
 VIRUS_PERIOD_NS := 1.0
@@ -110,8 +110,7 @@ checks-faults: check-reset-x-fault check-scan-shift-fault check-scan-held-fault 
   check-detect-fault check-pins-fault check-spare-flops-fault spare-share-fault hold-report-fault hold-limit-fault \
   power-parts-fault power-bar-fault check-test-mode-period-fault \
   check-restitch-fault check-base-instances-fault check-gds-layers-fault check-test-mode-fault eco-nets-fault \
-  check-lane-fault check-detect-pair-fault check-unit-mutants check-grades-fault \
-  check-base-digest-fault model-selftest-fault
+  check-lane-fault check-detect-pair-fault check-unit-mutants check-grades-fault model-selftest-fault
 
 check-reset-x-fault: $(CHECK_CELLS)
 	@rm -rf $(CHECKS_DIR)/fault_reset/rtl && mkdir -p $(CHECKS_DIR)/fault_reset
@@ -263,3 +262,29 @@ check-restitch-fault: $(BUILD)/5_place.odb
 unit-report: $(BUILD)/6_final.odb
 	DATABASE=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CLOCK_TREE_BUILT=1 \
 	  UNIT_REPORT=$(BUILD)/reports/units_final.txt $(CHECK_OPENROAD) scripts/unit_slack.tcl
+
+# the reference model's self-test at each slot count
+MODEL_SLOT_COUNTS := 3 4
+
+.PHONY: model-selftest model-selftest-fault
+model-selftest:
+	@for slots in $(MODEL_SLOT_COUNTS); do \
+	  echo "model-selftest: model/sbd_model.py selftest $$slots"; \
+	  python3 model/sbd_model.py selftest $$slots || exit 1; \
+	done
+
+# a model copy that gives every block three slots in ID
+# The target passes only when the four-slot self-test fails on the ID check.
+MODEL_FAULT_DIR = $(CHECKS_DIR)/model_fault
+
+model-selftest-fault:
+	@rm -rf $(MODEL_FAULT_DIR) && mkdir -p $(MODEL_FAULT_DIR)
+	sed 's/return (ID_BLOCK << 16) | slots/return (ID_BLOCK << 16) | 3/' model/sbd_model.py > $(MODEL_FAULT_DIR)/sbd_model.py
+	@if cmp -s model/sbd_model.py $(MODEL_FAULT_DIR)/sbd_model.py; then \
+	  echo "model-selftest-fault: nothing was planted"; exit 1; fi
+	@if python3 $(MODEL_FAULT_DIR)/sbd_model.py selftest 4 > $(MODEL_FAULT_DIR)/selftest.log 2>&1; then \
+	  cat $(MODEL_FAULT_DIR)/selftest.log; echo "model-selftest-fault: the self-test passed a three-slot ID"; exit 1; fi
+	@grep "ID\|FAIL" $(MODEL_FAULT_DIR)/selftest.log
+	@grep -q "^selftest: ID check gives 0x5BD00003" $(MODEL_FAULT_DIR)/selftest.log \
+	  || { echo "model-selftest-fault: failed, but not on the ID check, see $(MODEL_FAULT_DIR)/selftest.log"; exit 1; }
+	@echo "model-selftest-fault: three-slot ID in a four-slot model rejected as expected"

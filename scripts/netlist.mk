@@ -1,17 +1,17 @@
-# Three-slot netlist against release 1.3
+# Three-slot netlist against release 1.5.1
 
-# The three-slot block must synthesize to release 1.3's netlist, cell for cell
-# and name for name, while the derivative shares its units.
+# The three-slot block must synthesize to release 1.5.1's netlist, cell for
+# cell and name for name, while a derivative shares its units.
 NETLIST_DIR ?= $(CHECKS_DIR)/netlist
 NETLIST ?= build/skardu_sbd/1_synth.v
-RELEASE_NETLIST_SUMMARY := tests/cases/netlist_release_1_3.txt
+RELEASE_NETLIST_SUMMARY := tests/cases/netlist_release_1_5_1.txt
 
 .PHONY: check-netlist check-netlist-fault netlist-reference
 
 # synthesize again when the shared top body changes
 build/skardu_sbd/1_synth.v: $(wildcard rtl/*.svh)
 
-# cell counts and instance names against release 1.3
+# cell counts and instance names against release 1.5.1
 check-netlist: $(NETLIST)
 	@mkdir -p $(NETLIST_DIR)
 	@echo "check-netlist: summarizing $(NETLIST)"
@@ -36,9 +36,9 @@ check-netlist-fault: $(NETLIST)
 	done
 	@echo "check-netlist-fault: retyped and renamed cells rejected as expected"
 
-# regenerate the release summary from release 1.3's synthesized netlist
+# regenerate the release summary from release 1.5.1's synthesized netlist
 # RELEASE_NETLIST names that netlist, which is kept outside the repository.
 netlist-reference:
-	@test -n "$(RELEASE_NETLIST)" || { echo "netlist-reference: set RELEASE_NETLIST to release 1.3's 1_synth.v"; exit 1; }
+	@test -n "$(RELEASE_NETLIST)" || { echo "netlist-reference: set RELEASE_NETLIST to release 1.5.1's 1_synth.v"; exit 1; }
 	python3 scripts/netlist_summary.py $(RELEASE_NETLIST) $(RELEASE_NETLIST_SUMMARY) \
-	  --source "the synthesized netlist of release 1.3 (build/skardu_sbd/1_synth.v)"
+	  --source "the synthesized netlist of release 1.5.1 (build/skardu_sbd/1_synth.v)"

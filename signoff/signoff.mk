@@ -2,12 +2,10 @@
 
 # blocks and their sign-off configurations
 # The three-slot layout is closed at 800 ps and signed off in both speed
-# grades, released grade first. The four-slot derivative has one grade, and
-# its release 1.5 ECO a configuration of its own on the ECO's layout.
+# grades, released grade first. The four-slot derivative has one grade.
 BLOCKS := skardu_sbd skardu_sbd4
 CONFIGS_skardu_sbd := skardu_sbd_1g25 skardu_sbd
-CONFIGS_skardu_sbd4 := skardu_sbd4 skardu_sbd4_eco
-ECO_CONFIGS := skardu_sbd4_eco
+CONFIGS_skardu_sbd4 := skardu_sbd4
 SIGNOFF_CONFIGS := $(foreach block,$(BLOCKS),$(CONFIGS_$(block)))
 SIGNOFF_GRADES := $(CONFIGS_$(TOP))
 RELEASE_NAME := $(firstword $(SIGNOFF_GRADES))
@@ -18,7 +16,7 @@ KIT_MACROS := fakeram7_128x64 fakeregfile_64x64 fakeram7_256x32
 KIT_LIBS := $(foreach macro,$(KIT_MACROS),build/kit/$(macro).lib)
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: kit-libs ci-signoff ci-flow ci-early ci-floorplan ci-netlist ci-sbd4-signoff ci-sbd4-flow ci-eco
+.PHONY: kit-libs ci-signoff ci-flow ci-early ci-floorplan ci-netlist ci-sbd4-signoff ci-sbd4-flow ci-model
 .PHONY: check-floorplan power-sources layout signoff block-signoff
 .PHONY: check-grades check-grades-fault
 
@@ -72,17 +70,9 @@ ci-sbd4-signoff: kit-libs
 	signoff run signoff/skardu_sbd4.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ci_sbd4 --only lock,design,bench,mutants,coverage
 	@echo "ci step ci-sbd4-signoff passed"
 
-# the release 1.5 patch on a copy: the ECO configuration's source checks,
-# the patched bench on the three-slot RTL in its released grade, and the
-# reference model's self-test at both slot counts
-ci-eco: kit-libs eco-source
-	@echo "ci-eco: signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage"
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco --only lock,design,bench,mutants,coverage
-	@echo "ci-eco: signoff run $(ECO_SIGNOFF_CONFIG) --only bench on the patched three-slot RTL"
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/ci_eco_three --only bench \
-	  -D eco_design=$(ECO_SRC)/design_1g25.json
-	$(MAKE) model-selftest
-	@echo "ci step ci-eco passed"
+# the reference model's self-test at both slot counts
+ci-model: model-selftest
+	@echo "ci step ci-model passed"
 
 # Steps of a block other than the three-slot one print their own name, so
 # that a derivative's pass is never read as the three-slot block's.
@@ -141,11 +131,7 @@ power-sources: $(BUILD)/6_final.odb
 	@echo "power-sources: $(POWER_SOURCE_CONFIGS) match the final grid"
 
 # one block's layout, ready for sign-off
-# The layout must match release 1.4's digest, and the derivative's is then
-# taken through the ECO.
-LAYOUT_ECO := $(if $(filter $(ECO_TOP),$(TOP)),$(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds)
-
-layout: kit-libs $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds power-sources check-base-digest $(LAYOUT_ECO)
+layout: kit-libs $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds power-sources
 
 # full sign-off
 # Both layouts are built side by side, each at THREADS threads, and each
@@ -196,9 +182,6 @@ signoff: kit-libs
 	  done; \
 	  if $(MAKE) TOP=$$block own-checks; then passed="$$passed own-checks-$$block"; \
 	  else failed="$$failed own-checks-$$block"; fi; \
-	  [ "$$block" = "$(ECO_TOP)" ] || continue; \
-	  if $(MAKE) TOP=$$block eco-all-checks; then passed="$$passed eco-checks-$$block"; \
-	  else failed="$$failed eco-checks-$$block"; fi; \
 	done; \
 	echo "signoff: passed:$${passed:- none}"; \
 	echo "signoff: failed:$${failed:- none}"; \
@@ -212,17 +195,13 @@ block-signoff: kit-libs
 print-configs:
 	@echo $(SIGNOFF_GRADES)
 
-# one configuration on its block's final layout, or on the ECO's
-SIGNOFF_GRADE_TARGETS := $(addprefix signoff-,$(filter-out $(ECO_CONFIGS),$(SIGNOFF_GRADES)))
+# one configuration on its block's final layout
+SIGNOFF_GRADE_TARGETS := $(addprefix signoff-,$(SIGNOFF_GRADES))
 
-.PHONY: $(SIGNOFF_GRADE_TARGETS) signoff-$(ECO_TOP)_eco
+.PHONY: $(SIGNOFF_GRADE_TARGETS)
 $(SIGNOFF_GRADE_TARGETS): signoff-%: kit-libs $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$* $(SIGNOFF_FLAGS) \
 	  $(if $(filter $*,$(SIGNOFF_RECORD)),--record)
-
-signoff-$(ECO_TOP)_eco: kit-libs $(ECO_STAMP) $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.gds
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO_TOP)_eco $(SIGNOFF_FLAGS) \
-	  $(if $(filter $(ECO_TOP)_eco,$(SIGNOFF_RECORD)),--record)
 
 # own checks on the final database
 # scripts/checks.mk may set OWN_CHECKS with = or := to replace this list.

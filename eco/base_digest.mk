@@ -1,5 +1,8 @@
 # Digest of the released base layout
 
+# Release 1.5 checks its base with these targets (eco/release_1_5.mk). The
+# Makefile does not include them.
+
 BASE_DIGEST ?= eco/base_release_1_4.txt
 BASE_DIGEST_BLOCKS := skardu_sbd skardu_sbd4
 BASE_DIGEST_RELEASE ?= run r19's build of release 1.4
