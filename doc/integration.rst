@@ -251,9 +251,8 @@ run r18, its first full pass, which met every target. For the level above:
   on the die. The M6 and M7 straps are at 2.7 um, half the three-slot pitch, and
   the worst static drop is 1.54% (VSS, north-east corner), 1.92% at 1.25 times
   the virus power (estimate).
-* Scan. Eight chains as in the three-slot block: seven on ``clk`` of 938 or 939
-  flip-flops and one on ``cfg_clk`` of 84. ``u_output.test_mode_held`` and the 79
-  spare flip-flops are on no chain.
+* Scan. Eight chains as in the three-slot block, seven on ``clk`` and one on
+  ``cfg_clk``, with the lengths given in section Scan.
 * Views. ``make views TOP=skardu_sbd4`` writes the same views, named
   ``skardu_sbd4``, into ``build/skardu_sbd4/views``, with the timing models at
   1.0 ns and the SDC of func and shift (section Hand-off views).
@@ -436,9 +435,12 @@ Resets
 ``rst_n`` resets the core and ``cfg_rst_n`` the register port. Both are active low
 and asynchronous at the pins. Each pin reaches only the first stage of its own
 three-flip-flop synchronizer, and the logic behind it resets synchronously, so
-you can assert and release the two resets at any time and in any order. Keep both
-clocks running at their function frequencies while a reset is low, because the
-minimum lengths count their edges.
+after power-up you can assert and release the two resets at any time and in any
+order. At power-up, ``cfg_rst_n`` must fall at least 20 ns (five ``cfg_clk``
+cycles) before ``rst_n`` rises, so that the port is reset before the core runs.
+Keep both clocks running at their function frequencies while a reset is low,
+because the minimum lengths count their edges. Outside a reset, ``cfg_clk`` can
+stop while no access is outstanding.
 
 .. list-table::
    :header-rows: 1
@@ -467,33 +469,41 @@ Resets.
 Scan
 ====
 
-The block has eight scan chains, which hold all 5,432 flip-flops of the
-function. A chain never mixes the two clocks. The 57 spare flip-flops are on no
-chain, and their D inputs are tied low.
+The block has eight scan chains, which hold every function flip-flop but one,
+5,513 flip-flops in ``skardu_sbd`` (run r16) and 6,656 in ``skardu_sbd4`` (run
+r19). A chain never mixes the two clocks. The spare flip-flops, 62 in
+``skardu_sbd`` and 79 in ``skardu_sbd4``, are on no chain, and their D inputs are
+tied low.
 
-In release 1.3 the chains hold every function flip-flop but one. The register
-that holds ``test_mode`` for the output stage (``u_output.test_mode_held``) is a
-plain flip-flop on no chain, because it gates the enables of the output SRAMs and
-shifted data in it would enable them during shift. It follows ``test_mode`` one
-cycle later, so with ``test_mode`` high from before ``scan_en`` rises it holds the
-output SRAMs idle for the whole shift. The chain lengths of release 1.3 are
-776 flip-flops on chains 0 to 3, 775 on chains 4 to 6 and 84 on chain 7.
+The register that holds ``test_mode`` for the output stage
+(``u_output.test_mode_held``) is a plain flip-flop on no chain, because it gates
+the enables of the output SRAMs and shifted data in it would enable them during
+shift. It follows ``test_mode`` one cycle later, so with ``test_mode`` high from
+before ``scan_en`` rises it holds the output SRAMs idle for the whole shift.
 
-.. list-table:: Scan chains, run r12
+.. list-table:: Scan chains, flip-flops per chain, runs r16 and r18
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flip-flops
-     - At ``scan_out``
-   * - 0 to 6
+     - ``skardu_sbd`` (run r16)
+     - ``skardu_sbd4`` (run r18)
+   * - 0 to 3
      - ``clk``
-     - 764 each
-     - as shifted in
+     - 776
+     - 939
+   * - 4 and 5
+     - ``clk``
+     - 775
+     - 939
+   * - 6
+     - ``clk``
+     - 775
+     - 938
    * - 7
      - ``cfg_clk``
      - 84
-     - as shifted in
+     - 84
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The ASAP7 scan flip-flops
 have only an inverting output, so a chain with an odd number of stages inverts.
@@ -507,14 +517,15 @@ To shift, follow these steps:
    no SRAM is read or written.
 #. Set ``scan_en`` high. Every clock gate then passes its clock, and every
    flip-flop on a chain takes its scan input.
-#. Run ``clk`` and ``cfg_clk`` at up to 100 MHz. Chains 0 to 6 need 764 ``clk``
-   cycles to load and chain 7 needs 84 ``cfg_clk`` cycles.
+#. Run ``clk`` and ``cfg_clk`` at up to 100 MHz. Chains 0 to 6 need 776 ``clk``
+   cycles to load in ``skardu_sbd`` and 939 in ``skardu_sbd4``, and chain 7
+   needs 84 ``cfg_clk`` cycles.
 
 In function you must hold ``scan_en`` and ``test_mode`` low. Only the shift is
 constrained (mode shift). Capture, with ``scan_en`` low and ``test_mode`` high,
 has no mode in the constraints and was not timed. The project's shift check
-passed a 96-bit pattern through every chain of the routed netlist of run r12 with
-no error, with both resets held low.
+passed a 96-bit pattern through every chain of the routed netlist of each block
+with no error, with both resets held low (runs r16 and r19).
 
 Power
 =====

@@ -299,9 +299,9 @@ Results
 A word is taken at a rising edge of ``clk`` where ``res_valid`` and
 ``res_ready`` are both high. ``res_valid`` comes from a register and does not
 depend on ``res_ready``. Once ``res_valid`` is high, it and every ``res_*``
-output hold until the word is taken. Between words ``res_valid`` can stay low for
-a cycle even while words wait, so do not expect one word per cycle during a
-drain.
+output hold until the word is taken. During a drain ``res_valid`` is low for one
+cycle after every two words, and for one more when a finished word is written to
+the bank being read.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +324,8 @@ Every line begins a new word, so a line of ``N`` results gives ``ceil(N/4)``
 words. A one-word line has both ``res_first`` and ``res_last`` set. A line's last
 word can leave only after the line has closed, by ``rf_last`` or by the next
 ``rf_first``, because until then the block cannot know that the word is the last.
+While a line is open, its latest complete word waits, with any partial word
+behind it, until the line closes or the next word is complete.
 
 The output path holds 514 words (512 in the output banks, one in the skid
 register and one on ``res_data``) and the records of up to 16 lines. While
@@ -509,7 +511,8 @@ is ignored without an error. ``b`` is the band, 0 to 3.
      - the input FIFO is empty
    * - ``STATUS``
      - 1
-     - the output FIFO is empty and ``res_valid`` is low
+     - the output FIFO is empty and ``res_valid`` is low. Results in the pipeline
+       and the partial word of an open line are not counted.
    * - ``STATUS``
      - 2
      - a line is open at the input
@@ -707,8 +710,10 @@ Specification, section Resets.
      - edge k+2, then a new request after release
 
 A transfer at edge k, k+1 or k+2 may complete and belongs to the time before the
-reset. No transfer completes from edge k+3 until the reset has ended. The two
-resets can be asserted and released in any order.
+reset. No transfer completes from edge k+3 until the reset has ended. After
+power-up the two resets can be asserted and released in any order. At power-up,
+``cfg_rst_n`` must fall at least 20 ns (five ``cfg_clk`` cycles) before ``rst_n``
+rises, so that the port is reset before the core runs.
 
 A core reset of at least 16 ns meets both grades and ``skardu_sbd4``. The lengths
 are derived in Skardu-SBD Specification, section Minimum reset length.
@@ -860,7 +865,9 @@ idle from the first shift.
        path empty and no line open when ``test_mode`` rises, lines of one sample
        each stop the input after exactly 20 samples (16 one-word lines with their
        records and 4 samples in the input FIFO), and ``rf_ready`` then stays low
-       until ``test_mode`` falls and words are taken.
+       until ``test_mode`` falls. The two words then read into ``res_data`` and
+       the skid register free their records, so two more one-sample lines are
+       taken before a word is taken.
 
 A word passes four steps inside the block before it reaches ``res_data``. With the
 output path empty, if ``res_valid`` rises for a word in cycle ``v``, the word is

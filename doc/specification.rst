@@ -770,8 +770,11 @@ the limit. The 19th sample waits at the head of the input FIFO, which fills with
 = 22 samples. Lines that alternate between codes take the same number, because a
 code change costs no credit and no cycle. A line left open when ``res_ready``
 falls holds a record, and its last words later take ``res_data`` and the skid
-register, so fewer lines start (19 or 20 were measured, depending on the line's
-length). The ``backpressure`` run therefore closes any open line and drains
+register, so fewer lines start. With ``n`` of the open line's words not yet
+taken when ``res_ready`` falls, and no other word waiting, one-sample lines stop
+the input after ``22 - min(n, 3)`` samples. An open line of 1 to 4 samples held
+from its start gives 21, one of 5 to 8 samples gives 20, and one of 9 or more
+gives 19. The ``backpressure`` run therefore closes any open line and drains
 before it checks the number.
 
 From release 1.2 on, no word is read from the banks while ``test_mode`` is 1, so
@@ -1002,6 +1005,13 @@ domain to settle.
   ``cfg_clk`` cycle), and drop ``ack_level``. The port then needs two edges to see
   ``ack_level`` low before it takes a new request. One more cycle covers the phase
   between the clocks, giving 3 + 1 + 1 + 2 + 1 = 8 cycles.
+* At power-up, ``req_level`` and the held direction, address and data keep their
+  power-up values until the port's reset acts at its edge k+3, and a core that
+  runs earlier takes them as a request. Edge k comes within one ``cfg_clk``
+  period of the fall of ``cfg_rst_n``, or one edge later, so the port is reset
+  at most 2 + 3 = 5 cycles (20 ns) after the fall. The core first acts at its
+  edge j+3, after ``rst_n`` rises, so ``cfg_rst_n`` must fall at least 20 ns
+  before ``rst_n`` rises.
 
 What each reset clears
 ----------------------
