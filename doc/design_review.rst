@@ -16,7 +16,8 @@ the failing case. R30 to R32 cover release 1.4, the four-slot derivative
 ``skardu_sbd4``, and take the three-slot rules applied to four slots as the
 failing case. N1 to N3 cover release 1.5, in which a metal-only ECO gives the
 derivative its own ``ID``, and take release 1.4's base and model as the failing
-case. Testbench runs are selected with ``+test=NAME``, and each is
+case. N4 is a later change to the kernel grant, found in release 1.5 and fixed
+in release 1.5.1. Testbench runs are selected with ``+test=NAME``, and each is
 also run on the synthesized and final netlists in gatesim.
 
 .. list-table::
@@ -428,6 +429,23 @@ also run on the synthesized and final netlists in gatesim.
      - None can be run against a part. The patched bench expects each block's
        value at the ``ID`` read (``registers``), and release 1.4's derivative
        fails it (``make eco-base-fails``).
+   * - N4
+     - The host writes ``0x00510038`` to kernel address ``0x241C`` (old word
+       ``0x004E0035``) at 1.0 ns, and a minimum core reset starts so that the
+       write bubble is granted in the cycle after edge k+1. The register block
+       raises ``ack_level`` at the grant, the port samples it and pulses
+       ``cfg_ack`` during the reset, and the reset clears ``kop_valid`` before
+       the bank is written. After the reset the word reads ``0x004E0035``.
+     - high
+     - The sequencer grants no bank operation while ``hold`` is asserted, so
+       the last grant is taken at edge k+1 and its bank write at edge k+3 is not
+       cleared. A later write stays pending and is performed again after the
+       reset. Register writes finished at edge k+2 are cleared by the reset as
+       stated, and kernel and register reads keep their read data.
+     - ``reset_minimum`` in both blocks and grades: kernel writes with the
+       write bubble at each of edges k-2 to k+4, idle, streaming and after a
+       first reset, at every ``cfg_clk`` phase. Release 1.5's RTL fails it
+       three times in each configuration, at edge k+2.
 
 The plan of release 1.3 was also corrected in these points, which had no failing
 case of their own:

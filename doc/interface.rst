@@ -734,7 +734,13 @@ times. With the core reset alone the host must see exactly one ``cfg_ack``, and
 a read chained to the write must get its own answer. The written register must
 read its reset value if the write was acknowledged before edge j+3 and the new
 value otherwise, every other setting must read its reset value and the kernel
-must keep its contents. The handshake and release checks of the other reset runs
+must keep its contents. The run then makes 84 kernel writes at 1.0 ns and 105
+at 0.8 ns, each timed so that its write bubble is granted at one of edges k-2 to
+k+4 of a minimum core reset. The writes are made with the sequencer idle, while
+samples stream at full rate and just after a first core reset, and the first
+``cfg_clk`` edge after the bubble is moved in steps of one ``clk`` cycle. For
+each write the host must see exactly one ``cfg_ack``, without ``cfg_error``, and
+read back the new word. The handshake and release checks of the other reset runs
 apply, and the run ends with the count of 22 one-sample lines against held
 results.
 
@@ -774,7 +780,9 @@ Core reset alone
        the access is performed again after the reset and then acknowledged. The
        host sees exactly one ``cfg_ack`` in either case.
    * - Kernel write between its read and its write bubble
-     - Performed again in full after the reset, then acknowledged.
+     - Performed again in full after the reset, then acknowledged. No write
+       bubble is granted after edge k+1, so once you have seen ``cfg_ack`` for a
+       kernel write, the bank holds the new value.
    * - Register contents
      - ``CTRL``, ``WEIGHT``, ``GAIN`` and ``OFFSET`` return to their reset
        values, even after a write acknowledged just before the reset, so you

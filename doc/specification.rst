@@ -795,7 +795,10 @@ it. While the sequencer is idle, every cycle is a bubble.
   has no write mask. The read takes one bubble, the merged word is held in the
   register block, and the write takes the next bubble that the rule below allows,
   after the next output with three slots and after the next two with four while
-  samples stream. The acknowledge is raised after the write.
+  samples stream. The register block raises the acknowledge when the write
+  bubble is granted, and the bank is written two edges later. No bubble is
+  granted while the core reset's ``hold`` is asserted, so a write whose
+  acknowledge has been raised always reaches the bank.
 
 In ``skardu_sbd`` at most one bubble is inserted per output. With continuous
 register traffic an output therefore takes 33 cycles, which is 37.9 MS/s at
@@ -954,7 +957,9 @@ asynchronous, either of two neighbouring edges can be edge ``k`` or ``j``.
    * - k
      - Stage 1 falls.
    * - k+1
-     - Stage 2 falls and asserts ``hold``.
+     - Stage 2 falls and asserts ``hold``. The sequencer grants no bank
+       operation while ``hold`` is asserted, so the last grant is taken at this
+       edge and its bank write, at edge k+3, is not cleared.
    * - k+2
      - The handshake output registers are cleared because ``hold`` is asserted
        (``rf_ready`` and ``res_valid`` in ``clk``, ``cfg_ack`` in ``cfg_clk``).
@@ -1031,7 +1036,8 @@ A register-port request that waits while the core is in reset is performed and
 acknowledged once the core leaves reset. An access that the core completed just
 before its reset may still be acknowledged. An access that the reset interrupted,
 such as a kernel write between its read and its write bubble, is performed again
-in full after the reset, so an access can be performed twice. No register has a
+in full after the reset, so an access can be performed twice. A kernel write
+whose write bubble is not granted by edge k+1 is interrupted so. No register has a
 side effect on read, so a repeated access is harmless.
 
 A port reset clears the port's state and ``cfg_ack``. ``req_level`` falls, so the

@@ -67,6 +67,19 @@ module skardu_sbd_tb;
   // with a bubble after every output.
   localparam int KERNEL_WAIT_EXTRA = 2 * (OUTPUTS_PER_BUBBLE - 1) * STEPS;
 
+  // An idle kernel write reads its bank word in the bubble after the decode, gets it
+  // three edges later and writes it back in the bubble after the merge, so the core
+  // grants the write bubble six edges after it would acknowledge a register.
+  localparam int KERNEL_WRITE_EDGES = ACK_EDGES + 6;
+
+  // kernel writes across a core reset
+  localparam int WRITE_IDLE = 0;
+  localparam int WRITE_STREAMING = 1;
+  localparam int WRITE_RELEASED = 2;
+  localparam int WRITE_LEAD_FIRST = -2;
+  localparam int WRITE_LEAD_LAST = 4;
+  localparam int WRITE_LINE_SAMPLES = 24;
+
   typedef struct {
     logic [15:0] data;
     bit first;
@@ -86,6 +99,7 @@ module skardu_sbd_tb;
   real clk_period;
   real cfg_period;
   real cfg_phase;
+  real cfg_stretch;
   logic clk;
   logic cfg_clk;
   realtime clk_rise;
@@ -107,10 +121,12 @@ module skardu_sbd_tb;
   end
 
   // Run the port clock 0.05% slow with a non-integer phase so that its edges walk across
-  // every position of the core clock during a run.
+  // every position of the core clock during a run. A test may lengthen the low phase of
+  // one cycle by cfg_stretch to move the edges against clk.
   initial begin
     cfg_period = 4.002;
     cfg_phase = 1.37;
+    cfg_stretch = 0.0;
     cfg_clk = 1'b0;
     cfg_rise = 0.0;
     #(cfg_phase);
@@ -119,7 +135,8 @@ module skardu_sbd_tb;
       cfg_clk = 1'b1;
       #(cfg_period / 2.0);
       cfg_clk = 1'b0;
-      #(cfg_period / 2.0);
+      #(cfg_period / 2.0 + cfg_stretch);
+      cfg_stretch = 0.0;
     end
   end
 
@@ -537,8 +554,10 @@ module skardu_sbd_tb;
   bit cfg_ack_before;
   bit port_release_seen;
   realtime cfg_ack_time;
+  longint cfg_acks;
 
   initial begin
+    cfg_acks = 0;
     cfg_armed = 1'b0;
     port_low_edges = 0;
     port_high_edges = 0;
@@ -567,6 +586,7 @@ module skardu_sbd_tb;
     // acknowledge handshake
     if (cfg_armed && cfg_ack) begin
       cfg_ack_time = $realtime + cfg_period / 2.0;
+      cfg_acks++;
       if (low_next >= 4) fail($sformatf("cfg_ack at edge k+%0d of the port reset", low_next - 1));
       if (cfg_ack_before) fail("cfg_ack high for more than one cycle");
       if (!cfg_req) fail("cfg_ack without a request");
@@ -2583,14 +2603,191 @@ module skardu_sbd_tb;
     say($sformatf("writes acknowledged at edge k+2: %0d seen by the port before the release, %0d made again after it",
                   seen[1], seen[0]));
 
-    stream_on = 1'b0;
-    wait_clk(2);
-    queue_line(1, 0, 1 << 12, 0, 1'b1);
+    stop_stream(0);
     res_mode = READY_HIGH;
     wait_drain(4000, "after the minimum resets");
+    kernel_writes_on_reset(edges);
     stall_count(24, 0, taken);
     if (taken != baseline) fail($sformatf("%0d one-sample lines taken after the resets, %0d before", taken, baseline));
     say($sformatf("%0d words checked", words_seen));
+  endtask
+
+  // Stretch the cfg_clk cycle that is high now so that its next edge, and every edge
+  // after it while no other cycle is stretched, falls offset after reference modulo one
+  // period.
+  task automatic shift_cfg_phase(input realtime reference, input realtime offset);
+    realtime stretch;
+    if (cfg_clk !== 1'b1) fail("testbench fault: cfg_clk phase shifted while cfg_clk is low");
+    stretch = reference + offset - (cfg_rise + cfg_period);
+    cfg_stretch = stretch - cfg_period * $floor(stretch / cfg_period);
+  endtask
+
+  function automatic string write_situation(int situation);
+    case (situation)
+      WRITE_IDLE: return "sequencer idle";
+      WRITE_STREAMING: return "samples streaming";
+      default: return "after a first core reset";
+    endcase
+  endfunction
+
+  // One kernel write of code 3 whose write bubble is granted at edge k + lead of a
+  // minimum core reset, or with no reset there when with_reset is clear. A cfg_clk cycle
+  // before the grant is stretched so that the port's first edge after the grant comes
+  // phase + 1/2 clk cycles after it. Phase 0 therefore samples the one-cycle ack_level
+  // of a grant at edge k+2, and the other phases miss it.
+  //
+  // The grant edge follows from the access latency. With the sequencer idle it comes
+  // KERNEL_WRITE_EDGES after the first clk edge after the port takes the request. While
+  // samples stream against a full input FIFO, the read bubble delays the next sample by
+  // one cycle, and the write bubble follows OUTPUTS_PER_BUBBLE outputs later, at edge
+  // STEPS * OUTPUTS_PER_BUBBLE - 2 after that sample's handshake. A request that waits
+  // through a first core reset is decoded at edge j+3, as if first seen at edge j+1.
+  // Writes without the reset check this, because the host must then see cfg_ack three
+  // cfg_clk edges after the port's first edge after the grant. Phase 0 and the last
+  // phase together pin the grant to one clk edge.
+  //
+  // No cycle after the port's first edge after the grant is stretched, so the port
+  // keeps the nominal period on which the minimum reset length relies.
+  task automatic kernel_write_on_reset(input int situation, input int lead, input int phase, input bit with_reset,
+                                       input int edges, output bit early);
+    int band;
+    int tap;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] data;
+    bit error;
+    bit done;
+    longint acks;
+    realtime grant;
+    realtime offset;
+    realtime fall;
+    realtime ack_at;
+    realtime expected_ack;
+    string what;
+
+    band = int'($urandom_range(BANDS - 1));
+    tap = int'($urandom_range(7));
+    old_word = kernel_word(3, band, tap);
+    new_word = random_coefficient();
+    new_word = {{4{new_word[27]}}, new_word[27:16], {4{new_word[11]}}, new_word[11:0]};
+    if (new_word == old_word) new_word[0] = ~new_word[0];
+    offset = (real'(phase) + 0.5) * clk_period;
+    what = with_reset ? $sformatf("%s, write bubble at edge %s, cfg_clk phase %0d", write_situation(situation),
+                                  edge_name(lead), phase)
+                      : $sformatf("%s, no reset at the write bubble, cfg_clk phase %0d", write_situation(situation), phase);
+
+    // start from a full input FIFO or an idle block, and a quiet port
+    if (situation == WRITE_STREAMING) begin
+      queue_line(WRITE_LINE_SAMPLES, 0, 1 << 14, 0, 1'b1);
+      wait (rf_ready === 1'b0);
+    end
+    repeat (8) @(posedge cfg_clk);
+
+    // put the cfg_clk edges halfway between clk edges
+    shift_cfg_phase(clk_rise, 0.5 * clk_period);
+    @(posedge cfg_clk);
+
+    acks = cfg_acks;
+    grant = 0.0;
+    ack_at = 0.0;
+    fork
+      begin
+        cfg_access(1'b1, kernel_address(3, band, tap), new_word, data, error, done);
+        ack_at = cfg_ack_time;
+      end
+      begin
+        wait (host_busy);
+        if (situation == WRITE_IDLE) begin
+          @(posedge cfg_clk);
+          @(posedge clk);
+          grant = $realtime + real'(KERNEL_WRITE_EDGES) * clk_period;
+          shift_cfg_phase(grant, offset);
+        end else if (situation == WRITE_STREAMING) begin
+          longint count;
+          longint last;
+          count = rf_count;
+          last = rf_cycle;
+          while (grant == 0.0) begin
+            wait (rf_count > count);
+            if (rf_cycle - last == STEPS + 1) grant = rf_time + real'(STEPS * OUTPUTS_PER_BUBBLE - 2) * clk_period;
+            else if (rf_cycle - last != STEPS)
+              fail($sformatf("%s: samples taken %0d cycles apart against a full input FIFO, %0d or %0d expected", what,
+                             rf_cycle - last, STEPS, STEPS + 1));
+            count = rf_count;
+            last = rf_cycle;
+          end
+          @(posedge cfg_clk);
+          shift_cfg_phase(grant, offset);
+        end else begin
+          core_reset(edges);
+          grant = core_rise_time + (1.75 + real'(KERNEL_WRITE_EDGES)) * clk_period;
+          @(posedge cfg_clk);
+          shift_cfg_phase(grant, offset);
+        end
+        if (with_reset) begin
+          fall = grant - (real'(lead) + 0.75) * clk_period;
+          if (fall < $realtime) fail($sformatf("testbench fault: %s: the reset comes too late to place", what));
+          else #(fall - $realtime);
+          if (situation == WRITE_STREAMING && rf_queue.size() == 0) fail($sformatf("%s: the input ran dry", what));
+          assert_core_reset(edges);
+        end
+      end
+    join
+    if (verbose) say($sformatf("%s: grant due at %0.3f ns, cfg_ack seen at %0.3f ns", what, grant, ack_at));
+
+    // one acknowledge, and the new word in the bank
+    repeat (12) @(posedge cfg_clk);
+    if (!done) fail($sformatf("%s: no cfg_ack", what));
+    if (done && error) fail($sformatf("%s: cfg_error on the kernel write", what));
+    if (cfg_acks - acks != 1) fail($sformatf("%s: %0d cfg_ack pulses for one kernel write", what, cfg_acks - acks));
+    early = with_reset && done && ack_at < core_rise_time;
+    if (!with_reset) begin
+      expected_ack = grant + offset + 3.0 * cfg_period;
+      if (ack_at < expected_ack - 0.1 * clk_period || ack_at > expected_ack + 0.1 * clk_period)
+        fail($sformatf("%s: cfg_ack at %0.3f ns, %0.3f ns expected from the write bubble at %0.3f ns", what, ack_at,
+                       expected_ack, grant));
+    end
+    if (situation == WRITE_STREAMING) wait_drain(4000, what);
+    check_coefficient(band, tap, old_word, new_word, 1'b1, what);
+  endtask
+
+  // kernel writes whose write bubble meets a minimum core reset
+  task automatic kernel_writes_on_reset(input int edges);
+    int phases;
+    int writes;
+    int early_total;
+    bit early;
+    string during;
+    string after;
+    phases = int'($floor(cfg_period / clk_period - 0.5)) + 1;
+    say($sformatf("kernel writes against a minimum core reset, %0d cfg_clk phases", phases));
+    say("loading code 3 taps 0 to 7");
+    load_kernel(3, 8, KERNEL_RANDOM);
+    res_mode = READY_HIGH;
+
+    writes = 0;
+    early_total = 0;
+    for (int situation = WRITE_IDLE; situation <= WRITE_RELEASED; situation++) begin
+      say($sformatf("%s: write bubble timed by writes without the reset", write_situation(situation)));
+      kernel_write_on_reset(situation, 0, 0, 1'b0, edges, early);
+      kernel_write_on_reset(situation, 0, phases - 1, 1'b0, edges, early);
+      for (int phase = 0; phase < phases; phase++) begin
+        during = "";
+        after = "";
+        for (int lead = WRITE_LEAD_FIRST; lead <= WRITE_LEAD_LAST; lead++) begin
+          kernel_write_on_reset(situation, lead, phase, 1'b1, edges, early);
+          if (early) during = {during, " ", edge_name(lead)};
+          else after = {after, " ", edge_name(lead)};
+          writes++;
+          early_total += early;
+        end
+        say($sformatf("%s, cfg_clk edge %0.1f cycles after the write bubble: acknowledged during the reset at%s, after it at%s",
+                      write_situation(situation), real'(phase) + 0.5, during == "" ? " none" : during,
+                      after == "" ? " none" : after));
+      end
+    end
+    say($sformatf("%0d kernel writes across a core reset, %0d acknowledged during it", writes, early_total));
+    wait_drain(4000, "after the kernel writes");
   endtask
 
   // run selection
