@@ -1818,12 +1818,12 @@ beside the three-slot ones.
 
 Both tops, ``rtl/skardu_sbd.sv`` and ``rtl/skardu_sbd4.sv``, set ``SLOTS`` and
 include one shared top body, ``rtl/skardu_sbd_top.svh``, so the flat instance
-names of the two netlists are the same. The three-slot block's synthesized netlist
-is byte-identical to release 1.3's, 46,353 cells in the netlist file. ``make
-check-netlist`` compares the netlist with a committed summary of release 1.3's
-cell counts by type and its instance names
-(``tests/cases/netlist_release_1_3.txt``), and ``make check-netlist-fault`` shows
-it rejecting a retyped and a renamed cell.
+names of the two netlists are the same. In release 1.4 the three-slot block's
+synthesized netlist was byte-identical to release 1.3's, 46,353 cells in the
+netlist file. Release 1.5.1 changes it to 46,027 cells. ``make check-netlist``
+compares the netlist with a committed summary of release 1.5.1's cell counts by
+type and its instance names (``tests/cases/netlist_release_1_5_1.txt``), and
+``make check-netlist-fault`` shows it rejecting a retyped and a renamed cell.
 
 .. list-table::
    :header-rows: 1
@@ -1923,12 +1923,14 @@ already reads so. The derivative reads ``0x5BD0_0004``, which changes three bits
 of the register read data: bits 0 and 1 lose the ``ID`` term and bit 2 gains it.
 Skardu-SBD Interface, section Register map, gives ``ID`` by block and release.
 
-The derivative's base layers count as released, so the change is made in metal
-alone on release 1.4's final ``skardu_sbd4`` database, as release 1.2 was on
-release 1.1's. The frozen design stays at its release 1.4 state: the RTL of both
-blocks, the top-level testbench and its model, the reference model, the
-constraints, the derivative's pin table and design file, and the stage scripts
-that build them. make therefore rebuilds release 1.4 from the checkout.
+The derivative's base layers counted as released, so release 1.5 made the
+change in metal alone on release 1.4's final ``skardu_sbd4`` database, as release
+1.2 was made on release 1.1's. Its commit, 04398f6, keeps the design at its
+release 1.4 state, so make rebuilds release 1.4 there and then runs the ECO. From
+release 1.5.1 on, the ID change is part of the sources and both layouts are
+built from them. The ECO's targets are kept in ``eco/release_1_5.mk`` and its
+digest check in ``eco/base_digest.mk``, which the Makefile does not include, and
+the rest of this section describes release 1.5.
 
 Base
 ----
@@ -2046,6 +2048,26 @@ fails on any changed net but the rewired ones, on a changed clock net and on
 changed supply wiring, and ``make check-gds-layers`` lists the masks that change
 and fails on any layer below M1. The masks for the SoC's order are in Skardu-SBD
 Integration Notes, section Four-slot derivative.
+
+Release 1.5.1: kernel grant and reset
+=====================================
+
+Release 1.5.1 changes one term of the sequencer in both blocks. A bank
+operation is granted only while ``hold`` is low (section Kernel access by
+bubbles), so the last grant before a core reset is taken at edge k+1 and its
+bank write at edge k+3 is not cleared (section Resets). A kernel write that has
+been acknowledged is therefore always in the bank, and one whose write bubble
+would come later is performed again after the reset and acknowledged once.
+Register writes and reads, and kernel reads, that finish at edge k+2 need no
+change, because a register write is cleared by the reset as section What each
+reset clears states and a read returns data that the reset does not touch.
+
+The sources also carry release 1.5's ``ID`` by field, so both layouts are built
+from them again (run r22) and every mask of both blocks changes. The three-slot
+netlist has 46,027 cells against release 1.3's 46,353. The lanes, whose RTL is
+unchanged, account for 322 of the 326 cells fewer, since ABC maps them
+differently once the sequencer has changed. Release 1.4's sources still give
+release 1.4's netlist byte for byte with the same tools.
 
 Verification
 ============
