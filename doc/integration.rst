@@ -16,7 +16,9 @@ checks passing. Release 1.0 (commit 5c40d62) came from run r09, built the same
 way. Run r13 is release 1.2, release 1.1's layout with a metal-only ECO, built
 from a clean checkout in the same way. It has the same cells, places, clock tree
 and grid as run r12, so figures named for run r12 hold for release 1.2 unless r13
-gives another. Release 1.3's figures come from its own build (run r16).
+gives another. Release 1.3's figures come from its own build (run r16), and
+release 1.5.1's from run r22, which built both blocks anew (section Release
+1.5.1).
 Figures that rest on the typical-only SRAM views are marked as estimates (section
 Estimates).
 
@@ -297,10 +299,65 @@ hold. Against release 1.4's GDS, these layers change:
      - 50/0
 
 Every other layer, V0 and below, the threshold and trench masks and V5 to M9
-among them, is the same shape for shape. You order new masks for these nine
-layers and keep release 1.4's for the rest. ``make eco-views``
+among them, is the same shape for shape. Release 1.5 ordered new masks for these
+nine layers and kept release 1.4's for the rest. At commit 04398f6, ``make eco-views``
 writes release 1.5's views into ``build/skardu_sbd4_eco/views``, under the cell
 name ``skardu_sbd4``, with a LEF abstract byte-identical to release 1.4's.
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 replaces release 1.5 in both blocks as a drop-in. A kernel write
+that has been acknowledged is now always in the bank when a core reset follows
+(Skardu-SBD Interface, section Resets), and both layouts are built again from
+the sources (run r22), so every mask of both blocks is new. The function in
+``clk`` cycles, the ``ID`` values, the outlines, the 170 pins in their places,
+the bump maps, the routing layers and the scan chain lengths are release 1.5's.
+For the level above:
+
+* Clocks. Both blocks have new clock trees, so you balance the spine to these
+  arrivals of ``clk`` (mode func, run r22):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - ``skardu_sbd`` mean arrival (sign-off)
+       - ``skardu_sbd`` latest pin and skew (own check)
+       - ``skardu_sbd4`` mean arrival (sign-off)
+       - ``skardu_sbd4`` latest pin and skew (own check)
+     * - SS
+       - 269.8 ps
+       - 290.7 and 39.3 ps
+       - 269.7 ps
+       - 299.7 and 59.8 ps
+     * - TT
+       - 212.1 ps
+       - 229.2 and 31.7 ps
+       - 212.4 ps
+       - 238.3 and 49.8 ps
+     * - FF
+       - 182.4 ps
+       - 197.8 and 28.4 ps
+       - 182.8 ps
+       - 211.4 and 49.3 ps
+
+  The mean ``cfg_clk`` arrival is 61.1, 45.8 and 37.7 ps at SS, TT and FF in
+  ``skardu_sbd`` and 62.3, 47.0 and 39.0 ps in ``skardu_sbd4``. The port skew is
+  14.2 ps and 22.9 ps.
+* Power and IR drop (estimate). On the power-virus window ``skardu_sbd`` takes
+  74.22 mW at 800 ps and 59.41 mW at 1.0 ns, 32.40 mW and 25.96 mW of it without
+  the macros, and ``skardu_sbd4`` 77.74 mW, 34.19 mW without the macros. The
+  worst static drop is 2.00% (VDD) at 800 ps and 1.60% at 1.0 ns in
+  ``skardu_sbd``, and 1.47% (VDD) in ``skardu_sbd4``, or 2.50%, 2.00% and 1.84% at
+  1.25 times the virus power.
+* Spare cells. ``skardu_sbd`` has 620 spare cells in 62 groups (63.3
+  um\ :sup:`2`) and ``skardu_sbd4`` 780 in 78 groups (79.6 um\ :sup:`2`), none
+  in use.
+* Views. ``make views`` writes every view of each block from run r22's final
+  database, so you take the GDS, LEF, timing models, netlist, SPEF and SDC of
+  both blocks anew. ``make check-views`` passed 88 of 88 checks on the views of
+  ``skardu_sbd`` and 85 of 85 on those of ``skardu_sbd4``.
 
 Clocks
 ======
@@ -470,10 +527,9 @@ Scan
 ====
 
 The block has eight scan chains, which hold every function flip-flop but one,
-5,513 flip-flops in ``skardu_sbd`` (run r16) and 6,656 in ``skardu_sbd4`` (run
-r19). A chain never mixes the two clocks. The spare flip-flops, 62 in
-``skardu_sbd`` and 79 in ``skardu_sbd4``, are on no chain, and their D inputs are
-tied low.
+5,513 flip-flops in ``skardu_sbd`` and 6,656 in ``skardu_sbd4`` (run r22). A
+chain never mixes the two clocks. The spare flip-flops, 62 in ``skardu_sbd`` and
+78 in ``skardu_sbd4``, are on no chain, and their D inputs are tied low.
 
 The register that holds ``test_mode`` for the output stage
 (``u_output.test_mode_held``) is a plain flip-flop on no chain, because it gates
@@ -481,13 +537,13 @@ the enables of the output SRAMs and shifted data in it would enable them during
 shift. It follows ``test_mode`` one cycle later, so with ``test_mode`` high from
 before ``scan_en`` rises it holds the output SRAMs idle for the whole shift.
 
-.. list-table:: Scan chains, flip-flops per chain, runs r16 and r18
+.. list-table:: Scan chains, flip-flops per chain, run r22
    :header-rows: 1
 
    * - Chain
      - Clock
-     - ``skardu_sbd`` (run r16)
-     - ``skardu_sbd4`` (run r18)
+     - ``skardu_sbd``
+     - ``skardu_sbd4``
    * - 0 to 3
      - ``clk``
      - 776
@@ -525,7 +581,7 @@ In function you must hold ``scan_en`` and ``test_mode`` low. Only the shift is
 constrained (mode shift). Capture, with ``scan_en`` low and ``test_mode`` high,
 has no mode in the constraints and was not timed. The project's shift check
 passed a 96-bit pattern through every chain of the routed netlist of each block
-with no error, with both resets held low (runs r16 and r19).
+with no error, with both resets held low (run r22).
 
 Power
 =====

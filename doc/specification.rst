@@ -2128,7 +2128,9 @@ the same figures (``model/sbd_model.py geometry 3`` or ``geometry 4``).
    * - ``reset_minimum``
      - core resets of exactly the minimum length for the ``clk`` period, alone
        and with a minimum port reset, against a settings write acknowledged at
-       edges k-2 to k+5 (Skardu-SBD Interface, section Resets)
+       edges k-2 to k+5, and against kernel writes whose write bubble is granted
+       at edges k-2 to k+4 at every ``cfg_clk`` phase (Skardu-SBD Interface,
+       section Resets)
 
 The numbers of samples that are taken while results are held are given in
 Skardu-SBD Interface, section Results, and the outcomes while ``test_mode`` is 1

@@ -228,3 +228,13 @@ table.
      - 0 router, 0 deck
      - 6,513.0 and 8,267.1 um2
      - r21_release_1_5.rst
+   * - r22
+     - 06b15ac; records at 3babe76 and 1a4c3bd, release at 88e7326
+     - both layouts from an empty build, three configurations recorded and released, views of both blocks
+     - +27.0 ps at 800 ps, +227.0 ps at 1,000 ps, +40.2 ps for ``skardu_sbd4``
+     - 0
+     - +9.2 ps, +9.8 ps for ``skardu_sbd4``
+     - 0
+     - 0 router, 0 deck
+     - 6,500.9 and 8,231.8 um2
+     - r22_release_1_5_1.rst
