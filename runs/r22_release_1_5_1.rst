@@ -230,7 +230,8 @@ the new netlist reference.
 
 CI (``.ci/run`` in a clean clone of 88e7326 with an empty ``HOME``) passed its 9
 steps, ``ci-model`` in place of ``ci-eco``, in 34 minutes while the release
-sign-off ran beside it.
+sign-off ran beside it, and again in a clean clone of c6e06cf, which adds this
+record, in 27 minutes.
 
 Not run on this build: ``make gate-power``, ``make check-views-fault`` on the
 derivative's views, and release 1.5's ECO targets, which belong to commit
